@@ -1,0 +1,446 @@
+Proustite-TXBF specification
+============================
+
+Proustite-TXBF computes the transmit steering matrices of a 4x4 802.11n access
+point. The PHY's channel estimator streams every uplink sounding into a store
+of four station slots. When the MAC requests a slot, every tone of that slot is
+read, its Hermitian Gram matrix is formed, and a rotation lane diagonalizes the
+matrix with four sweeps of cyclic complex Jacobi. The output stage sorts the
+eigenvectors by eigenvalue, makes the last element of each real and sends the
+columns in ascending tone order.
+
+The block is one flat level in sky130 (sky130hd cells and the sky130 SRAM
+macros) with 13 memories, clocked at 112 MHz. This document is the plan: it
+fixes the function, the number formats, the pipeline with its cycle numbers,
+the clocking, the floorplan and the sizes derived from them. The ports and the
+registers are listed in the interface description (Proustite-TXBF interface),
+which also gives the outcome wherever two requests meet on one resource.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   ch_* --> ingest --> store (12 macros) --> Gram --> lane 0 .. LANES-1 --> output --> st_*
+              ^                 ^                                                 |
+              |                 |                                                 v
+        calibration memory   request <---------------- station done -------------+
+              ^                 ^ |
+   apb_* --> APB bridge --> registers       req_* / sts_*
+
+Every unit except the APB slave runs on ``clk``. The APB slave runs on
+``pclk`` and reaches the registers through a four-phase bridge.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - Channel element on ``ch_row``
+     - 12-bit I and 12-bit Q, two's complement, element k at bits [24k+23:24k], I above Q
+   * - Calibration coefficient
+     - 16-bit I in [31:16] and 16-bit Q in [15:0], two's complement with 14 fraction bits
+   * - Calibrated element (store)
+     - same as the channel element
+   * - Lane word (Gram entries, eigenvalues, V)
+     - 18-bit two's complement; for V, 1.0 is 2^16
+   * - Angle
+     - 16-bit binary angle, 2^15 is pi, wrapping modulo 2^16
+   * - Steering element on ``st_data``
+     - 10-bit I and 10-bit Q, 9 fraction bits (1.0 saturates to 511), element k at [20k+19:20k], I above Q
+
+Rounding is always "add half an LSB, then shift right arithmetically", written
+``round(x, n) = (x + 2^(n-1)) >> n``, and every saturation clamps to the range
+of the result field. The reference model (``model/txbf_model``) holds the
+bit-exact arithmetic, and every figure below comes from it.
+
+Ingest and calibration
+----------------------
+
+Rows arrive one per cycle with ``ch_valid`` and no back-pressure. A row sampled
+at the port on edge E0 goes through this pipeline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Action
+   * - E0
+     - port registers sample the row, tone, antenna and slot
+   * - E0 + 1
+     - slot bookkeeping updated; the calibration macro (port 1) samples the coefficient address
+   * - E0 + 2
+     - coefficient captured beside the macro
+   * - E0 + 3, E0 + 4
+     - four complex multiplies, two register stages
+   * - E0 + 5
+     - rounded and saturated row registered
+   * - E0 + 6
+     - the three store macros of the row's antenna sample the write
+
+Each element h is multiplied by the coefficient c of its tone and antenna:
+
+.. code-block:: text
+
+   re = h.I * c.I - h.Q * c.Q
+   im = h.I * c.Q + h.Q * c.I
+   out.I = sat12(round(re, 14))     out.Q = sat12(round(im, 14))
+
+The calibration table is kept on the 40 MHz tone grid: the word for tone t and
+antenna a is at address 4t + a. A 40 MHz station uses its tone number directly.
+A 20 MHz tone is given the entry of the 40 MHz tone at the same subcarrier. The
+20 MHz channel is the lower or upper half of the 40 MHz channel, as the slot's
+configuration says, so its subcarriers lie 32 below or above those of the 40
+MHz numbering. At the band edge the nearest 40 MHz tone is taken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 20 MHz tone t
+     - Lower primary
+     - Upper primary
+   * - 0 to 27
+     - max(t - 2, 0)
+     - t + 59
+   * - 28 to 55
+     - t - 1
+     - min(t + 60, 113)
+
+For example, 20 MHz tone 0 on the upper primary is subcarrier +4 and takes 40
+MHz tone 59. A coefficient is read word by word when its row is at E0 + 1, so a
+table reload during a sounding can give one tone old and new coefficients.
+Firmware reloads the table between soundings.
+
+Slots and soundings
+-------------------
+
+Each slot has a configuration register (``SLOT_CFG``) with its bandwidth (114
+tones at 40 MHz or 56 tones at 20 MHz) and, at 20 MHz, the primary position.
+The slot keeps its own copy of that configuration, taken when a sounding
+starts, and uses the copy for the calibration mapping, for completion and for
+the tone count of a request. Firmware may therefore write the register for the
+next station at any time.
+
+The bookkeeping follows the rows as they are sampled at the port, one cycle
+after E0:
+
+* A row with tone 0 and antenna 0 starts a sounding: the slot takes its
+  configuration copy, its row count becomes 1 and it is neither complete nor
+  stale.
+* A row of a slot with an open sounding and a tone below the slot's tone count
+  N is written and counted. When the count reaches 4N the slot is complete,
+  its stamp is set to the current time base and its age is cleared.
+* A row whose tone is N or more is dropped and not counted. A row (other than
+  a start row) for a slot with no open sounding is dropped too, so a stray row
+  never changes a complete sounding.
+
+Rows are counted as they are sampled, not as they are written, because the MAC
+may request a slot in the cycle in which its last row arrives. The write still
+lands at E0 + 6 and the first read of a request comes later (see below).
+
+A time base counts ticks of ``TICK_DIV`` + 1 cycles in 16 bits and wraps. Each
+complete slot has a 16-bit age counter that counts ticks and saturates at
+0xFFFF, so a wrap of the time base never makes an old sounding look fresh.
+
+Store
+-----
+
+The store is twelve ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. A store word
+is addressed by {slot, tone} (slot in addr[8:7], tone in addr[6:0]). Macro m
+holds bits [32(m mod 3)+31 : 32(m mod 3)] of antenna row m/3, so a calibrated
+row is written to the three macros of its antenna through port 0 without a
+read-modify-write.
+
+A tone read drives port 1 of all twelve macros with one address. The macros
+give read data after the falling edge, so each macro's 32 bits are captured at
+the next rising edge by registers beside its read pins, and a second register
+stage carries the 384 bits to the Gram unit. A read issued at edge Ra reaches
+the Gram unit's input at Ra + 2.
+
+The macro model leaves a read undefined when port 0 writes the address that
+port 1 reads at the same edge. The store compares the write of each edge with
+the read that the request unit offers and blocks the read for that cycle when
+the addresses are equal, so the read follows one cycle later.
+
+Requests and status
+-------------------
+
+``req_ready`` is high when no request is in progress. A request accepted at
+edge R is checked against the slot's state as it stands with every row sampled
+up to edge R, and the result is registered at R + 1:
+
+* EMPTY if the slot is not complete (never sounded since reset, a sounding
+  still arriving, or one cut short);
+* STALE if its age exceeds ``AGE_LIMIT``;
+* otherwise the slot is read. Its tone count N is latched with the request.
+
+EMPTY and STALE are reported on the status port from R + 1 with no output.
+Otherwise the sequencer reads tones 0 to N-1, the first no earlier than edge R +
+7 and each following one at least 4 cycles after the previous. A row sampled
+at edge R is written at R + 6, so every row that reached the port up to R is in
+the store before the first read. Tone t goes to lane t mod ``LANES``, and the
+sequencer reads a tone only while that lane has room for it (three tones: a
+load buffer and two rotation streams). A row sampled for the slot being read at
+edges R + 1 up to the edge of the last tone read marks the response
+OVERWRITTEN.
+
+After the last column of the station has been accepted on the steering port,
+the status is DONE, or OVERWRITTEN if so marked. ``req_ready`` stays low until
+the status has been accepted.
+
+.. list-table:: Status codes
+   :header-rows: 1
+
+   * - ``sts_code``
+     - Name
+     - Meaning
+   * - 0
+     - DONE
+     - every column of the slot was sent
+   * - 1
+     - STALE
+     - the slot's age exceeds ``AGE_LIMIT``; nothing was sent
+   * - 2
+     - EMPTY
+     - the slot holds no complete sounding; nothing was sent
+   * - 3
+     - OVERWRITTEN
+     - every column was sent, but a row for the slot arrived while it was read
+
+Gram unit
+---------
+
+For the calibrated uplink matrix H (row a is AP antenna a, column k is station
+antenna k) the unit forms the downlink Gram matrix over the AP antennas,
+G = conj(H) H^T:
+
+.. code-block:: text
+
+   G[i][j] = sum over k of conj(H[i][k]) * H[j][k]
+
+Only the diagonal (real) and the six entries above it are kept. Every entry and
+every eigenvalue of G is bounded by its trace, which can be four times its
+largest diagonal entry, so the tone is scaled by its trace T before it enters a
+lane. With s = bitlength(T) - 16 (0 for T = 0), each entry becomes round(x, s)
+for s > 0 and x << -s otherwise, so that the scaled trace lies in [2^15, 2^16).
+The scaled entries fit the 18-bit lane word with a margin of more than the
+CORDIC gain. The scale is not passed on: the output does not depend on it.
+
+The unit accepts one tone every 4 cycles and has a fixed latency. It sends each
+tone to its lane as 16 lane words: the four diagonal entries, then the real and
+imaginary parts of G01, G02, G03, G12, G13 and G23.
+
+Rotation lanes
+--------------
+
+Each lane diagonalizes one tone by four sweeps of cyclic complex Jacobi, with
+the pivots (0,1), (0,2), (0,3), (1,2), (1,3), (2,3) in each sweep, 24 rotations
+in all, and accumulates the eigenvectors in V, starting from the identity.
+
+CORDIC
+~~~~~~
+
+Every angle and every rotation comes from one CORDIC definition, shared by the
+lanes and the output stage. The operands are 18-bit lane words, extended by two
+guard bits, and the angle is 16 bits. In vectoring mode, a vector with a
+negative x is first negated and pi is added to the angle; in rotation mode, an
+angle outside [-pi/2, pi/2) first negates the vector and adds pi to the angle.
+Then 14 iterations follow, i = 0 to 13:
+
+.. code-block:: text
+
+   up = (y < 0)            in vectoring mode
+   up = (z >= 0)           in rotation mode
+   if up:   x, y, z = x - (y >> i), y + (x >> i), z - A[i]
+   else:    x, y, z = x + (y >> i), y - (x >> i), z + A[i]
+
+with A[i] = round(atan(2^-i) / pi * 2^15), that is 8192, 4836, 2555, 1297, 651,
+326, 163, 81, 41, 20, 10, 5, 3, 1. The gain of 1.6468 is then taken out by
+x * (2^-1 + 2^-3 - 2^-6 - 2^-9 - 2^-13), each term an arithmetic shift, and the
+guard bits are removed by round(x, 2) with saturation to 18 bits. Vectoring
+returns the magnitude in x and the angle of the input vector, added to the
+input angle, in z. Rotation returns the input vector turned by z.
+
+Jacobi rotation
+~~~~~~~~~~~~~~~
+
+One rotation on pivot (p, q) with b = G[p][q]:
+
+.. code-block:: text
+
+   (r, phi)      = vector(b.re, b.im)
+   (m, two_theta) = vector(G[p][p] - G[q][q], 2r)
+   theta = two_theta >> 1                         (arithmetic, signed)
+   S = G[p][p] + G[q][q]
+   G[p][p] = (S + m) >> 1        G[q][q] = (S - m) >> 1        G[p][q] = 0
+   for each j not in {p, q}, in ascending order:
+       x = G[p][j], y = G[q][j]                   (conjugated where j is below the diagonal)
+       y = rotate(y, phi)
+       (x.re, y.re) = rotate((x.re, y.re), -theta)
+       (x.im, y.im) = rotate((x.im, y.im), -theta)
+   for each row r:
+       w = rotate(V[r][q], -phi)
+       (V[r][p].re, V[r][q].re) = rotate((V[r][p].re, w.re), -theta)
+       (V[r][p].im, V[r][q].im) = rotate((V[r][p].im, w.im), -theta)
+
+This is the rotation G' = J^H G J, V' = V J with J = D R, where D multiplies
+index q by exp(-i phi) so that G[p][q] becomes real and non-negative, and R is
+the real rotation by theta that zeroes it. The new diagonal comes from the
+magnitude of the second vectoring, so it needs no further CORDIC pass.
+
+Schedule
+~~~~~~~~
+
+The next rotation of a tone needs the G that this one produces, so the
+rotation loop cannot be pipelined away. A lane therefore holds two tones and
+alternates rotation slots between them: each rotation of a tone has a slot of
+P cycles, and the other tone's rotation runs half a slot later in the same
+hardware. With P = 40 a lane returns one tone every 24 x 40 / 2 = 480 cycles.
+A stream starts as soon as its tone arrives and the half-slot offset from the
+other stream allows, and never waits for a partner tone, so a lane with an
+odd share of tones finishes its last tone alone. A load buffer takes the next
+tone while both streams work, and a result buffer holds a finished tone until
+the output stage takes it. A stream that finishes while the result buffer is
+full waits.
+
+Output stage
+------------
+
+The output stage takes the tones of a station in ascending order, tone t from
+lane t mod ``LANES``. For each tone it sorts the four columns of V by their
+eigenvalue, the final diagonal of G, in descending order (equal eigenvalues
+keep their column order). For each column c it takes (mag, psi) = vector(V[3][c])
+and turns elements 0 to 2 by -psi, so that element 3 becomes (mag, 0), real and
+non-negative. Each part is rounded to the steering format by sat10(round(x, 7)).
+
+Four beats leave per tone, one column each, with ``st_last`` on the last beat
+of the station. ``st_ready`` feeds only a two-entry skid buffer, so the path
+from that pin is one register deep.
+
+Station time
+------------
+
+``station_cycles`` counts from the edge at which the request is accepted to the
+edge at which the last column is accepted, with 114 tones and ``st_ready`` held
+high. The specification's limit is 18,300 cycles with three lanes. The model's
+schedule gives the figure cycle by cycle from the latencies of the units.
+
+APB bridge and registers
+------------------------
+
+The APB slave runs on ``pclk``. All registers and the calibration window live
+in the ``clk`` domain. For each access the slave decides ``apb_pslverr`` first:
+an access to an unmapped address, or one that starts while the ``clk`` domain
+is in reset, ends at once with an error. Otherwise it holds address, data and
+direction and raises a request level, which crosses through a two-flop
+synchronizer. The ``clk`` side performs the access, keeps the read data in a
+register and raises an acknowledge level, which crosses back. The slave then
+ends the transfer with ``apb_pready``, lowers the request and waits for the
+acknowledge to fall before it raises the next request.
+
+Once raised, the request stays raised until its acknowledge arrives. The
+``clk``-side reset clears that side's synchronizer and acknowledge, and a
+request that is still raised when the reset ends is served once after the
+release. No register has a side effect on read, and a write after the reset
+sets the value that the reset had cleared, so an access cut by a reset of
+either domain takes effect exactly once or not at all.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. A reset of one domain leaves the other domain
+running.
+
+While ``rst_n`` is low, channel rows are dropped, ``req_ready``, ``sts_valid``
+and ``st_valid`` are low, every register of the ``clk`` domain returns to its
+reset value and every slot is marked empty. The macros keep their contents.
+APB accesses that start in that time end with ``apb_pslverr``.
+
+While ``presetn`` is low, ``apb_pready`` is low and the ``clk``-domain
+registers keep their values.
+
+Scan and clock gating
+---------------------
+
+Scan is full scan with mux-D flops: 16 chains in the ``clk`` domain and one in
+the ``pclk`` domain, so no chain crosses a clock domain. The chains are
+stitched by placement and never end on a synchronizer's first stage.
+``scan_mode`` opens every clock gate and bypasses the reset synchronizers, so
+that the tester drives both resets from the pins.
+
+Every clock gate is a ``sky130_fd_sc_hd__sdlclkp`` with the test enable
+(``scan_en`` or ``scan_mode``) on SCE. The gates are one per lane, one for the
+Gram unit, one for the output stage and one for the ingest multipliers, and
+synthesis adds register-level gates of the same kind.
+
+Unit interfaces
+---------------
+
+The units meet through these signals, all on ``clk`` unless stated. "Pulse"
+means high for one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - From, to
+     - Behaviour
+   * - ``cal_rd_enable``, ``cal_rd_addr``
+     - ingest, calibration macro port 1 and registers
+     - Coefficient read of the row at E0, sampled by the macro at E0 + 1. The
+       registers see it in the same cycle, to hold back a port 0 write to the
+       same address by one cycle.
+   * - ``wr_valid``, ``wr_ant``, ``wr_addr``, ``wr_data``
+     - ingest, store
+     - Register outputs of E0 + 5. The macros of antenna ``wr_ant`` sample them at E0 + 6.
+   * - ``row_valid``, ``row_slot``
+     - ingest, request
+     - The port registers: a row was sampled at the last edge.
+   * - ``slot_complete_next``, ``slot_bw40_next``, ``slot_age_next``
+     - ingest, request
+     - Slot state as it will be after the next edge, that is, with the row in
+       the port registers counted. The request registers its check from these.
+   * - ``slot_complete``, ``slot_open``, ``slot_rows``, ``slot_stamp``, ``slot_age``, ``time_now``
+     - ingest, registers
+     - Slot state for ``SLOT_STATE``, ``SLOT_AGE`` and ``TIME``; 9-bit row
+       counts and 16-bit stamps and ages, slot s at the s-th field.
+   * - ``rd_valid``, ``rd_addr``, ``rd_lane``; ``rd_block``
+     - request, store
+     - A tone read sampled by all twelve macros at the next edge. ``rd_block``
+       is combinational from the current write and ``rd_addr``, and
+       ``rd_valid`` is never high while it is.
+   * - ``h_valid``, ``h_tone``, ``h_lane``, ``h_data``
+     - store, Gram
+     - One tone, two edges after its read; antenna row a at [96a+95:96a], as
+       written. At most one in 4 cycles.
+   * - ``g_valid[l]``, ``g_tone``, ``g_data``
+     - Gram, lane l
+     - A pulse with one scaled tone (16 lane words, word n at [18n+17:18n]).
+       The lane takes it into its load buffer, which the request's credit
+       count guarantees to be free.
+   * - ``lane_credit[l]``
+     - lane l, request
+     - Pulse when a stream hands its finished tone to the result buffer, which
+       frees room for one more tone. Each lane starts with three credits.
+   * - ``res_valid[l]``, ``res_tone``, ``res_data``; ``res_take[l]``
+     - lane l, output
+     - The result buffer: eigenvalues in words 0 to 3, then V column-major,
+       entry (r, c) as re and im in words 4 + 2(4c + r) and 5 + 2(4c + r).
+       Held until the pulse ``res_take``.
+   * - ``station_start``, ``station_tones``
+     - request, output
+     - Pulse at R + 1 of a request that is served, with its tone count N.
+   * - ``station_done``
+     - output, request
+     - Pulse when the column with ``st_last`` is accepted.
+   * - ``bridge_req``, ``bridge_addr``, ``bridge_wdata``, ``bridge_write``
+     - APB slave (``pclk``), registers
+     - Request level, and the held access, which has no reset and is stable
+       while the request is high.
+   * - ``bridge_ack``, ``bridge_rdata``
+     - registers, APB slave
+     - Acknowledge level, and the read data, stable while the acknowledge is high.

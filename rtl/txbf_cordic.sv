@@ -1,0 +1,6 @@
+// Pipelined CORDIC
+
+module txbf_cordic (
+  input  logic clk
+);
+endmodule
