@@ -1,0 +1,130 @@
+Proustite-TXBF design review
+============================
+
+The plan was reviewed against the requirements before any design work, by
+reading and arithmetic only, in three separate hunts: ordinary operation,
+limits and mode changes, and budgets. A second review of the plan added the
+last two rows. Each row below is a fault shown with a failing case. The plan
+and the specification were changed as the fix column says, and the last column
+names the test or run of this project that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Six rotation streams of 19 tones need 18,240 cycles. With a Gram unit
+       at 8 cycles a tone and the first read at R+6, the last stream starts
+       late enough that its four output beats alone reach 18,300 cycles.
+     - serious
+     - Gram unit at one tone every 4 cycles, first read at R+7, each stream
+       starts when its tone arrives; the rotation slot is shortened below 40
+       cycles if that is not enough. The limit stays.
+     - RUN_WORKLOAD; the model's station schedule
+   * - DR-2
+     - Two store columns leave about 554 um of a 2.0 mm die, less than the
+       calibration macro's 683 um width.
+     - serious
+     - The calibration macro is turned 90 degrees in the west strip, with met5
+       straps over its horizontal ring; the outline comes from a scripted
+       macro plan at 55% of the placeable area.
+     - floorplan and power-grid run with its picture; ``signoff --early`` on
+       the placed design; the CI floorplan check (orientation, keep-outs,
+       utilization)
+   * - DR-3
+     - With the store field flush against the east edge, the east column's
+       read port cannot be reached, and facing side pins share no channel.
+     - serious
+     - A routing channel along the east edge and one between the columns,
+       columns mirrored so that the busier side faces the middle.
+     - global route of the placed design with no overflow
+   * - DR-4
+     - Scaling each tone by its largest diagonal leaves no headroom: the
+       equal-element channel has eigenvalues four times its diagonal, and most
+       Rayleigh tones would overflow.
+     - serious
+     - The per-tone shift is taken from the trace, which bounds every entry
+       and eigenvalue.
+     - the model's accuracy study; the equal-element tone of RUN_WORKLOAD
+   * - DR-5
+     - A 20 MHz tone numbered from 0 gets the 40 MHz entry of the same number,
+       62 subcarriers away on the upper primary.
+     - serious
+     - A configuration register per slot holds bandwidth and primary
+       position; ingest maps a 20 MHz tone to the 40 MHz entry at the same
+       subcarrier.
+     - RUN_BW20, with a calibration phase that rises with frequency
+   * - DR-6
+     - If every row marks its slot valid, a cut sounding, a short sounding
+       after a long one, or a request after power-up returns tones that were
+       never written, reported DONE; a wrap of the time base makes an old
+       slot fresh.
+     - serious
+     - Tone 0, antenna 0 starts a sounding; the slot is complete at 4N rows;
+       an incomplete slot is EMPTY; each slot has a saturating age counter.
+     - RUN_SLOTS
+   * - DR-7
+     - An APB access cut by a reset of either domain can be acknowledged late
+       and complete the next access with its data, or be executed twice.
+     - serious
+     - The error is decided before the request is raised, a raised request is
+       held until acknowledged, the clock-side reset clears its synchronizer
+       and serves a still-raised request once.
+     - RUN_APB_RESETS
+   * - DR-8
+     - A clock gate without a test input, added by synthesis, stops its
+       registers shifting.
+     - serious
+     - Synthesis maps its gates to ``sdlclkp`` with the test enable on SCE.
+     - the gating-cell query in CI; the scan shift simulation
+   * - DR-9
+     - A request accepted at R for the slot whose tone 0 row is sampled at R
+       would read at R+6, on the edge of that row's write.
+     - minor
+     - First read at R+7; the store's interlock keeps every later same-address
+       write and read apart.
+     - RUN_COLLIDE
+   * - DR-10
+     - A calibration reload during a sounding gives one tone old and new
+       coefficients, reported DONE.
+     - minor
+     - The interface description states the word-by-word outcome; firmware
+       reloads between soundings.
+     - RUN_RELOAD
+   * - DR-11
+     - The base router is free to fill the ECO corridor with channel-input
+       nets, leaving too few tracks for the 83 moved nets.
+     - minor
+     - A routing blockage on met2 and met4 over the corridor in the base,
+       removed by the ECO script; width sized with 30% spare tracks.
+     - base congestion map; the ECO's count of rerouted base nets
+   * - DR-12
+     - A lane with an odd share of tones has a last tone with no partner.
+     - minor
+     - A stream starts and finishes on its own tone.
+     - RUN_BW20 at three lanes; the model's schedule at four lanes
+   * - DR-13
+     - The last row of a sounding is sampled at R and the request is accepted
+       at R+1. If the slot becomes complete only when that row is written, the
+       check finds it incomplete and refuses the request as EMPTY, although
+       the first read would find every row stored.
+     - serious
+     - Rows are counted, and the slot completed and stamped, as they are
+       sampled at the port; the check of a request accepted at R covers every
+       row sampled up to R. The first read stays at R+7.
+     - RUN_SLOTS (request in the cycle after the last row)
+   * - DR-14
+     - Firmware writes a slot's configuration for the next station while the
+       slot still holds a complete sounding of the other bandwidth. A request
+       then reads the wrong number of tones and reports DONE; a change during
+       a read can pass the end test.
+     - serious
+     - Each slot copies its configuration at its start row and uses the copy
+       for mapping, completion and reads; the tone count is latched when a
+       request is accepted.
+     - RUN_SLOTS (configuration rewritten before a request)
