@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# Lane unit tests
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=${LANE_BUILD:-$root/build/lane}
+threads=${THREADS:-3}
+benches=${*:-cordic}
+mkdir -p "$out"
+
+# Write vectors from the model
+echo "lane tests: writing vectors into $out/vec"
+python3 "$root/tests/unit/lane/make_vectors.py" "$out/vec"
+
+status=0
+for bench in $benches; do
+  case $bench in
+    cordic) sources=("$root/rtl/txbf_cordic.sv") ;;
+    *) echo "lane tests: unknown bench $bench"; exit 2 ;;
+  esac
+
+  # Build the bench
+  echo "lane tests: building txbf_${bench}_tb"
+  rm -rf "$out/obj_$bench"
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$threads" \
+    --top-module "txbf_${bench}_tb" -Mdir "$out/obj_$bench" \
+    "${sources[@]}" "$root/tests/unit/lane/txbf_${bench}_tb.sv" > "$out/${bench}_build.log" 2>&1 \
+    || { echo "lane tests: build of $bench failed, see $out/${bench}_build.log"; exit 1; }
+
+  # Run it
+  echo "lane tests: running txbf_${bench}_tb"
+  if "$out/obj_$bench/Vtxbf_${bench}_tb" "+vectors=$out/vec/$bench.vec" > "$out/$bench.log" 2>&1 \
+      && grep -q "PASS" "$out/$bench.log"; then
+    grep -E "FIGURE|PASS" "$out/$bench.log"
+  else
+    tail -20 "$out/$bench.log"
+    echo "lane tests: $bench FAILED"
+    status=1
+  fi
+done
+exit $status
