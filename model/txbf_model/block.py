@@ -154,7 +154,7 @@ class Block:
 
     def row(self, event):
         if event.request:
-            self.request(event.slot, with_row=True)
+            self.advance(self.request_edge() - self.cycle)
         else:
             self.advance(1)
         cycle = self.cycle
@@ -173,14 +173,17 @@ class Block:
             slot.open = True
             slot.complete = False
             slot.rows = 0
-        elif not slot.open or event.tone >= slot.tones:
-            return
-        self.write(event, slot)
-        slot.rows += 1
-        if slot.rows == 4 * slot.tones:
-            slot.open = False
-            slot.complete = True
-            slot.completed_at = (cycle, self.ticks, self.slack)
+        if start or slot.open and event.tone < slot.tones:
+            self.write(event, slot)
+            slot.rows += 1
+            if slot.rows == 4 * slot.tones:
+                slot.open = False
+                slot.complete = True
+                slot.completed_at = (cycle, self.ticks, self.slack)
+
+        # Check a request that the row's cycle accepts after the row is counted
+        if event.request:
+            self.check(event.slot)
 
     def write(self, event, slot):
         bw40, upper = slot.config
@@ -200,13 +203,19 @@ class Block:
     def active(self):
         return [r for r in self.requests if r.code is None and not r.cut]
 
-    def request(self, slot_index, with_row=False):
+    def request_edge(self):
+        """Earliest edge of the next request: req_ready needs the last status accepted."""
         earliest = self.cycle + 1
-        for request in self.requests:
-            if request.code is None and not request.cut:
-                earliest = max(earliest, request.done + 1)
-                self.close(request)
-        self.advance(earliest - self.cycle, 0 if with_row else 4)
+        for request in self.active():
+            earliest = max(earliest, request.done + 1)
+            self.close(request)
+        return earliest
+
+    def request(self, slot_index):
+        self.advance(self.request_edge() - self.cycle, 4)
+        self.check(slot_index)
+
+    def check(self, slot_index):
         slot = self.slots[slot_index]
         if not slot.complete:
             self.statuses.append(vec.encode_status(slot_index, vec.EMPTY, 0))
@@ -214,10 +223,11 @@ class Block:
         if self.age_limit is None or self.tick_div is None:
             raise ModelError("request with TICK_DIV or AGE_LIMIT unset")
         age, spread = self.age(slot)
-        age = min(age, 0xFFFF)
-        if abs(age - self.age_limit) <= spread and self.age_limit < 0xFFFF:
+        low = min(age - spread, 0xFFFF)
+        high = min(age + spread, 0xFFFF)
+        if low <= self.age_limit < high:
             raise Ambiguous(f"age {age:.0f} of slot {slot_index} within {spread:.0f} of the limit")
-        if age > self.age_limit:
+        if low > self.age_limit:
             self.statuses.append(vec.encode_status(slot_index, vec.STALE, 0))
             return
         ready = None
