@@ -1,6 +1,8 @@
 // Request control and tone read sequencer
 
-module txbf_request #(
+module txbf_request
+  import txbf_pkg::*;
+#(
   parameter int LANES = 3
 ) (
   input  logic             clk,
@@ -27,5 +29,165 @@ module txbf_request #(
   output logic [6:0]       station_tones,
   input  logic             station_done
 );
-  assign {req_ready, sts_valid, sts_slot, sts_code, rd_valid, rd_addr, rd_lane, station_start, station_tones} = '0;
+
+  localparam int SLOTS = 4;
+  localparam int CREDITS = 3;
+
+  // The first read leaves edge R + 7, every later one 4 edges after the last
+  localparam logic [2:0] FIRST_GAP = 3'd5;
+  localparam logic [2:0] READ_GAP = 3'd3;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    CHECK,
+    READ,
+    LAST,
+    WAIT,
+    REPORT
+  } state_t;
+
+  state_t     state;
+  logic [1:0] slot;
+  logic [6:0] tone;
+  logic [1:0] lane;
+  logic [2:0] gap;
+  logic       overwritten;
+
+  // Slot check against the state after the coming edge
+  logic [SLOTS-1:0] stale_by_slot;
+  logic             check_complete;
+  logic             check_stale;
+  logic             check_bw40;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : slots
+    assign stale_by_slot[s] = slot_age_next[16 * s +: 16] > age_limit;
+  end
+
+  assign check_complete = slot_complete_next[slot];
+  assign check_stale = stale_by_slot[slot];
+  assign check_bw40 = slot_bw40_next[slot];
+
+  // Lane credits
+  logic [LANES-1:0][1:0] credit;
+  logic [3:0]            room;
+  logic [LANES-1:0]      issue;
+
+  always_comb begin
+    room = '0;
+    for (int l = 0; l < LANES; l++) begin
+      room[l] = credit[l] != 2'd0;
+      issue[l] = rd_valid && lane == 2'(l);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int l = 0; l < LANES; l++) begin
+        credit[l] <= 2'(CREDITS);
+      end
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        credit[l] <= credit[l] + 2'(lane_credit[l]) - 2'(issue[l]);
+      end
+    end
+  end
+
+  // Tone read
+  assign rd_valid = state == READ && gap == 3'd0 && room[lane] && !rd_block;
+  assign rd_addr = {slot, tone};
+  assign rd_lane = lane;
+
+  // Request sequence
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      req_ready <= 1'b0;
+      sts_valid <= 1'b0;
+      sts_code <= STS_DONE;
+      slot <= '0;
+      tone <= '0;
+      lane <= '0;
+      gap <= '0;
+      overwritten <= 1'b0;
+      station_start <= 1'b0;
+      station_tones <= '0;
+    end else begin
+      station_start <= 1'b0;
+
+      case (state)
+        IDLE: begin
+          req_ready <= 1'b1;
+          if (req_valid && req_ready) begin
+            req_ready <= 1'b0;
+            slot <= req_slot;
+            state <= CHECK;
+          end
+        end
+
+        CHECK: begin
+          if (!check_complete) begin
+            sts_code <= STS_EMPTY;
+            sts_valid <= 1'b1;
+            state <= REPORT;
+          end else if (check_stale) begin
+            sts_code <= STS_STALE;
+            sts_valid <= 1'b1;
+            state <= REPORT;
+          end else begin
+            station_start <= 1'b1;
+            station_tones <= check_bw40 ? 7'(TONES_40) : 7'(TONES_20);
+            tone <= '0;
+            lane <= '0;
+            gap <= FIRST_GAP;
+            overwritten <= 1'b0;
+            state <= READ;
+          end
+        end
+
+        READ: begin
+          if (row_valid && row_slot == slot) begin
+            overwritten <= 1'b1;
+          end
+          if (rd_valid) begin
+            tone <= tone + 7'd1;
+            lane <= (lane == 2'(LANES - 1)) ? 2'd0 : lane + 2'd1;
+            gap <= READ_GAP;
+            if (tone == station_tones - 7'd1) begin
+              state <= LAST;
+            end
+          end else if (gap != 3'd0) begin
+            gap <= gap - 3'd1;
+          end
+        end
+
+        // Rows sampled at the edge of the last read still count
+        LAST: begin
+          if (row_valid && row_slot == slot) begin
+            overwritten <= 1'b1;
+          end
+          state <= WAIT;
+        end
+
+        WAIT: begin
+          if (station_done) begin
+            sts_code <= overwritten ? STS_OVERWRITTEN : STS_DONE;
+            sts_valid <= 1'b1;
+            state <= REPORT;
+          end
+        end
+
+        REPORT: begin
+          if (sts_ready) begin
+            sts_valid <= 1'b0;
+            req_ready <= 1'b1;
+            state <= IDLE;
+          end
+        end
+
+      endcase
+    end
+  end
+
+  assign sts_slot = slot;
+
 endmodule
