@@ -15,5 +15,610 @@ module txbf_lane
   output logic [RESULT_W-1:0] res_data,
   input  logic                res_take
 );
-  assign {credit, res_valid, res_tone, res_data} = '0;
+
+  typedef logic signed [WORD_W-1:0] word_t;
+  typedef logic [ANGLE_W-1:0] angle_t;
+
+  // Slot of one rotation and the CORDIC latency it is built on
+  localparam int LATENCY = 10;
+  localparam int SLOT = 3 * LATENCY + 6;
+  localparam int HALF = SLOT / 2;
+  localparam word_t ONE = word_t'(1 << 16);
+
+  // Issue times within a slot. With SLOT = 36 and the second stream HALF later, the
+  // two streams never meet on either CORDIC, and every write of a rotation lands
+  // before the next rotation reads it.
+  localparam int T_VEC1 = 0;
+  localparam int T_VEC2 = LATENCY;
+  localparam int T_G_PHI = LATENCY + 1;
+  localparam int T_G_REAL = 2 * LATENCY + 2;
+  localparam int T_V_PHI = LATENCY + 1;
+  localparam int T_V_REAL = 2 * LATENCY + 1;
+  localparam int T_LAST_WRITE = T_V_REAL + 7 + LATENCY - SLOT;
+
+  // G operations (tag bits 2:0)
+  localparam logic [2:0] OP_VEC1 = 3'd0;
+  localparam logic [2:0] OP_VEC2 = 3'd1;
+  localparam logic [2:0] OP_PHI = 3'd2;
+  localparam logic [2:0] OP_REAL = 3'd4;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    LOADED,
+    RUN,
+    DRAIN,
+    DONE
+  } stream_state_t;
+
+  // Pivot tables: (p, q) and the two other indices j in ascending order
+  function automatic logic [1:0] pivot_p(input logic [2:0] pivot);
+    case (pivot)
+      3'd3, 3'd4: return 2'd1;
+      3'd5: return 2'd2;
+      default: return 2'd0;
+    endcase
+  endfunction
+
+  function automatic logic [1:0] pivot_q(input logic [2:0] pivot);
+    case (pivot)
+      3'd0: return 2'd1;
+      3'd1, 3'd3: return 2'd2;
+      default: return 2'd3;
+    endcase
+  endfunction
+
+  function automatic logic [1:0] pivot_j(input logic [2:0] pivot, input logic second);
+    case (pivot)
+      3'd0: return second ? 2'd3 : 2'd2;
+      3'd1: return second ? 2'd3 : 2'd1;
+      3'd2: return second ? 2'd2 : 2'd1;
+      3'd3: return second ? 2'd3 : 2'd0;
+      3'd4: return second ? 2'd2 : 2'd0;
+      default: return second ? 2'd1 : 2'd0;
+    endcase
+  endfunction
+
+  // Word of the real part of G[a][b] above the diagonal; the imaginary part follows it
+  function automatic logic [3:0] entry_word(input logic [1:0] a, input logic [1:0] b);
+    logic [1:0] low;
+    logic [1:0] high;
+    low = (a < b) ? a : b;
+    high = (a < b) ? b : a;
+    case ({low, high})
+      4'b00_01: return 4'd4;
+      4'b00_10: return 4'd6;
+      4'b00_11: return 4'd8;
+      4'b01_10: return 4'd10;
+      4'b01_11: return 4'd12;
+      default: return 4'd14;
+    endcase
+  endfunction
+
+  // Tone state: control on the free clock, data on the lane clock
+  logic gated_clk;
+  logic gate_enable;
+
+  stream_state_t state [2];
+  logic [2:0]    pivot [2];
+  logic [1:0]    sweep [2];
+  logic [6:0]    stream_tone [2];
+  word_t         g_word [2][16];
+  word_t         v_word [2][32];
+
+  logic          load_full;
+  logic [6:0]    load_tone;
+  word_t         load_word [16];
+
+  logic [5:0]    slot_time;
+  logic          older;
+
+  // Slot time of each stream
+  logic [5:0] stream_time [2];
+
+  assign stream_time[0] = slot_time;
+  assign stream_time[1] = (slot_time >= 6'(HALF)) ? slot_time - 6'(HALF) : slot_time + 6'(HALF);
+
+  // Handing over a finished tone, the older stream first
+  logic [1:0] hand_over;
+  logic       lane_idle;
+
+  assign lane_idle = (state[0] == IDLE) && (state[1] == IDLE);
+
+  always_comb begin
+    hand_over = 2'b00;
+    if (!res_valid) begin
+      if (state[0] == DONE && (state[1] != DONE || !older)) begin
+        hand_over[0] = 1'b1;
+      end else if (state[1] == DONE) begin
+        hand_over[1] = 1'b1;
+      end
+    end
+  end
+
+  // Taking a tone from the load buffer into a free stream
+  logic [1:0] free;
+  logic [1:0] take;
+  logic       take_any;
+  logic       take_stream;
+
+  always_comb begin
+    free[0] = (state[0] == IDLE) || hand_over[0];
+    free[1] = (state[1] == IDLE) || hand_over[1];
+    if (lane_idle || (free[0] && !free[1])) begin
+      take_stream = 1'b0;
+    end else if (free[1] && !free[0]) begin
+      take_stream = 1'b1;
+    end else begin
+      take_stream = (slot_time < 6'(HALF));
+    end
+    take_any = load_full && (free != 2'b00);
+    take[0] = take_any && !take_stream;
+    take[1] = take_any && take_stream;
+  end
+
+  // Slot counter, parked at 0 while the lane is idle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_time <= '0;
+    end else if (lane_idle || slot_time == 6'(SLOT - 1)) begin
+      slot_time <= '0;
+    end else begin
+      slot_time <= slot_time + 6'd1;
+    end
+  end
+
+  // Stream sequencing
+  for (genvar s = 0; s < 2; s++) begin : stream_sequence
+    logic slot_end;
+
+    assign slot_end = (stream_time[s] == 6'(SLOT - 1));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        state[s] <= IDLE;
+        pivot[s] <= '0;
+        sweep[s] <= '0;
+      end else if (take[s]) begin
+        state[s] <= (slot_end || lane_idle) ? RUN : LOADED;
+        pivot[s] <= '0;
+        sweep[s] <= '0;
+      end else if (hand_over[s]) begin
+        state[s] <= IDLE;
+      end else begin
+        case (state[s])
+          LOADED: begin
+            if (slot_end) begin
+              state[s] <= RUN;
+            end
+          end
+          RUN: begin
+            if (slot_end) begin
+              if (pivot[s] == 3'd5) begin
+                pivot[s] <= '0;
+                sweep[s] <= sweep[s] + 2'd1;
+                if (sweep[s] == 2'd3) begin
+                  state[s] <= DRAIN;
+                end
+              end else begin
+                pivot[s] <= pivot[s] + 3'd1;
+              end
+            end
+          end
+          DRAIN: begin
+            if (stream_time[s] == 6'(T_LAST_WRITE)) begin
+              state[s] <= DONE;
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  // Load buffer flag, age order and result handshake
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_full <= 1'b0;
+      older <= 1'b0;
+      res_valid <= 1'b0;
+      credit <= 1'b0;
+    end else begin
+      load_full <= g_valid || (load_full && !take_any);
+      if (take_any) begin
+        if (state[!take_stream] != IDLE && !hand_over[!take_stream]) begin
+          older <= !take_stream;
+        end else begin
+          older <= take_stream;
+        end
+      end
+      if (hand_over != 2'b00) begin
+        res_valid <= 1'b1;
+      end else if (res_take) begin
+        res_valid <= 1'b0;
+      end
+      credit <= (hand_over != 2'b00);
+    end
+  end
+
+  // Lane clock gate: open while a tone arrives, waits or is worked on
+  assign gate_enable = g_valid || load_full || !lane_idle;
+
+  txbf_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
+  // G CORDIC issue: find the stream and operation of this cycle
+  logic       g_issue;
+  logic       g_stream;
+  logic [2:0] g_op;
+  logic [2:0] g_pivot;
+
+  always_comb begin
+    g_issue = 1'b0;
+    g_stream = 1'b0;
+    g_op = OP_VEC1;
+    for (int s = 0; s < 2; s++) begin
+      if (state[s] == RUN) begin
+        case (int'(stream_time[s]))
+          T_VEC1: begin
+            g_issue = 1'b1;
+            g_stream = 1'(s);
+            g_op = OP_VEC1;
+          end
+          T_VEC2: begin
+            g_issue = 1'b1;
+            g_stream = 1'(s);
+            g_op = OP_VEC2;
+          end
+          T_G_PHI, T_G_PHI + 1: begin
+            g_issue = 1'b1;
+            g_stream = 1'(s);
+            g_op = OP_PHI | 3'(int'(stream_time[s]) - T_G_PHI);
+          end
+          T_G_REAL, T_G_REAL + 1, T_G_REAL + 2, T_G_REAL + 3: begin
+            g_issue = 1'b1;
+            g_stream = 1'(s);
+            g_op = OP_REAL | 3'(int'(stream_time[s]) - T_G_REAL);
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+    g_pivot = pivot[g_stream];
+  end
+
+  // G CORDIC operands
+  angle_t     phi;
+  angle_t     minus_phi;
+  angle_t     minus_theta;
+  logic signed [WORD_W:0] diag_sum;
+  word_t      phi_turned [2][2];
+
+  logic [1:0] g_p;
+  logic [1:0] g_q;
+  logic [1:0] g_j;
+  logic [3:0] g_read_a;
+  logic [3:0] g_read_b;
+  logic       g_negate_a;
+  logic       g_negate_b;
+  word_t      g_a;
+  word_t      g_b;
+  word_t      g_a_signed;
+  word_t      g_b_signed;
+
+  logic       g_in_vectoring;
+  word_t      g_in_x;
+  word_t      g_in_y;
+  angle_t     g_in_z;
+
+  logic       g_out_valid;
+  word_t      g_out_x;
+  word_t      g_out_y;
+  angle_t     g_out_z;
+  logic [6:0] g_out_tag;
+
+  always_comb begin
+    g_p = pivot_p(g_pivot);
+    g_q = pivot_q(g_pivot);
+    g_j = pivot_j(g_pivot, g_op[1]);
+    g_read_a = entry_word(g_p, g_q);
+    g_read_b = entry_word(g_p, g_q) | 4'd1;
+    g_negate_a = 1'b0;
+    g_negate_b = 1'b0;
+    case (g_op)
+      OP_VEC2: begin
+        g_read_a = {2'b00, g_p};
+        g_read_b = {2'b00, g_q};
+      end
+      OP_PHI, OP_PHI | 3'd1: begin
+        g_j = pivot_j(g_pivot, g_op[0]);
+        g_read_a = entry_word(g_q, g_j);
+        g_read_b = entry_word(g_q, g_j) | 4'd1;
+        g_negate_b = (g_q > g_j);
+      end
+      OP_REAL, OP_REAL | 3'd1, OP_REAL | 3'd2, OP_REAL | 3'd3: begin
+        g_read_a = entry_word(g_p, g_j) | {3'b000, g_op[0]};
+        g_negate_a = g_op[0] && (g_p > g_j);
+      end
+      default: begin
+      end
+    endcase
+    g_a = g_word[g_stream][g_read_a];
+    g_b = g_word[g_stream][g_read_b];
+    g_a_signed = g_negate_a ? -g_a : g_a;
+    g_b_signed = g_negate_b ? -g_b : g_b;
+
+    g_in_vectoring = 1'b0;
+    g_in_x = g_a_signed;
+    g_in_y = g_b_signed;
+    g_in_z = '0;
+    case (g_op)
+      OP_VEC1: begin
+        g_in_vectoring = 1'b1;
+      end
+      OP_VEC2: begin
+        g_in_vectoring = 1'b1;
+        g_in_x = g_a - g_b;
+        g_in_y = g_out_x <<< 1;
+      end
+      OP_PHI, OP_PHI | 3'd1: begin
+        g_in_z = phi;
+      end
+      default: begin
+        g_in_y = phi_turned[g_op[1]][g_op[0]];
+        g_in_z = minus_theta;
+      end
+    endcase
+  end
+
+  txbf_cordic #(.TAG_W(7)) u_cordic_g (
+    .clk          (gated_clk),
+    .rst_n        (rst_n),
+    .in_valid     (g_issue),
+    .in_vectoring (g_in_vectoring),
+    .in_x         (g_in_x),
+    .in_y         (g_in_y),
+    .in_z         (g_in_z),
+    .in_tag       ({g_stream, g_pivot, g_op}),
+    .out_valid    (g_out_valid),
+    .out_x        (g_out_x),
+    .out_y        (g_out_y),
+    .out_z        (g_out_z),
+    .out_tag      (g_out_tag)
+  );
+
+  // G CORDIC results: two write ports into the stream's G
+  logic       gw_stream;
+  logic [2:0] gw_op;
+  logic [2:0] gw_pivot;
+  logic [1:0] gw_p;
+  logic [1:0] gw_q;
+  logic [1:0] gw_j;
+  logic       gw_enable;
+  logic [3:0] gw_x_index;
+  logic [3:0] gw_y_index;
+  word_t      gw_x_data;
+  word_t      gw_y_data;
+  logic signed [WORD_W+1:0] diag_high;
+  logic signed [WORD_W+1:0] diag_low;
+
+  always_comb begin
+    gw_stream = g_out_tag[6];
+    gw_pivot = g_out_tag[5:3];
+    gw_op = g_out_tag[2:0];
+    gw_p = pivot_p(gw_pivot);
+    gw_q = pivot_q(gw_pivot);
+    gw_j = pivot_j(gw_pivot, gw_op[1]);
+    diag_high = diag_sum + g_out_x;
+    diag_low = diag_sum - g_out_x;
+    gw_enable = g_out_valid && (gw_op != OP_PHI) && (gw_op != (OP_PHI | 3'd1));
+    gw_x_index = entry_word(gw_p, gw_j) | {3'b000, gw_op[0]};
+    gw_y_index = entry_word(gw_q, gw_j) | {3'b000, gw_op[0]};
+    gw_x_data = g_out_x;
+    gw_y_data = g_out_y;
+    case (gw_op)
+      OP_VEC1: begin
+        gw_x_index = entry_word(gw_p, gw_q);
+        gw_y_index = entry_word(gw_p, gw_q) | 4'd1;
+        gw_x_data = '0;
+        gw_y_data = '0;
+      end
+      OP_VEC2: begin
+        gw_x_index = {2'b00, gw_p};
+        gw_y_index = {2'b00, gw_q};
+        gw_x_data = diag_high[WORD_W:1];
+        gw_y_data = diag_low[WORD_W:1];
+      end
+      default: begin
+        if (gw_op[0] && gw_p > gw_j) begin
+          gw_x_data = -g_out_x;
+        end
+        if (gw_op[0] && gw_q > gw_j) begin
+          gw_y_data = -g_out_y;
+        end
+      end
+    endcase
+  end
+
+  // Rotation temporaries, shared by the streams because their lifetimes never overlap
+  word_t w_turned [4][2];
+
+  always_ff @(posedge gated_clk) begin
+    if (g_issue && g_op == OP_VEC2) begin
+      diag_sum <= g_a + g_b;
+    end
+    if (g_out_valid && g_out_tag[2:0] == OP_VEC1) begin
+      phi <= g_out_z;
+      minus_phi <= -g_out_z;
+    end
+    if (g_out_valid && g_out_tag[2:0] == OP_VEC2) begin
+      minus_theta <= -{g_out_z[15], g_out_z[15:1]};
+    end
+    if (g_out_valid && g_out_tag[2:1] == OP_PHI[2:1]) begin
+      phi_turned[g_out_tag[0]][0] <= g_out_x;
+      phi_turned[g_out_tag[0]][1] <= g_out_y;
+    end
+  end
+
+  // V CORDIC issue
+  logic       v_issue;
+  logic       v_stream;
+  logic [3:0] v_op;
+  logic [2:0] v_pivot;
+
+  always_comb begin
+    v_issue = 1'b0;
+    v_stream = 1'b0;
+    v_op = '0;
+    for (int s = 0; s < 2; s++) begin
+      if (state[s] == RUN) begin
+        if (int'(stream_time[s]) >= T_V_PHI && int'(stream_time[s]) < T_V_PHI + 4) begin
+          v_issue = 1'b1;
+          v_stream = 1'(s);
+          v_op = 4'(int'(stream_time[s]) - T_V_PHI);
+        end
+        if (int'(stream_time[s]) >= T_V_REAL && int'(stream_time[s]) < T_V_REAL + 8) begin
+          v_issue = 1'b1;
+          v_stream = 1'(s);
+          v_op = 4'b1000 | 4'(int'(stream_time[s]) - T_V_REAL);
+        end
+      end
+    end
+    v_pivot = pivot[v_stream];
+  end
+
+  // V CORDIC operands: V[r][q] turned by -phi, then (V[r][p], w) turned by -theta
+  logic [1:0] v_p;
+  logic [1:0] v_q;
+  logic [1:0] v_row;
+  logic       v_part;
+  logic [4:0] v_read_a;
+  logic [4:0] v_read_b;
+  word_t      v_in_x;
+  word_t      v_in_y;
+  angle_t     v_in_z;
+
+  logic       v_out_valid;
+  word_t      v_out_x;
+  word_t      v_out_y;
+  angle_t     v_out_z;
+  logic [7:0] v_out_tag;
+
+  always_comb begin
+    v_p = pivot_p(v_pivot);
+    v_q = pivot_q(v_pivot);
+    v_row = v_op[3] ? v_op[2:1] : v_op[1:0];
+    v_part = v_op[3] && v_op[0];
+    v_read_a = v_op[3] ? {v_p, v_row, v_part} : {v_q, v_row, 1'b0};
+    v_read_b = {v_q, v_row, 1'b1};
+    v_in_x = v_word[v_stream][v_read_a];
+    if (!v_op[3]) begin
+      v_in_y = v_word[v_stream][v_read_b];
+      v_in_z = minus_phi;
+    end else if (v_op[2:0] == 3'd0) begin
+      // Row 0 real part: w arrives from the CORDIC in this very cycle
+      v_in_y = v_out_x;
+      v_in_z = minus_theta;
+    end else begin
+      v_in_y = w_turned[v_row][v_part];
+      v_in_z = minus_theta;
+    end
+  end
+
+  txbf_cordic #(.TAG_W(8)) u_cordic_v (
+    .clk          (gated_clk),
+    .rst_n        (rst_n),
+    .in_valid     (v_issue),
+    .in_vectoring (1'b0),
+    .in_x         (v_in_x),
+    .in_y         (v_in_y),
+    .in_z         (v_in_z),
+    .in_tag       ({v_stream, v_pivot, v_op}),
+    .out_valid    (v_out_valid),
+    .out_x        (v_out_x),
+    .out_y        (v_out_y),
+    .out_z        (v_out_z),
+    .out_tag      (v_out_tag)
+  );
+
+  // V CORDIC results
+  logic       vw_stream;
+  logic [2:0] vw_pivot;
+  logic       vw_enable;
+  logic [4:0] vw_x_index;
+  logic [4:0] vw_y_index;
+
+  always_comb begin
+    vw_stream = v_out_tag[7];
+    vw_pivot = v_out_tag[6:4];
+    vw_enable = v_out_valid && v_out_tag[3];
+    vw_x_index = {pivot_p(vw_pivot), v_out_tag[2:1], v_out_tag[0]};
+    vw_y_index = {pivot_q(vw_pivot), v_out_tag[2:1], v_out_tag[0]};
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (v_out_valid && !v_out_tag[3]) begin
+      w_turned[v_out_tag[1:0]][0] <= v_out_x;
+      w_turned[v_out_tag[1:0]][1] <= v_out_y;
+    end
+  end
+
+  // Load buffer
+  always_ff @(posedge gated_clk) begin
+    if (g_valid) begin
+      load_tone <= g_tone;
+      for (int n = 0; n < 16; n++) begin
+        load_word[n] <= g_data[WORD_W*n +: WORD_W];
+      end
+    end
+  end
+
+  // Stream G and V: loaded from the load buffer, then updated by the CORDICs
+  for (genvar s = 0; s < 2; s++) begin : stream_matrix
+    always_ff @(posedge gated_clk) begin
+      if (take[s]) begin
+        stream_tone[s] <= load_tone;
+        for (int n = 0; n < 16; n++) begin
+          g_word[s][n] <= load_word[n];
+        end
+        for (int n = 0; n < 32; n++) begin
+          v_word[s][n] <= ((n % 2 == 0) && (n / 8 == (n / 2) % 4)) ? ONE : '0;
+        end
+      end else begin
+        for (int n = 0; n < 16; n++) begin
+          if (gw_enable && gw_stream == 1'(s) && gw_x_index == 4'(n)) begin
+            g_word[s][n] <= gw_x_data;
+          end else if (gw_enable && gw_stream == 1'(s) && gw_y_index == 4'(n)) begin
+            g_word[s][n] <= gw_y_data;
+          end
+        end
+        for (int n = 0; n < 32; n++) begin
+          if (vw_enable && vw_stream == 1'(s) && vw_x_index == 5'(n)) begin
+            v_word[s][n] <= v_out_x;
+          end else if (vw_enable && vw_stream == 1'(s) && vw_y_index == 5'(n)) begin
+            v_word[s][n] <= v_out_y;
+          end
+        end
+      end
+    end
+  end
+
+  // Result buffer: eigenvalues, then V column by column
+  always_ff @(posedge gated_clk) begin
+    if (hand_over != 2'b00) begin
+      res_tone <= stream_tone[hand_over[1]];
+      for (int n = 0; n < 4; n++) begin
+        res_data[WORD_W*n +: WORD_W] <= g_word[hand_over[1]][n];
+      end
+      for (int n = 0; n < 32; n++) begin
+        res_data[WORD_W*(n+4) +: WORD_W] <= v_word[hand_over[1]][n];
+      end
+    end
+  end
+
 endmodule

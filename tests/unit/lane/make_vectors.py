@@ -59,6 +59,94 @@ def write_cordic(path, rng, count):
     return len(lines)
 
 
+# Lane tones
+
+def checked_cordic(vectoring, x, y, z):
+    """The model's CORDIC, refusing operands that an 18-bit port cannot carry."""
+    for value in (x, y):
+        if not -(1 << (arith.WORD_W - 1)) <= value < (1 << (arith.WORD_W - 1)):
+            raise ValueError(f"CORDIC operand {value} outside {arith.WORD_W} bits")
+    return MODEL_CORDIC(vectoring, x, y, z)
+
+
+MODEL_CORDIC = arith.cordic
+arith.cordic = checked_cordic
+
+
+def solve(words):
+    """arith.jacobi() with every stored word held to the lane word."""
+    diag, upper = arith.unpack_gram(words)
+    v = [[(arith.ONE if r == c else 0, 0) for c in range(4)] for r in range(4)]
+    for _ in range(arith.SWEEPS):
+        for p, q in arith.PIVOTS:
+            arith.jacobi_rotation(diag, upper, v, p, q)
+            stored = diag + [part for pair in upper.values() for part in pair]
+            stored += [part for row in v for element in row for part in element]
+            if any(arith.wrap(value, arith.WORD_W) != value for value in stored):
+                raise ValueError("a stored word leaves the lane word")
+    result = arith.pack_result(diag, v)
+    if result != arith.pack_result(*arith.jacobi(words)):
+        raise ValueError("checked run differs from arith.jacobi")
+    return result
+
+
+def sample(value):
+    high = (1 << (arith.SAMPLE_W - 1)) - 1
+    return max(-high - 1, min(high, int(round(value))))
+
+
+def rayleigh(rng, sigma):
+    return [[(sample(rng.gauss(0, sigma)), sample(rng.gauss(0, sigma))) for _ in range(4)] for _ in range(4)]
+
+
+def full_scale(rng):
+    high = (1 << (arith.SAMPLE_W - 1)) - 1
+    return [[(rng.choice([-high - 1, high]), rng.choice([-high - 1, high])) for _ in range(4)] for _ in range(4)]
+
+
+def equal_elements(element):
+    return [[element for _ in range(4)] for _ in range(4)]
+
+
+def lane_tones(rng):
+    """(label, gap, take delay, wait, channel) for each tone, in the order the bench sends them.
+
+    gap: least cycles after the previous tone; take delay: cycles from res_valid to res_take;
+    wait: send only after every earlier result was taken.
+    """
+    zero = [[(0, 0)] * 4 for _ in range(4)]
+    tones = []
+    tones.append(("zero tone alone", 0, 0, True, zero))
+    tones.append(("equal elements alone", 0, 0, True, equal_elements((2047, 0))))
+    tones.append(("equal elements, full scale", 4, 0, True, equal_elements((-2048, -2048))))
+    tones.append(("equal elements, small", 4, 0, False, equal_elements((3, -5))))
+    for n in range(4):
+        tones.append(("full scale", 4, 0, False, full_scale(rng)))
+    for sigma in (700.0, 300.0, 40.0, 4.0, 1.0):
+        for n in range(3):
+            tones.append((f"Rayleigh sigma {sigma:g}", 4, 0, False, rayleigh(rng, sigma)))
+    # Result buffer held full, so that a finished stream waits
+    tones.append(("held result", 4, 700, True, rayleigh(rng, 500.0)))
+    tones.append(("after held result", 4, 300, False, rayleigh(rng, 500.0)))
+    tones.append(("after held result", 4, 0, False, rayleigh(rng, 500.0)))
+    tones.append(("odd tone alone", 0, 0, True, rayleigh(rng, 200.0)))
+    # Sustained run for the tone interval
+    for n in range(12):
+        tones.append(("sustained", 4, 0, False, rayleigh(rng, rng.choice([900.0, 400.0, 60.0]))))
+    return tones
+
+
+def write_lane(path, rng):
+    lines = []
+    for number, (label, gap, delay, wait, channel) in enumerate(lane_tones(rng)):
+        words = arith.gram(channel)
+        result = solve(words)
+        lines.append(" ".join([f"{number % 114:d}", str(gap), str(delay), str(int(wait))]
+                              + [word_hex(w) for w in words] + [word_hex(w) for w in result]))
+    path.write_text("\n".join(lines) + "\n")
+    return len(lines)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("out", type=pathlib.Path, help="folder for the vector files")
@@ -69,6 +157,8 @@ def main():
     rng = random.Random(args.seed)
     count = write_cordic(args.out / "cordic.vec", rng, args.cordic_count)
     print(f"wrote {count} CORDIC operations to {args.out / 'cordic.vec'}")
+    count = write_lane(args.out / "lane.vec", rng)
+    print(f"wrote {count} tones to {args.out / 'lane.vec'}")
 
 
 if __name__ == "__main__":

@@ -5,7 +5,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${LANE_BUILD:-$root/build/lane}
 threads=${THREADS:-3}
-benches=${*:-cordic}
+benches=${*:-cordic lane}
 mkdir -p "$out"
 
 # Write vectors from the model
@@ -16,6 +16,8 @@ status=0
 for bench in $benches; do
   case $bench in
     cordic) sources=("$root/rtl/txbf_cordic.sv") ;;
+    lane) sources=("$root/rtl/txbf_pkg.sv" "$root/rtl/txbf_cordic.sv" "$root/rtl/txbf_clock_gate.sv"
+                   "$root/tests/unit/lane/sky130_fd_sc_hd__sdlclkp_4.sv" "$root/rtl/txbf_lane.sv") ;;
     *) echo "lane tests: unknown bench $bench"; exit 2 ;;
   esac
 
