@@ -257,7 +257,6 @@ class Block:
         self.tick_div = None
         self.age_limit = None
         self.slots = [Slot() for _ in range(4)]
-        self.ready = None
 
     def finish(self):
         for request in self.active():
