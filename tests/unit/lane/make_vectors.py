@@ -108,40 +108,55 @@ def equal_elements(element):
     return [[element for _ in range(4)] for _ in range(4)]
 
 
+SEND_FREE = 0
+SEND_ALONE = 1
+SEND_AFTER_RESET = 2
+
+
 def lane_tones(rng):
-    """(label, gap, take delay, wait, channel) for each tone, in the order the bench sends them.
+    """(label, gap, take delay, send, channel) for each tone, in the order the bench sends them.
 
     gap: least cycles after the previous tone; take delay: cycles from res_valid to res_take;
-    wait: send only after every earlier result was taken.
+    send: SEND_ALONE waits until every earlier result was taken, SEND_AFTER_RESET resets the
+    lane gap cycles after the previous tone and sends in the first cycle after the release.
     """
     zero = [[(0, 0)] * 4 for _ in range(4)]
     tones = []
-    tones.append(("zero tone alone", 0, 0, True, zero))
-    tones.append(("equal elements alone", 0, 0, True, equal_elements((2047, 0))))
-    tones.append(("equal elements, full scale", 4, 0, True, equal_elements((-2048, -2048))))
-    tones.append(("equal elements, small", 4, 0, False, equal_elements((3, -5))))
+    tones.append(("zero tone alone", 0, 0, SEND_ALONE, zero))
+    tones.append(("equal elements alone", 0, 0, SEND_ALONE, equal_elements((2047, 0))))
+    tones.append(("equal elements, full scale", 4, 0, SEND_ALONE, equal_elements((-2048, -2048))))
+    tones.append(("equal elements, small", 4, 0, SEND_FREE, equal_elements((3, -5))))
     for n in range(4):
-        tones.append(("full scale", 4, 0, False, full_scale(rng)))
+        tones.append(("full scale", 4, 0, SEND_FREE, full_scale(rng)))
     for sigma in (700.0, 300.0, 40.0, 4.0, 1.0):
         for n in range(3):
-            tones.append((f"Rayleigh sigma {sigma:g}", 4, 0, False, rayleigh(rng, sigma)))
+            tones.append((f"Rayleigh sigma {sigma:g}", 4, 0, SEND_FREE, rayleigh(rng, sigma)))
+
     # Result buffer held full, so that a finished stream waits
-    tones.append(("held result", 4, 700, True, rayleigh(rng, 500.0)))
-    tones.append(("after held result", 4, 300, False, rayleigh(rng, 500.0)))
-    tones.append(("after held result", 4, 0, False, rayleigh(rng, 500.0)))
-    tones.append(("odd tone alone", 0, 0, True, rayleigh(rng, 200.0)))
+    tones.append(("held result", 4, 700, SEND_ALONE, rayleigh(rng, 500.0)))
+    tones.append(("after held result", 4, 300, SEND_FREE, rayleigh(rng, 500.0)))
+    tones.append(("after held result", 4, 0, SEND_FREE, rayleigh(rng, 500.0)))
+    tones.append(("odd tone alone", 0, 0, SEND_ALONE, rayleigh(rng, 200.0)))
+
+    # Resets with both streams and the load buffer busy, then with a result held
+    for n in range(3):
+        tones.append(("before reset", 4, 0, SEND_ALONE if n == 0 else SEND_FREE, rayleigh(rng, 600.0)))
+    tones.append(("first after reset", 500, 0, SEND_AFTER_RESET, rayleigh(rng, 600.0)))
+    tones.append(("held at reset", 4, 5000, SEND_ALONE, rayleigh(rng, 600.0)))
+    tones.append(("first after reset", 900, 0, SEND_AFTER_RESET, rayleigh(rng, 600.0)))
+
     # Sustained run for the tone interval
     for n in range(12):
-        tones.append(("sustained", 4, 0, False, rayleigh(rng, rng.choice([900.0, 400.0, 60.0]))))
+        tones.append(("sustained", 4, 0, SEND_FREE, rayleigh(rng, rng.choice([900.0, 400.0, 60.0]))))
     return tones
 
 
 def write_lane(path, rng):
     lines = []
-    for number, (label, gap, delay, wait, channel) in enumerate(lane_tones(rng)):
+    for number, (label, gap, delay, send, channel) in enumerate(lane_tones(rng)):
         words = arith.gram(channel)
         result = solve(words)
-        lines.append(" ".join([f"{number % 114:d}", str(gap), str(delay), str(int(wait))]
+        lines.append(" ".join([f"{number % 114:d}", str(gap), str(delay), str(send)]
                               + [word_hex(w) for w in words] + [word_hex(w) for w in result]))
     path.write_text("\n".join(lines) + "\n")
     return len(lines)

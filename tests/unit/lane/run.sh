@@ -29,15 +29,20 @@ for bench in $benches; do
     "${sources[@]}" "$root/tests/unit/lane/txbf_${bench}_tb.sv" > "$out/${bench}_build.log" 2>&1 \
     || { echo "lane tests: build of $bench failed, see $out/${bench}_build.log"; exit 1; }
 
-  # Run it
-  echo "lane tests: running txbf_${bench}_tb"
-  if "$out/obj_$bench/Vtxbf_${bench}_tb" "+vectors=$out/vec/$bench.vec" > "$out/$bench.log" 2>&1 \
-      && grep -q "PASS" "$out/$bench.log"; then
-    grep -E "FIGURE|PASS" "$out/$bench.log"
-  else
-    tail -20 "$out/$bench.log"
-    echo "lane tests: $bench FAILED"
-    status=1
-  fi
+  # Run it, the lane also with its clock gate held open
+  runs=("")
+  [ "$bench" = lane ] && runs=("" "+test_enable")
+  for plusarg in "${runs[@]}"; do
+    name=$bench${plusarg:+_open}
+    echo "lane tests: running txbf_${bench}_tb $plusarg"
+    if "$out/obj_$bench/Vtxbf_${bench}_tb" "+vectors=$out/vec/$bench.vec" $plusarg > "$out/$name.log" 2>&1 \
+        && grep -q "PASS" "$out/$name.log"; then
+      grep -E "FIGURE|PASS" "$out/$name.log"
+    else
+      tail -20 "$out/$name.log"
+      echo "lane tests: $name FAILED"
+      status=1
+    fi
+  done
 done
 exit $status

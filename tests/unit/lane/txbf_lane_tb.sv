@@ -6,6 +6,11 @@ module txbf_lane_tb;
   localparam int MAX_TONES = 256;
   localparam int CREDITS = 3;
 
+  // Ways a tone is sent (vector field 4)
+  localparam int SEND_FREE = 0;
+  localparam int SEND_ALONE = 1;
+  localparam int SEND_AFTER_RESET = 2;
+
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic test_enable = 1'b0;
@@ -26,7 +31,7 @@ module txbf_lane_tb;
   int          tone_number [MAX_TONES];
   int          tone_gap [MAX_TONES];
   int          tone_delay [MAX_TONES];
-  int          tone_wait [MAX_TONES];
+  int          tone_send [MAX_TONES];
   logic [GRAM_W-1:0]   tone_gram [MAX_TONES];
   logic [RESULT_W-1:0] tone_result [MAX_TONES];
   int tones = 0;
@@ -45,11 +50,11 @@ module txbf_lane_tb;
     end
     while (tones < MAX_TONES) begin
       fields = $fscanf(file, "%d %d %d %d", tone_number[tones], tone_gap[tones], tone_delay[tones],
-                       tone_wait[tones]);
+                       tone_send[tones]);
       if (fields <= 0) begin
         break;
       end
-      if (fields != 4) begin
+      if (fields != 4 || tone_send[tones] > SEND_AFTER_RESET) begin
         $fatal(1, "unparsed line %0d in %s", tones + 1, path);
       end
       for (int n = 0; n < 16; n++) begin
@@ -70,18 +75,23 @@ module txbf_lane_tb;
     if (tones == 0) begin
       $fatal(1, "no tones in %s", path);
     end
-    $display("read %0d tones", tones);
+    if ($test$plusargs("test_enable")) begin
+      test_enable = 1'b1;
+    end
+    $display("read %0d tones, test_enable %0d", tones, test_enable);
   end
 
   // Cycle count and credit bookkeeping
   longint cycle = 0;
   longint sent_cycle [MAX_TONES];
   longint result_cycle [MAX_TONES];
+  bit     compared [MAX_TONES];
   int credits = CREDITS;
   int sent = 0;
   int received = 0;
   int errors = 0;
-  bit sending_done = 1'b0;
+  longint gate_open_cycles = 0;
+  longint wait_cycles = 0;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
@@ -98,6 +108,11 @@ module txbf_lane_tb;
         $error("credit returned beyond %0d", CREDITS);
         errors++;
       end
+      gate_open_cycles += longint'(dut.gate_enable);
+      wait_cycles += longint'(res_valid && (dut.state[0] == dut.DONE || dut.state[1] == dut.DONE));
+    end else if (credit || res_valid) begin
+      $error("credit or res_valid during reset");
+      errors++;
     end
   end
 
@@ -118,17 +133,40 @@ module txbf_lane_tb;
     #1ns;
   endtask
 
+  // Reset in mid-traffic: tones in the lane are lost, and the next one arrives in the
+  // first cycle after the release
+  task automatic reset_lane(input int next);
+    #2ns;
+    rst_n = 1'b0;
+    $display("cycle %0d: reset with %0d tones in the lane", cycle, sent - received);
+    repeat (3) next_cycle();
+    credits = CREDITS;
+    sent = next;
+    received = next;
+    send_valid = 1'b1;
+    send_tone = 7'(tone_number[next]);
+    send_data = tone_gram[next];
+    next_cycle();
+    send_valid = 1'b0;
+    send_data = 'x;
+    rst_n = 1'b1;
+  endtask
+
   initial begin
     repeat (4) next_cycle();
     rst_n = 1'b1;
     repeat (3) next_cycle();
     for (int n = 0; n < tones; n++) begin
-      if (tone_wait[n] != 0) begin
+      if (tone_send[n] == SEND_ALONE) begin
         while (received < n) begin
           next_cycle();
         end
       end
       repeat (tone_gap[n] > 1 ? tone_gap[n] - 1 : 0) next_cycle();
+      if (tone_send[n] == SEND_AFTER_RESET) begin
+        reset_lane(n);
+        continue;
+      end
       while (credits == 0 || g_valid) begin
         next_cycle();
       end
@@ -139,7 +177,6 @@ module txbf_lane_tb;
       send_valid = 1'b0;
       send_data = 'x;
     end
-    sending_done = 1'b1;
   end
 
   // Take results, late where the vectors say so, and compare in order
@@ -147,9 +184,12 @@ module txbf_lane_tb;
 
   always @(posedge clk) begin
     res_take <= 1'b0;
-    if (rst_n && res_valid && !res_take) begin
+    if (!rst_n) begin
+      hold = 0;
+    end else if (res_valid && !res_take) begin
       if (hold == 0) begin
         result_cycle[received] = cycle;
+        compared[received] = 1'b1;
         if (received >= sent) begin
           $error("result with no tone outstanding");
           errors++;
@@ -188,18 +228,25 @@ module txbf_lane_tb;
     least_latency = 1 << 30;
     most_latency = 0;
     for (int n = 0; n < tones; n++) begin
-      if (tone_wait[n] != 0) begin
+      if (tone_send[n] == SEND_ALONE && compared[n]) begin
         latency = result_cycle[n] - sent_cycle[n];
         least_latency = latency < least_latency ? latency : least_latency;
         most_latency = latency > most_latency ? latency : most_latency;
       end
     end
+
     // The two streams finish half a slot apart, so average over whole pairs
     first_sustained = tones - 9;
     interval = (result_cycle[tones - 1] - result_cycle[first_sustained]) / (tones - 1 - first_sustained);
     $display("FIGURE lane_latency_min %0d", least_latency);
     $display("FIGURE lane_latency_max %0d", most_latency);
     $display("FIGURE lane_tone_interval %0d", interval);
+    $display("FIGURE lane_result_wait_cycles %0d", wait_cycles);
+    $display("FIGURE lane_gate_open_percent %0d", gate_open_cycles * 100 / cycle);
+    if (wait_cycles == 0) begin
+      $error("no stream ever waited for the result buffer");
+      errors++;
+    end
     if (credits != CREDITS) begin
       $error("%0d credits at the end, not %0d", credits, CREDITS);
       errors++;
