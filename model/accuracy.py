@@ -215,6 +215,28 @@ def describe(name, results):
     return lines
 
 
+def summary(collected, monitor):
+    random = collected["realistic"] + collected["full"]
+    everything = random + collected["equal"]
+    principal = [r["columns"][0]["rounded"]["sine"] for r in random]
+    separated = [c["rounded"]["sine"] for r in random for c in r["columns"] if c["gap"] > GAP]
+    eigenvalue = max(c["eigenvalue"] for r in everything for c in r["columns"])
+    inversions = sum(any(r["columns"][k]["unrounded"]["rayleigh"] - r["columns"][k + 1]["unrounded"]["rayleigh"]
+                         < -ORDER_TOLERANCE for k in range(3)) for r in everything)
+    clamps = sum(monitor.clamps.values())
+    flat = max(r["columns"][0]["rounded"]["vector"] for r in collected["equal"])
+    equal = "exactly" if flat < 1e-6 else f"within a vector error of {flat:.1e}"
+    return [
+        f"Summary: after 10-bit rounding the principal column is within a sine error of "
+        f"{np.percentile(principal, 99):.1e} (99%) and {max(principal):.1e} (max) of double precision over "
+        f"{len(random)} Rayleigh tones, every column with an eigenvalue gap over {GAP:.0%} of the trace within "
+        f"{max(separated):.1e}, and every eigenvalue within {eigenvalue:.1e} of the trace. {inversions} tones "
+        f"have columns out of order by more than {ORDER_TOLERANCE:.0e} of the trace. The equal-element channel "
+        f"gives the flat principal column {equal}. {clamps} saturations occurred, the largest lane word was "
+        f"{monitor.lane_peak} of {(1 << 17) - 1}, and the CORDIC needed {monitor.cordic_peak.bit_length() + 1} "
+        f"bits inside."]
+
+
 def describe_ranges(monitor):
     clamps = ", ".join(f"{bits}-bit {count}" for bits, count in sorted(monitor.clamps.items())) or "none"
     return [
@@ -261,6 +283,7 @@ def main():
              "where element 3 is small. The order check takes the Rayleigh quotient of each model column "
              "against the reference Gram matrix. In the equal set the three null columns have no defined order.",
              ""]
+    lines += summary(collected, monitor) + [""]
     for name in ("realistic", "full", "equal"):
         lines += describe(name, collected[name]) + [""]
     lines += describe_ranges(monitor)

@@ -40,6 +40,7 @@ class Slot:
         self.rows = 0
         self.complete = False
         self.completed_at = None    # (cycle, ticks, slack) at completion
+        self.stamp = None           # time base at completion, nominal
 
     @property
     def tones(self):
@@ -180,6 +181,7 @@ class Block:
                 slot.open = False
                 slot.complete = True
                 slot.completed_at = (cycle, self.ticks, self.slack)
+                slot.stamp = int(self.ticks) & 0xFFFF
 
         # Check a request that the row's cycle accepts after the row is counted
         if event.request:
