@@ -30,7 +30,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=backpressure +seed=1", "+test=bw20", "+test=reload",
+                 "+test=slots", "+test=age", "+test=collide", "+test=resets"]
   },
   "spec": "doc/specification.rst",
   "model": "model/txbf_model/__init__.py",
