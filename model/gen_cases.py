@@ -46,7 +46,7 @@ def cal_events(table, addresses):
 
 def case_workload(rng):
     table = channels.random_phase_table(rng)
-    special = {17: channels.equal(), 50: channels.zero(), 83: channels.full_scale(rng)}
+    special = {17: channels.equal(), 50: channels.zero(), 83: channels.full_scale(rng), 101: channels.equal()}
     set_unity(table, 17)
     station = {tone: special.get(tone) or channels.rayleigh(rng) for tone in range(114)}
     events = registers() + [vec.cfg(0, bw40=True)]
@@ -243,7 +243,7 @@ def generate(folder, names=None):
         total += size
         codes = ", ".join(vec.STATUS_NAMES[vec.decode_status(s)["code"]] for s in statuses)
         print(f"{name:16s} {len(events):5d} events {len(beats):5d} beats {model.cycle:7d} cycles  "
-              f"{size // 1024:3d} KiB  {codes}", flush=True)
+              f"{model.saturated:2d} saturated  {size // 1024:3d} KiB  {codes}", flush=True)
     print(f"total {total // 1024} KiB")
     return total
 

@@ -1,4 +1,4 @@
-"""Proustite-TXBF reference model."""
+"""Proustite-TXBF reference model"""
 
 from . import arith, block, channels, schedule, vectors
 

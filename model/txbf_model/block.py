@@ -1,4 +1,4 @@
-"""Transaction-level model of the whole block, bit-exact in data."""
+"""Transaction-level block model"""
 
 from functools import lru_cache
 

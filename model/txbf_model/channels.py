@@ -1,4 +1,4 @@
-"""Channels and calibration tables for vectors and studies."""
+"""Channels and calibration tables"""
 
 import math
 

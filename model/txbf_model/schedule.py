@@ -1,4 +1,4 @@
-"""Station schedule, cycle by cycle, from the unit latencies."""
+"""Station schedule"""
 
 from dataclasses import dataclass, replace
 

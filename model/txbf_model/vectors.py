@@ -1,4 +1,4 @@
-"""Test vector files: events, expected beats and statuses."""
+"""Test vector files"""
 
 import os
 
