@@ -42,7 +42,8 @@ def main():
     limit = schedule.STATION_LIMIT
     verdict = "within" if plan.cycles <= limit else "over"
     print(f"station_cycles {plan.cycles}, {verdict} the limit of {limit}")
-    print(f"largest output latency within the limit: {schedule.output_budget(latencies)}")
+    budget = schedule.output_budget(latencies)
+    print(f"largest output latency within the limit: {'none' if budget is None else budget}")
 
     print()
     print("slot  station_cycles (LANES 3, 114 tones)")

@@ -182,14 +182,22 @@ def table(latencies=PLANNED, lane_counts=(1, 2, 3, 4), tone_counts=(114, 56)):
 
 
 def output_budget(latencies=PLANNED, lanes=3, tones=114, limit=STATION_LIMIT):
-    """Largest output latency that keeps station_cycles within the limit."""
-    best = None
-    for output in range(0, 200):
-        if station(tones, lanes, latencies.with_values(output=output)).cycles <= limit:
-            best = output
+    """Largest output latency that keeps station_cycles within the limit, or None."""
+    def fits(output):
+        return station(tones, lanes, latencies.with_values(output=output)).cycles <= limit
+
+    if not fits(0):
+        return None
+    low, high = 0, 1
+    while fits(high):
+        low, high = high, high * 2
+    while high - low > 1:
+        middle = (low + high) // 2
+        if fits(middle):
+            low = middle
         else:
-            break
-    return best
+            high = middle
+    return low
 
 
 def slot_needed(latencies=PLANNED, lanes=3, tones=114, limit=STATION_LIMIT):
