@@ -19,7 +19,7 @@ module txbf_cordic #(
   output logic [TAG_W-1:0]   out_tag
 );
 
-  // Two guard bits and headroom for the gain of 1.65 on a vector of length sqrt(2)
+  // Two guard bits, and headroom for the gain of 1.65 on a vector of length sqrt(2)
   localparam int WIDE = 22;
   localparam int PAIRS = 6;
 
@@ -36,7 +36,7 @@ module txbf_cordic #(
     logic [15:0] z;
   } point_t;
 
-  // One iteration, i = 0 to 13
+  // Step one iteration, i = 0 to 13
   function automatic point_t iterate(input logic vectoring, input point_t in, input int i);
     point_t out;
     logic up;
@@ -53,12 +53,12 @@ module txbf_cordic #(
     return out;
   endfunction
 
-  // Full adder on three vectors
+  // Add three vectors bit by bit, carry part
   function automatic wide_t carry_of(input wide_t a, input wide_t b, input wide_t c);
     return ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
-  // Input registers
+  // Register the operation
   logic             valid_in;
   logic             vectoring_in;
   logic [TAG_W-1:0] tag_in;
@@ -82,7 +82,7 @@ module txbf_cordic #(
     z_in <= in_z;
   end
 
-  // Pre-rotation into the right half plane, then iteration 0
+  // Turn into the right half plane
   wide_t  x_start;
   wide_t  y_start;
   point_t turned;
@@ -97,7 +97,7 @@ module txbf_cordic #(
     turned.z = {z_in[15] ^ flip, z_in[14:0]};
   end
 
-  // Iteration pipeline: stage 0 holds iteration 0, stage k iterations 2k-1 and 2k
+  // Iterate: stage 0 runs iteration 0, stage k iterations 2k-1 and 2k
   logic             valid_pipe [PAIRS+1];
   logic             vectoring_pipe [PAIRS+1];
   logic [TAG_W-1:0] tag_pipe [PAIRS+1];
@@ -137,7 +137,7 @@ module txbf_cordic #(
     end
   end
 
-  // Last iteration and the first two carry-save levels of the inverse gain
+  // Run the last iteration and start the inverse gain in carry-save form
   // x/K + 2 = x/2 + x/8 + ~(x/64) + ~(x/512) + ~(x/8192) + 5, the 5 taking the three
   // complements to negations and adding the rounding half of round(x, 2).
   point_t last;
@@ -200,7 +200,7 @@ module txbf_cordic #(
     y_part[2] <= y_carry_b;
   end
 
-  // Final sum, guard bits off and saturation to 18 bits
+  // Add up, drop the guard bits and saturate
   wide_t x_total;
   wide_t y_total;
   logic signed [17:0] x_result;

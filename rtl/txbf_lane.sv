@@ -19,13 +19,13 @@ module txbf_lane
   typedef logic signed [WORD_W-1:0] word_t;
   typedef logic [ANGLE_W-1:0] angle_t;
 
-  // Slot of one rotation and the CORDIC latency it is built on
+  // Size the slot from the CORDIC latency, which must equal LATENCY of txbf_cordic
   localparam int LATENCY = 10;
   localparam int SLOT = 3 * LATENCY + 6;
   localparam int HALF = SLOT / 2;
   localparam word_t ONE = word_t'(1 << 16);
 
-  // Issue times within a slot. With SLOT = 36 and the second stream HALF later, the
+  // Place the operations within a slot. With SLOT = 36 and the second stream HALF later, the
   // two streams never meet on either CORDIC, and every write of a rotation lands
   // before the next rotation reads it.
   localparam int T_VEC1 = 0;
@@ -36,7 +36,7 @@ module txbf_lane
   localparam int T_V_REAL = 2 * LATENCY + 1;
   localparam int T_LAST_WRITE = T_V_REAL + 7 + LATENCY - SLOT;
 
-  // G operations (tag bits 2:0)
+  // Name the G operations (tag bits 2:0)
   localparam logic [2:0] OP_VEC1 = 3'd0;
   localparam logic [2:0] OP_VEC2 = 3'd1;
   localparam logic [2:0] OP_PHI = 3'd2;
@@ -50,7 +50,7 @@ module txbf_lane
     DONE
   } stream_state_t;
 
-  // Pivot tables: (p, q) and the two other indices j in ascending order
+  // Look up (p, q) and the two other indices j, in ascending order
   function automatic logic [1:0] pivot_p(input logic [2:0] pivot);
     case (pivot)
       3'd3, 3'd4: return 2'd1;
@@ -78,7 +78,7 @@ module txbf_lane
     endcase
   endfunction
 
-  // Word of the real part of G[a][b] above the diagonal; the imaginary part follows it
+  // Find the word of Re G[a][b] above the diagonal, with Im in the next word
   function automatic logic [3:0] entry_word(input logic [1:0] a, input logic [1:0] b);
     logic [1:0] low;
     logic [1:0] high;
@@ -94,7 +94,7 @@ module txbf_lane
     endcase
   endfunction
 
-  // Tone state: control on the free clock, data on the lane clock
+  // Hold control on the free clock and data on the lane clock
   logic gated_clk;
   logic gate_enable;
 
@@ -112,13 +112,13 @@ module txbf_lane
   logic [5:0]    slot_time;
   logic          older;
 
-  // Slot time of each stream
+  // Offset the second stream by half a slot
   logic [5:0] stream_time [2];
 
   assign stream_time[0] = slot_time;
   assign stream_time[1] = (slot_time >= 6'(HALF)) ? slot_time - 6'(HALF) : slot_time + 6'(HALF);
 
-  // Handing over a finished tone, the older stream first
+  // Hand over a finished tone, the older stream first
   logic [1:0] hand_over;
   logic       lane_idle;
 
@@ -135,7 +135,7 @@ module txbf_lane
     end
   end
 
-  // Taking a tone from the load buffer into a free stream
+  // Move a tone from the load buffer into a free stream, the one whose slot comes first
   logic [1:0] free;
   logic [1:0] take;
   logic       take_any;
@@ -156,7 +156,7 @@ module txbf_lane
     take[1] = take_any && take_stream;
   end
 
-  // Slot counter, parked at 0 while the lane is idle
+  // Count the slot, parked at 0 while the lane is idle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_time <= '0;
@@ -167,7 +167,7 @@ module txbf_lane
     end
   end
 
-  // Stream sequencing
+  // Step each stream through its rotations
   for (genvar s = 0; s < 2; s++) begin : stream_sequence
     logic slot_end;
 
@@ -216,7 +216,7 @@ module txbf_lane
     end
   end
 
-  // Load buffer flag, age order and result handshake
+  // Track the load buffer, the older stream and the result handshake
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_full <= 1'b0;
@@ -241,7 +241,7 @@ module txbf_lane
     end
   end
 
-  // Lane clock gate: open while a tone arrives, waits or is worked on
+  // Gate the lane clock, open while a tone arrives, waits or is worked on
   assign gate_enable = g_valid || load_full || !lane_idle;
 
   txbf_clock_gate u_gate (
@@ -251,7 +251,7 @@ module txbf_lane
     .gated_clk   (gated_clk)
   );
 
-  // G CORDIC issue: find the stream and operation of this cycle
+  // Find the stream and G operation of this cycle
   logic       g_issue;
   logic       g_stream;
   logic [2:0] g_op;
@@ -292,7 +292,7 @@ module txbf_lane
     g_pivot = pivot[g_stream];
   end
 
-  // G CORDIC operands
+  // Select the G operands
   angle_t     phi;
   angle_t     minus_phi;
   angle_t     minus_theta;
@@ -392,7 +392,7 @@ module txbf_lane
     .out_tag      (g_out_tag)
   );
 
-  // G CORDIC results: two write ports into the stream's G
+  // Write G results through two ports
   logic       gw_stream;
   logic [2:0] gw_op;
   logic [2:0] gw_pivot;
@@ -445,7 +445,8 @@ module txbf_lane
     endcase
   end
 
-  // Rotation temporaries, shared by the streams because their lifetimes never overlap
+  // Keep the angles and turned entries of a rotation. The streams share these registers,
+  // because one stream's lifetimes end before the other's begin.
   word_t w_turned [4][2];
 
   always_ff @(posedge gated_clk) begin
@@ -465,7 +466,7 @@ module txbf_lane
     end
   end
 
-  // V CORDIC issue
+  // Find the stream and V operation of this cycle
   logic       v_issue;
   logic       v_stream;
   logic [3:0] v_op;
@@ -492,7 +493,7 @@ module txbf_lane
     v_pivot = pivot[v_stream];
   end
 
-  // V CORDIC operands: V[r][q] turned by -phi, then (V[r][p], w) turned by -theta
+  // Select the V operands: V[r][q] turned by -phi, then (V[r][p], w) turned by -theta
   logic [1:0] v_p;
   logic [1:0] v_q;
   logic [1:0] v_row;
@@ -521,7 +522,7 @@ module txbf_lane
       v_in_y = v_word[v_stream][v_read_b];
       v_in_z = minus_phi;
     end else if (v_op[2:0] == 3'd0) begin
-      // Row 0 real part: w arrives from the CORDIC in this very cycle
+      // Take w of row 0 straight from the CORDIC, which delivers it in this cycle
       v_in_y = v_out_x;
       v_in_z = minus_theta;
     end else begin
@@ -546,7 +547,7 @@ module txbf_lane
     .out_tag      (v_out_tag)
   );
 
-  // V CORDIC results
+  // Write V results
   logic       vw_stream;
   logic [2:0] vw_pivot;
   logic       vw_enable;
@@ -568,7 +569,7 @@ module txbf_lane
     end
   end
 
-  // Load buffer
+  // Fill the load buffer
   always_ff @(posedge gated_clk) begin
     if (g_valid) begin
       load_tone <= g_tone;
@@ -578,7 +579,7 @@ module txbf_lane
     end
   end
 
-  // Stream G and V: loaded from the load buffer, then updated by the CORDICs
+  // Load G and V of a stream, then update them from the CORDICs
   for (genvar s = 0; s < 2; s++) begin : stream_matrix
     always_ff @(posedge gated_clk) begin
       if (take[s]) begin
@@ -608,7 +609,7 @@ module txbf_lane
     end
   end
 
-  // Result buffer: eigenvalues, then V column by column
+  // Fill the result buffer with the eigenvalues, then V column by column
   always_ff @(posedge gated_clk) begin
     if (hand_over != 2'b00) begin
       res_tone <= stream_tone[hand_over[1]];

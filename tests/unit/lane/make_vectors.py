@@ -23,7 +23,7 @@ def angle_hex(value):
     return f"{value & ANGLE_MASK:04x}"
 
 
-# CORDIC operations
+# Write CORDIC operations
 
 def cordic_cases(rng, count):
     high = (1 << (arith.WORD_W - 1)) - 1
@@ -59,7 +59,7 @@ def write_cordic(path, rng, count):
     return len(lines)
 
 
-# Lane tones
+# Write lane tones
 
 def checked_cordic(vectoring, x, y, z):
     """The model's CORDIC, refusing operands that an 18-bit port cannot carry."""
@@ -132,20 +132,20 @@ def lane_tones(rng):
         for n in range(3):
             tones.append((f"Rayleigh sigma {sigma:g}", 4, 0, SEND_FREE, rayleigh(rng, sigma)))
 
-    # Result buffer held full, so that a finished stream waits
+    # Hold the result buffer full, so that a finished stream waits
     tones.append(("held result", 4, 700, SEND_ALONE, rayleigh(rng, 500.0)))
     tones.append(("after held result", 4, 300, SEND_FREE, rayleigh(rng, 500.0)))
     tones.append(("after held result", 4, 0, SEND_FREE, rayleigh(rng, 500.0)))
     tones.append(("odd tone alone", 0, 0, SEND_ALONE, rayleigh(rng, 200.0)))
 
-    # Resets with both streams and the load buffer busy, then with a result held
+    # Reset with both streams and the load buffer busy, then with a result held
     for n in range(3):
         tones.append(("before reset", 4, 0, SEND_ALONE if n == 0 else SEND_FREE, rayleigh(rng, 600.0)))
     tones.append(("first after reset", 500, 0, SEND_AFTER_RESET, rayleigh(rng, 600.0)))
     tones.append(("held at reset", 4, 5000, SEND_ALONE, rayleigh(rng, 600.0)))
     tones.append(("first after reset", 900, 0, SEND_AFTER_RESET, rayleigh(rng, 600.0)))
 
-    # Sustained run for the tone interval
+    # Sustain a run for the tone interval
     for n in range(12):
         tones.append(("sustained", 4, 0, SEND_FREE, rayleigh(rng, rng.choice([900.0, 400.0, 60.0]))))
     return tones

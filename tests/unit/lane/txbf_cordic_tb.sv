@@ -24,7 +24,7 @@ module txbf_cordic_tb;
 
   txbf_cordic #(.TAG_W(TAG_W)) dut (.*);
 
-  // Vectors
+  // Read the vectors
   logic        op_vectoring [MAX_OPS];
   logic [17:0] op_x [MAX_OPS];
   logic [17:0] op_y [MAX_OPS];
@@ -69,7 +69,7 @@ module txbf_cordic_tb;
     $display("read %0d operations", ops);
   end
 
-  // Issue with random gaps in the second half
+  // Issue, with random gaps in the second half
   initial begin
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
@@ -95,7 +95,7 @@ module txbf_cordic_tb;
     in_valid <= 1'b0;
   end
 
-  // Check in order, latency from the edge that samples in_valid to the one that samples out_valid
+  // Check in order, and the latency from the edge that samples in_valid to the one that samples out_valid
   always @(posedge clk) begin
     cycle = cycle + 1;
     if (in_valid) begin

@@ -6,7 +6,7 @@ module txbf_lane_tb;
   localparam int MAX_TONES = 256;
   localparam int CREDITS = 3;
 
-  // Ways a tone is sent (vector field 4)
+  // Name the ways a tone is sent (vector field 4)
   localparam int SEND_FREE = 0;
   localparam int SEND_ALONE = 1;
   localparam int SEND_AFTER_RESET = 2;
@@ -27,7 +27,7 @@ module txbf_lane_tb;
 
   txbf_lane dut (.*);
 
-  // Vectors
+  // Read the vectors
   int          tone_number [MAX_TONES];
   int          tone_gap [MAX_TONES];
   int          tone_delay [MAX_TONES];
@@ -81,7 +81,7 @@ module txbf_lane_tb;
     $display("read %0d tones, test_enable %0d", tones, test_enable);
   end
 
-  // Cycle count and credit bookkeeping
+  // Count cycles and credits
   longint cycle = 0;
   longint sent_cycle [MAX_TONES];
   longint result_cycle [MAX_TONES];
@@ -95,6 +95,10 @@ module txbf_lane_tb;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
+    if (cycle > 1 && ($isunknown({credit, res_valid}) || (res_valid && $isunknown(res_tone)))) begin
+      $error("unknown control output");
+      errors++;
+    end
     if (rst_n) begin
       if (g_valid) begin
         sent_cycle[sent] = cycle;
@@ -133,8 +137,8 @@ module txbf_lane_tb;
     #1ns;
   endtask
 
-  // Reset in mid-traffic: tones in the lane are lost, and the next one arrives in the
-  // first cycle after the release
+  // Reset in mid-traffic. The tones in the lane are lost, and the next one arrives in the
+  // first cycle after the release.
   task automatic reset_lane(input int next);
     #2ns;
     rst_n = 1'b0;
@@ -179,7 +183,7 @@ module txbf_lane_tb;
     end
   end
 
-  // Take results, late where the vectors say so, and compare in order
+  // Take results, late where the vectors say so, and compare them in order
   int hold = 0;
 
   always @(posedge clk) begin
@@ -215,7 +219,7 @@ module txbf_lane_tb;
     end
   end
 
-  // Figures and verdict
+  // Report figures and the verdict
   initial begin
     longint latency;
     longint least_latency;
