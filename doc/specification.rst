@@ -296,15 +296,24 @@ Schedule
 
 The next rotation of a tone needs the G that this one produces, so the
 rotation loop cannot be pipelined away. A lane therefore holds two tones and
-alternates rotation slots between them: each rotation of a tone has a slot of
-P cycles, and the other tone's rotation runs half a slot later in the same
-hardware. With P = 40 a lane returns one tone every 24 x 40 / 2 = 480 cycles.
-A stream starts as soon as its tone arrives and the half-slot offset from the
-other stream allows, and never waits for a partner tone, so a lane with an
-odd share of tones finishes its last tone alone. A load buffer takes the next
-tone while both streams work, and a result buffer holds a finished tone until
-the output stage takes it. A stream that finishes while the result buffer is
-full waits.
+alternates rotation slots between them. Each lane has two CORDIC pipelines of
+10 cycles, one for the chain of G and one for the updates of V. The chain of
+one rotation (the two vectorings, then the rotations of G that the next pivot
+needs) takes 3 x 10 + 6 = 36 cycles, so each rotation of a tone has a slot of
+P = 36 cycles, and the other tone's rotation runs half a slot (18 cycles)
+later in the same hardware. The updates of V are off the loop and lag by up
+to one slot, so a stream spends one more slot after its 24th rotation before
+it hands its tone over. A lane therefore returns one tone every 25 x 36 / 2 =
+450 cycles when both streams are busy, and takes 870 cycles from a tone's
+arrival in an idle lane to its result.
+
+A stream starts as soon as its tone is in the load buffer and the half-slot
+offset from the other stream allows, and never waits for a partner tone, so a
+lane with an odd share of tones finishes its last tone alone. A load buffer
+takes the next tone while both streams work, and a result buffer holds a
+finished tone until the output stage takes it. A stream that finishes while
+the result buffer is full waits, and the request unit sends a lane a tone only
+while it has room for it.
 
 Output stage
 ------------
