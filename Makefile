@@ -1,0 +1,113 @@
+# Proustite-TXBF build
+
+SHELL = /bin/bash
+.SHELLFLAGS = -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD ?= build/txbf
+PYTHON ?= python3
+export SDC ?= constraints/txbf_func.sdc
+export LANES ?= 3
+
+include flow/settings.mk
+include tools/tools.mk
+
+SYNTH_V = $(BUILD)/synth/synth.v
+SCAN_INSERT ?= flow/scan_insert.tcl
+SCAN_STITCH ?= flow/scan_stitch.tcl
+export SCAN_CHAIN_FILE = $(BUILD)/scan_stitch/chains.txt
+export SRAM_VIEW = $(BUILD)/kit/sram.lib
+
+.PHONY: all floorplan pdn place report ci check clean-layout FORCE
+all: report
+
+floorplan: $(BUILD)/floorplan/floorplan.odb
+pdn: $(BUILD)/pdn/pdn.odb
+place: $(BUILD)/detail_place/detail_place.odb
+report: $(BUILD)/report/done
+
+# Content stamps
+# A stage reruns when the hash of its inputs, settings and the stage before it
+# changes. The stamp is rewritten only then, so make sees no newer date otherwise.
+STAMP_VARS = BUILD SDC LANES STEERING_THIRD THREADS SEED ROUTER
+stamp = mkdir -p $(@D) && { sha256sum $(1); echo "$(foreach v,$(STAMP_VARS),$(v)=$($(v)))"; } \
+	| sha256sum > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@D) has new inputs"; fi
+
+# Run one router stage, with its log and its run time
+route = start=$$(date +%s); echo "flow: $(1) started"; \
+	STAGE_IN=$(2) STAGE_OUT=$@ $(ROUTER) -exit $(3) > $(@D)/$(1).log 2>&1 \
+	|| { tail -30 $(@D)/$(1).log; echo "flow: $(1) failed, log in $(@D)/$(1).log"; exit 1; }; \
+	echo $$(( $$(date +%s) - start )) > $(@D)/seconds; echo "flow: $(1) done in $$(cat $(@D)/seconds) s"
+
+# SRAM view without the pin slew limit that no cell meets
+$(SRAM_VIEW): $(SRAM_LIB_KIT) flow/settings.mk
+	mkdir -p $(@D)
+	sed -e '/max_transition *: *0.04 *;/d' $< > $@
+
+# Floorplan: outline, macros, rows, taps, pins, channels and corridor
+$(BUILD)/floorplan/stamp: $(SYNTH_V) FORCE
+	@$(call stamp,$(SYNTH_V) $(SDC) flow/settings.mk flow/load.tcl flow/floorplan.tcl flow/plan_floorplan.py flow/place_pins.py flow/phy_boundary.txt)
+
+$(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/stamp $(SRAM_VIEW)
+	$(PYTHON) flow/plan_floorplan.py --netlist $(SYNTH_V) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
+	  --tcl $(@D)/plan.tcl --json $(@D)/plan.json | tee $(@D)/plan.log
+	$(PYTHON) flow/place_pins.py --netlist $(SYNTH_V) --plan $(@D)/plan.json \
+	  --boundary flow/phy_boundary.txt --tcl $(@D)/pins.tcl | tee $(@D)/pins.log
+	@PLAN_TCL=$(@D)/plan.tcl PINS_TCL=$(@D)/pins.tcl; export PLAN_TCL PINS_TCL; \
+	$(call route,floorplan,$(SYNTH_V),flow/floorplan.tcl)
+
+# Power grid
+$(BUILD)/pdn/stamp: $(BUILD)/floorplan/floorplan.odb FORCE
+	@$(call stamp,$(BUILD)/floorplan/stamp flow/pdn.tcl)
+
+$(BUILD)/pdn/pdn.odb: $(BUILD)/pdn/stamp
+	@$(call route,pdn,$(BUILD)/floorplan/floorplan.odb,flow/pdn.tcl)
+
+# Scan flops
+$(BUILD)/scan_insert/stamp: $(BUILD)/pdn/pdn.odb FORCE
+	@$(call stamp,$(BUILD)/pdn/stamp flow/run_script.tcl $(SCAN_INSERT))
+
+$(BUILD)/scan_insert/scan_insert.odb: $(BUILD)/scan_insert/stamp
+	@export STEP_SCRIPT=$(SCAN_INSERT); $(call route,scan_insert,$(BUILD)/pdn/pdn.odb,flow/run_script.tcl)
+
+# Global placement
+$(BUILD)/global_place/stamp: $(BUILD)/scan_insert/scan_insert.odb FORCE
+	@$(call stamp,$(BUILD)/scan_insert/stamp flow/global_place.tcl)
+
+$(BUILD)/global_place/global_place.odb: $(BUILD)/global_place/stamp
+	@export PLAN_TCL=$(BUILD)/floorplan/plan.tcl; \
+	$(call route,global_place,$(BUILD)/scan_insert/scan_insert.odb,flow/global_place.tcl)
+
+# Scan chains by location
+$(BUILD)/scan_stitch/stamp: $(BUILD)/global_place/global_place.odb FORCE
+	@$(call stamp,$(BUILD)/global_place/stamp flow/run_script.tcl $(SCAN_STITCH))
+
+$(BUILD)/scan_stitch/scan_stitch.odb: $(BUILD)/scan_stitch/stamp
+	@export STEP_SCRIPT=$(SCAN_STITCH); $(call route,scan_stitch,$(BUILD)/global_place/global_place.odb,flow/run_script.tcl)
+
+# Spare cells and detailed placement
+$(BUILD)/detail_place/stamp: $(BUILD)/scan_stitch/scan_stitch.odb FORCE
+	@$(call stamp,$(BUILD)/scan_stitch/stamp flow/detail_place.tcl)
+
+$(BUILD)/detail_place/detail_place.odb: $(BUILD)/detail_place/stamp
+	@export PLAN_TCL=$(BUILD)/floorplan/plan.tcl; \
+	$(call route,detail_place,$(BUILD)/scan_stitch/scan_stitch.odb,flow/detail_place.tcl)
+
+# Placed timing, layout picture and figures
+$(BUILD)/report/stamp: $(BUILD)/detail_place/detail_place.odb FORCE
+	@$(call stamp,$(BUILD)/detail_place/stamp flow/report.tcl flow/picture.tcl)
+
+$(BUILD)/report/done: $(BUILD)/report/stamp
+	@$(call route,report,$(BUILD)/detail_place/detail_place.odb,flow/report.tcl)
+	QT_QPA_PLATFORM=offscreen DEF=$(@D)/placed.def IMAGE=$(@D)/placed.png \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1 \
+	  || { tail -20 $(@D)/picture.log; exit 1; }
+	@echo "flow: picture in $(@D)/placed.png"
+	@touch $@
+
+FORCE:
+
+clean-layout:
+	rm -rf $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan_insert $(BUILD)/global_place \
+	  $(BUILD)/scan_stitch $(BUILD)/detail_place $(BUILD)/report

@@ -1,0 +1,57 @@
+# Detailed placement
+
+source [file dirname [info script]]/load.tcl
+source $::env(PLAN_TCL)
+set_routing_layers -signal $::env(SIGNAL_LAYERS)
+
+# Buffer the ports and repair slew, capacitance and fanout
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# Seed the corridor with spare cells, their inputs tied low
+lassign $corridor_box x0 y0 x1 y1
+set tie [[ord::get_db] findMaster $::env(TIE_CELL)]
+set group 0
+for {set y [expr {$y0 + $::env(SPARE_PITCH) / 2.0}]} {$y < $y1} {set y [expr {$y + $::env(SPARE_PITCH)}]} {
+  set low [odb::dbNet_create $block spare_tie_$group]
+  set tie_inst [odb::dbInst_create $block $tie spare_tie_$group]
+  [$tie_inst findITerm LO] connect $low
+  set cells [list $tie_inst]
+  set index 0
+  foreach master_name $::env(SPARE_CELLS) {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] spare_${group}_$index]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $low
+      }
+    }
+    lappend cells $inst
+    incr index
+  }
+  set x [expr {round(($x0 + 2) * $dbu)}]
+  foreach inst $cells {
+    $inst setLocation $x [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+  }
+  incr group
+}
+puts "place: $group spare groups in the corridor"
+
+# Legalize, with room beside the tie cells
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+detailed_placement
+optimize_mirroring
+
+# Drop the density caps of the corridor and the read channels once the cells are
+# legal, because the placement check counts the fixed taps under them as faults
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+check_placement -verbose
+
+write_db $::env(STAGE_OUT)

@@ -1,0 +1,71 @@
+# Layout settings for txbf
+
+# Kit
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
+export TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+export CELL_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+export RC_FILE = $(PLATFORM_DIR)/setRC.tcl
+export SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+export SRAM_LEF = $(SRAM_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+export SLOW_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_LIB_KIT = $(SRAM_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+export SITE = unithd
+export TAP_CELL = sky130_fd_sc_hd__tapvpwrvgnd_1
+export TIE_CELL = sky130_fd_sc_hd__conb_1
+export DONT_USE = sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__dlclkp_*
+
+# Router runs
+export THREADS = 4
+export SEED = 1
+
+# Outline
+# The die is 1.6 times as tall as it is wide, with the west edge the long one.
+export DIE_ASPECT = 1.6
+export DIE_AREA_LIMIT = 7.0
+export CELL_UTIL = 0.55
+# Planned cell area in um2, used while the netlist holds less
+export PLANNED_CELL_AREA = 900000
+export CORE_MARGIN = 10
+
+# Macro field
+export MACRO_HALO = 5
+export MACRO_GRID_HALO = 2
+export CHANNEL_EAST = 20
+export CHANNEL_MIDDLE = 20
+export CHANNEL_READ = 60
+export CHANNEL_WRITE = 40
+export CHANNEL_OUTER = 30
+export CAL_GAP = 40
+export INGEST_BAND = 40
+
+# Corridor for the steering output
+# The 83 steering nets with 30% spare need 108 vertical tracks. Met2 (0.46 um
+# pitch) gives 2.17 tracks per um and met4 (0.92 um) 1.09. A met4 strap with its
+# spacing takes 2.2 um in every 27.2 um, and the rails' vias and the spare cells'
+# pins take about a quarter of met2, which leaves 1.63 + 1.00 = 2.63 tracks per
+# um. 108 / 2.63 = 41 um, rounded up to 96 sites (44.16 um).
+export CORRIDOR_NETS = 83
+export CORRIDOR_WIDTH = 44.16
+export CORRIDOR_DENSITY = 20
+export SPARE_CELLS = sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2
+export SPARE_PITCH = 60
+
+# Pins
+export PIN_LAYER_WEST = met3
+export PIN_LAYER_NORTH = met2
+export STEERING_THIRD = south
+
+# Power grid
+export RAIL_WIDTH = 0.48
+export STRAP4_WIDTH = 1.6
+export STRAP4_PITCH = 27.2
+export STRAP5_WIDTH = 1.6
+export STRAP5_PITCH = 27.2
+
+# Placement
+export PLACE_DENSITY = 0.62
+export PLACE_REGIONS = 0
+export SIGNAL_LAYERS = met1-met4
+
+# Pictures
+export IMAGE_RESOLUTION = 2.0
