@@ -13,6 +13,7 @@ class Latencies:
     slot: int = 40            # rotation slot P of one stream
     rotations: int = 24
     lane_finish: int = 1      # last rotation end to res_valid
+    drain_slots: int = 0      # slots from the last rotation end to the earliest next start of the stream
     credits: int = 3          # tones a lane can hold: load buffer and two streams
     credit_return: int = 1    # credit pulse to the next read it allows
     output: int = 8           # res_take to the first beat on st_valid
@@ -23,8 +24,13 @@ class Latencies:
         return replace(self, **values)
 
 
-# Planned values; set these to the RTL's own as the units land
+# Planned values of the specification
 PLANNED = Latencies()
+
+# Values of the units that have landed; the others stay planned. The lane takes
+# 870 cycles from g_valid to res_valid for a tone alone and starts its next tone
+# in that stream one slot after the last rotation, for its last V updates.
+RTL = PLANNED.with_values(gram=8, slot=36, lane_load=1, lane_finish=5, drain_slots=1, credit_return=5)
 
 STATION_LIMIT = 18300
 
@@ -57,6 +63,11 @@ class _Stream:
         self.tone = None
         self.start = None
         self.end = None
+        self.busy_until = 0
+
+    def holds_phase(self, cycle):
+        """Rotating, waiting to rotate or draining its last updates."""
+        return self.tone is not None and self.end > cycle or self.busy_until > cycle
 
 
 def station(tones, lanes, latencies=PLANNED, ready=None, limit=10_000_000):
@@ -142,6 +153,7 @@ def station(tones, lanes, latencies=PLANNED, ready=None, limit=10_000_000):
                 finish[stream.tone] = cycle
                 returns.append((cycle + lat.credit_return, lane))
                 stream.tone = None
+                stream.busy_until = stream.end + lat.drain_slots * lat.slot
             for index, stream in enumerate(streams[lane]):
                 if stream.tone is not None or not load[lane]:
                     continue
@@ -150,9 +162,9 @@ def station(tones, lanes, latencies=PLANNED, ready=None, limit=10_000_000):
                     continue
                 load[lane].pop(0)
                 other = streams[lane][1 - index]
-                begin = cycle
-                if other.tone is not None and other.end > cycle:
-                    begin += (other.start + half - cycle) % lat.slot
+                begin = max(cycle, stream.busy_until)
+                if other.holds_phase(cycle):
+                    begin += (other.start + half - begin) % lat.slot
                 stream.tone = tone
                 stream.start = begin
                 stream.end = begin + lat.rotations * lat.slot

@@ -12,6 +12,16 @@ class ScheduleTest(unittest.TestCase):
         print(f"\nstation_cycles at 114 tones, LANES = 3: {cycles}")
         self.assertLessEqual(cycles, schedule.STATION_LIMIT)
 
+    def test_landed_units_within_limit(self):
+        cycles = schedule.station(114, 3, schedule.RTL).cycles
+        print(f"\nstation_cycles with the landed units' latencies: {cycles}")
+        self.assertLessEqual(cycles, schedule.STATION_LIMIT)
+
+    def test_drain_slot_delays_each_stream(self):
+        drained = schedule.PLANNED.with_values(drain_slots=1)
+        extra = schedule.station(114, 3, drained).cycles - schedule.station(114, 3).cycles
+        self.assertEqual(extra, 18 * schedule.PLANNED.slot)
+
     def test_reads_keep_their_rules(self):
         for lanes in (1, 2, 3, 4):
             plan = schedule.station(114, lanes)
@@ -20,8 +30,8 @@ class ScheduleTest(unittest.TestCase):
             self.assertGreaterEqual(min(gaps), schedule.PLANNED.read_gap)
 
     def test_lane_holds_at_most_three_tones(self):
-        for lanes in (1, 3, 4):
-            plan = schedule.station(114, lanes)
+        for lanes, latencies in ((1, schedule.PLANNED), (3, schedule.PLANNED), (4, schedule.PLANNED), (3, schedule.RTL)):
+            plan = schedule.station(114, lanes, latencies)
             for tone in range(114):
                 lane = tone % lanes
                 held = [t for t in range(tone) if t % lanes == lane and plan.finish[t] > plan.read[tone]]
