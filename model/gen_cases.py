@@ -11,8 +11,8 @@ from txbf_model import block, channels, schedule, vectors as vec
 
 COMMAND = "python3 model/gen_cases.py tests/cases"
 SEED = 20261220
-VARIANTS = [(1, schedule.PLANNED), (2, schedule.PLANNED), (4, schedule.PLANNED),
-            (3, schedule.PLANNED.with_values(slot=30, gram=12, output=30))]
+VARIANTS = [(1, schedule.PLANNED), (2, schedule.PLANNED), (4, schedule.PLANNED), (1, schedule.RTL),
+            (3, schedule.RTL), (4, schedule.RTL), (3, schedule.PLANNED.with_values(slot=30, gram=12, output=30))]
 
 
 def sounding(slot, tones, rows_of, tones_order=None):
