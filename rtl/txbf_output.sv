@@ -420,14 +420,21 @@ module txbf_output
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (!st_valid || st_ready) begin
+  // Reset the port beat and load it only with a real beat, so that st_data is never unknown
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      main_beat <= '0;
+    end else if (!st_valid || st_ready) begin
       if (spare_valid) begin
         main_beat <= spare;
-      end else begin
+      end else if (fifo_pop) begin
         main_beat <= fifo[read_pointer];
       end
-    end else if (fifo_pop) begin
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (st_valid && !st_ready && fifo_pop) begin
       spare <= fifo[read_pointer];
     end
   end

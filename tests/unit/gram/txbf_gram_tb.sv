@@ -92,6 +92,9 @@ module txbf_gram_tb;
   always @(negedge clk) begin
     cycle++;
     if (rst_n) begin
+      if ($isunknown(g_valid) || (g_valid != '0 && $isunknown({g_tone, g_data}))) begin
+        fail("unknown value on an output");
+      end
       if (g_valid != '0) begin
         if ($countones(g_valid) != 1) begin
           fail($sformatf("g_valid %b is not one-hot", g_valid));

@@ -134,6 +134,11 @@ module txbf_output_tb #(
       end
       held = 1'b0;
     end else begin
+      // No unknown value on the ports after reset
+      if ($isunknown({st_valid, st_last, st_data, station_done, res_take})) begin
+        fail("unknown value on an output");
+      end
+
       // Lane handshake
       if ($countones(res_take) > 1) begin
         fail($sformatf("res_take %b takes several lanes", res_take));
