@@ -34,6 +34,55 @@ module txbf_tb;
   localparam logic [11:0] ADDR_TICK_DIV = 12'h010;
   localparam logic [11:0] ADDR_AGE_LIMIT = 12'h014;
   localparam logic [11:0] ADDR_CAL = 12'h800;
+  localparam logic [15:0] RESET_TICK_DIV = 16'd0;
+  localparam logic [15:0] RESET_AGE_LIMIT = 16'hffff;
+  localparam logic [11:0] ADDR_SENTINEL = ADDR_SLOT_CFG;
+  localparam logic [31:0] SENTINEL_VALUE = 32'h0000_0003;
+  localparam logic [31:0] SENTINEL_RESET = 32'h0000_0000;
+  localparam logic [31:0] SENTINEL_MASK = 32'h0000_0003;
+  localparam int REGISTER_COUNT = 3;
+  localparam logic [31:0] WALK_PATTERNS [4] = '{32'hffff_ffff, 32'h0000_0000, 32'h5555_5555, 32'haaaa_aaaa};
+  localparam logic [11:0] UNMAPPED [3] = '{12'h0fc, 12'h400, 12'h7fc};
+  localparam int READ_ONLY_WRITE_RESULT = 1;
+
+  function automatic logic [11:0] register_address(int index);
+    case (index)
+      0: return ADDR_SLOT_CFG;
+      1: return ADDR_TICK_DIV;
+      default: return ADDR_AGE_LIMIT;
+    endcase
+  endfunction
+
+  function automatic string register_name(int index);
+    case (index)
+      0: return "SLOT_CFG";
+      1: return "TICK_DIV";
+      default: return "AGE_LIMIT";
+    endcase
+  endfunction
+
+  function automatic logic [31:0] register_reset(int index);
+    case (index)
+      0: return 32'h0;
+      1: return {16'b0, RESET_TICK_DIV};
+      default: return {16'b0, RESET_AGE_LIMIT};
+    endcase
+  endfunction
+
+  function automatic logic [31:0] register_writable(int index);
+    case (index)
+      0: return 32'h3;
+      default: return 32'hffff;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] register_mask(int index);
+    return '1;
+  endfunction
+
+  function automatic logic [31:0] register_static(int index);
+    return '1;
+  endfunction
 
   // Limits
   localparam int STATION_LIMIT = 18300;
@@ -139,13 +188,17 @@ module txbf_tb;
   endfunction
 
   function automatic void fail(string message);
+    string where = case_name.len() == 0 ? test_name : {test_name, "/", case_name};
     errors++;
-    $display("ERROR %s%s%s at cycle %0d (%0.1f ns): %s", test_name, case_name == "" ? "" : "/",
-             case_name, cycle, $realtime, message);
+    $display("ERROR %s at cycle %0d (%0.1f ns): %s", where, cycle, $realtime, message);
     if (errors >= ERROR_LIMIT) begin
       $display("stopping after %0d errors", errors);
       finish_bench();
     end
+  endfunction
+
+  function automatic string pick(bit condition, string if_true, string if_false);
+    return condition ? if_true : if_false;
   endfunction
 
   // Random numbers, independent of the simulator's generator
@@ -224,6 +277,7 @@ module txbf_tb;
   int requests_open = 0;
   longint request_edge = 0;
   longint last_beat_edge = 0;
+  longint status_edge = 0;
 
   // Accept one outstanding request's status before the next is accepted
   bit request_outstanding = 1'b0;
@@ -265,6 +319,7 @@ module txbf_tb;
   function automatic void check_status();
     status_t expected;
     statuses_accepted++;
+    status_edge = cycle;
     if (requests_open > 0) requests_open--;
     if (status_queue.size() == 0) begin
       fail($sformatf("status with none expected: slot %0d %s after %0d beats", sts_slot,
@@ -462,13 +517,18 @@ module txbf_tb;
 
   typedef enum int {APB_OK, APB_ERROR, APB_CUT} apb_result_t;
 
+  realtime apb_start_time = 0.0;
+  realtime apb_end_time = 0.0;
+
+  // A master in reset waits, and starts in the first cycle after presetn rises
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output apb_result_t result);
     int waits = 0;
     rdata = '0;
     result = APB_CUT;
     pclk_fall();
-    if (!presetn) return;
+    while (!presetn) @(negedge pclk);
+    apb_start_time = $realtime;
 
     // Setup phase
     apb_psel = 1'b1;
@@ -478,6 +538,7 @@ module txbf_tb;
     apb_pwdata = write ? wdata : random_word();
     @(negedge pclk or negedge presetn);
     if (!presetn) begin
+      apb_end_time = $realtime;
       apb_release();
       return;
     end
@@ -487,19 +548,21 @@ module txbf_tb;
     forever begin
       @(posedge pclk or negedge presetn);
       if (!presetn) begin
+        apb_end_time = $realtime;
         apb_release();
         return;
       end
       if (apb_pready === 1'b1) break;
       waits++;
       if (waits > APB_WAIT_LIMIT) begin
-        fail($sformatf("APB %s of 0x%03h: no apb_pready in %0d cycles", write ? "write" : "read", address,
+        fail($sformatf("APB %s of 0x%03h: no apb_pready in %0d cycles", pick(write, "write", "read"), address,
                        waits));
         @(negedge pclk);
         apb_release();
         return;
       end
     end
+    apb_end_time = $realtime;
     rdata = apb_prdata;
     result = apb_pslverr ? APB_ERROR : APB_OK;
     if (!write && !apb_pslverr && $isunknown(apb_prdata)) begin
@@ -771,7 +834,19 @@ module txbf_tb;
         case_request_edges.push_back(request_edge);
       end
       EVENT_SYNC: begin
-        sync_statuses($sformatf("at event %0d (SYNC)", index));
+        if (apb_traffic) begin
+          traffic_stop = 1'b0;
+          fork
+            apb_traffic_loop();
+            begin
+              sync_statuses($sformatf("at event %0d (SYNC)", index));
+              traffic_stop = 1'b1;
+            end
+          join
+          clk_fall();
+        end else begin
+          sync_statuses($sformatf("at event %0d (SYNC)", index));
+        end
       end
       EVENT_RESET: begin
         pulse_rst_n(int'(word[15:0]));
@@ -829,6 +904,439 @@ module txbf_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // APB traffic beside a station
+
+  // While a case waits for its statuses, read TICK_DIV and AGE_LIMIT back to back and cut some reads with presetn
+  bit apb_traffic = 1'b0;
+  bit traffic_stop = 1'b0;
+
+  task automatic apb_traffic_loop();
+    logic [31:0] data;
+    apb_result_t result;
+    logic [11:0] address;
+    logic [15:0] expected;
+    int count = 0;
+    int cut = 0;
+    while (!traffic_stop) begin
+      address = count % 2 == 0 ? ADDR_TICK_DIV : ADDR_AGE_LIMIT;
+      expected = count % 2 == 0 ? tick_div_value : age_limit_value;
+      if (count % 8 == 3) begin
+        fork
+          apb_access(1'b0, address, '0, data, result);
+          begin
+            repeat (1 + cut % 8) @(negedge pclk);
+            pulse_presetn(1 + cut % 4);
+          end
+        join
+        cut++;
+      end else begin
+        apb_access(1'b0, address, '0, data, result);
+      end
+      if (result == APB_ERROR) begin
+        fail($sformatf("APB read %0d of 0x%03h beside a station ended with an error", count, address));
+      end
+      if (result == APB_OK && data[15:0] !== expected) begin
+        fail($sformatf("APB read %0d of 0x%03h beside a station returned 0x%08h, expected 0x%04h", count,
+                       address, data, expected));
+      end
+      count++;
+    end
+    $display("APB traffic: %0d reads, %0d presetn pulses", count, cut);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register access
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] pattern;
+    apb_result_t result;
+    reset_both();
+
+    // Check reset values
+    $display("registers: reset values");
+    for (int index = 0; index < REGISTER_COUNT; index++) begin
+      apb_expect(register_address(index), register_reset(index), register_mask(index),
+                 {register_name(index), " after reset"});
+    end
+
+    // Write and read back every writable bit
+    $display("registers: read and write");
+    for (int index = 0; index < REGISTER_COUNT; index++) begin
+      if (register_writable(index) == 0) continue;
+      foreach (WALK_PATTERNS[n]) begin
+        pattern = WALK_PATTERNS[n];
+        apb_write(register_address(index), pattern, register_name(index));
+        apb_expect(register_address(index), pattern & register_writable(index), register_mask(index),
+                   {register_name(index), $sformatf(" after writing 0x%08h", pattern)});
+      end
+      apb_write(register_address(index), register_reset(index), register_name(index));
+    end
+
+    // Leave read-only registers unchanged by writes
+    for (int index = 0; index < REGISTER_COUNT; index++) begin
+      if (register_writable(index) != 0) continue;
+      apb_access(1'b1, register_address(index), 32'hffff_ffff, data, result);
+      if (result != READ_ONLY_WRITE_RESULT) begin
+        fail($sformatf("write to read-only %s ended with %s", register_name(index), result.name()));
+      end
+    end
+    for (int index = 0; index < REGISTER_COUNT; index++) begin
+      apb_expect(register_address(index), register_reset(index), register_static(index),
+                 {register_name(index), " after the write sweep"});
+    end
+
+    // Refuse unmapped addresses
+    $display("registers: unmapped addresses");
+    foreach (UNMAPPED[n]) begin
+      apb_access(1'b1, UNMAPPED[n], 32'h1234_5678, data, result);
+      if (result != APB_ERROR) fail($sformatf("write to unmapped 0x%03h ended with %s", UNMAPPED[n], result.name()));
+      apb_access(1'b0, UNMAPPED[n], '0, data, result);
+      if (result != APB_ERROR) fail($sformatf("read of unmapped 0x%03h ended with %s", UNMAPPED[n], result.name()));
+    end
+    for (int index = 0; index < REGISTER_COUNT; index++) begin
+      apb_expect(register_address(index), register_reset(index), register_static(index),
+                 {register_name(index), " after unmapped writes"});
+    end
+
+    // Read back the whole calibration window
+    $display("registers: calibration window");
+    for (int address = 0; address < CAL_LINES; address++) write_cal(address, cal_pattern(address));
+    for (int address = 0; address < CAL_LINES; address++) begin
+      apb_expect(ADDR_CAL + 12'(4 * address), cal_pattern(address), '1, $sformatf("calibration word %0d", address));
+    end
+
+    // Keep the table through rst_n
+    pulse_rst_n(20);
+    wait_req_ready("after rst_n");
+    wait_cycles(8);
+    for (int address = 0; address < CAL_LINES; address += 37) begin
+      apb_expect(ADDR_CAL + 12'(4 * address), cal_pattern(address), '1,
+                 $sformatf("calibration word %0d after rst_n", address));
+    end
+  endtask
+
+  function automatic logic [31:0] cal_pattern(int address);
+    logic [31:0] value = 32'(address) * 32'h9e37_79b1;
+    return value ^ {16'(address), 16'(~address)};
+  endfunction
+
+  // ------------------------------------------------------------------
+  // APB accesses cut by either reset
+
+  // Values of the two registers carry a tag in their top nibble, so that a read never passes for the other
+  function automatic logic [15:0] sweep_value(int register, int iteration);
+    return {register == 0 ? 4'ha : 4'h5, 10'(iteration), register == 0 ? 2'b01 : 2'b10};
+  endfunction
+
+  function automatic logic [11:0] sweep_address(int register);
+    return register == 0 ? ADDR_TICK_DIV : ADDR_AGE_LIMIT;
+  endfunction
+
+  function automatic logic [15:0] sweep_reset(int register);
+    return register == 0 ? RESET_TICK_DIV : RESET_AGE_LIMIT;
+  endfunction
+
+  logic [15:0] sweep_known [2];
+  logic [31:0] sentinel_known;
+  realtime sequence_ns = 0.0;
+
+  task automatic sweep_readback(output logic [15:0] values [2], input string what);
+    logic [31:0] data;
+    for (int register = 0; register < 2; register++) begin
+      apb_read(sweep_address(register), data, {what, " readback"});
+      values[register] = data[15:0];
+    end
+  endtask
+
+  // Four back-to-back accesses (write A, write B, read A, read B) with a reset pulse at a given offset
+  task automatic sweep_step(int domain, int width, int phase, int iteration);
+    logic [15:0] old_value [2];
+    logic [15:0] new_value [2];
+    logic [15:0] final_value [2];
+    logic [31:0] read_data [4];
+    logic [31:0] sentinel;
+    apb_result_t result [4];
+    realtime start_time [4];
+    realtime end_time [4];
+    realtime fall_time = 0.0;
+    realtime rise_time = 0.0;
+    realtime reset_end;
+    realtime clear_start;
+    string what;
+    int register;
+    bit allowed;
+
+    what = $sformatf("%s pulse of %0d cycles at offset %0d", pick(domain == 0, "rst_n", "presetn"), width, phase);
+    for (int r = 0; r < 2; r++) begin
+      old_value[r] = sweep_known[r];
+      new_value[r] = sweep_value(r, iteration);
+    end
+
+    pclk_fall();
+    fork
+      begin
+        for (int k = 0; k < 4; k++) begin
+          apb_access(k < 2, sweep_address(k % 2), {16'b0, new_value[k % 2]}, read_data[k], result[k]);
+          start_time[k] = apb_start_time;
+          end_time[k] = apb_end_time;
+        end
+      end
+      begin
+        if (domain == 0) begin
+          wait_cycles(phase);
+          rst_n = 1'b0;
+          fall_time = $realtime;
+          cut_requests();
+          wait_cycles(width);
+          rst_n = 1'b1;
+          rise_time = $realtime;
+        end else begin
+          repeat (phase) @(negedge pclk);
+          #1.0;
+          presetn = 1'b0;
+          fall_time = $realtime;
+          repeat (width) @(negedge pclk);
+          #1.0;
+          presetn = 1'b1;
+          rise_time = $realtime;
+        end
+      end
+    join
+
+    // Let both sides settle, then read the registers back
+    repeat (4) @(negedge pclk);
+    sweep_readback(final_value, what);
+    apb_read(ADDR_SENTINEL, sentinel, {what, " sentinel readback"});
+
+    // The clk domain counts as in reset until its synchronizer and the pclk side have seen the release
+    reset_end = domain == 0 ? rise_time + 4.0 * clk_period_ns + 3.0 * PCLK_PERIOD_NS : rise_time;
+    clear_start = fall_time + 3.0 * PCLK_PERIOD_NS;
+
+    // Judge each access by where it lies against the pulse
+    for (int k = 0; k < 4; k++) begin
+      bit overlaps = end_time[k] >= fall_time && start_time[k] <= reset_end;
+      string access = $sformatf("%s %s", pick(k < 2, "write", "read"), k % 2 == 0 ? "A" : "B");
+      if (result[k] == APB_CUT && (domain == 0 || !overlaps)) begin
+        fail($sformatf("%s: %s cut although presetn stayed high", what, access));
+      end
+      if (domain == 1 && result[k] == APB_ERROR) begin
+        fail($sformatf("%s: %s ended with an error although the clk domain was running", what, access));
+      end
+      if (!overlaps && result[k] != APB_OK) begin
+        fail($sformatf("%s: %s clear of the pulse ended with %s", what, access, result[k].name()));
+      end
+      if (domain == 0 && start_time[k] >= clear_start && start_time[k] <= rise_time && result[k] != APB_ERROR) begin
+        fail($sformatf("%s: %s started %0.1f ns into rst_n and ended with %s, not an error", what, access,
+                       start_time[k] - fall_time, result[k].name()));
+      end
+    end
+
+    // Registers: each write took effect once or not at all, and a reset after it restores the reset value
+    for (int r = 0; r < 2; r++) begin
+      if (domain == 0) begin
+        allowed = final_value[r] == sweep_reset(r) ||
+                  (final_value[r] == new_value[r] && result[r] == APB_OK && end_time[r] >= fall_time);
+      end else if (result[r] == APB_OK) begin
+        allowed = final_value[r] == new_value[r];
+      end else begin
+        allowed = final_value[r] == new_value[r] || final_value[r] == old_value[r];
+      end
+      if (!allowed) begin
+        fail($sformatf("%s: register %s holds 0x%04h after write %s (0x%04h, was 0x%04h, reset 0x%04h)", what,
+                       r == 0 ? "A" : "B", final_value[r], result[r].name(), new_value[r], old_value[r],
+                       sweep_reset(r)));
+      end
+    end
+
+    // Reads: their own register's value, never the other's
+    for (int k = 2; k < 4; k++) begin
+      logic [15:0] value = read_data[k][15:0];
+      bit clean;
+      register = k - 2;
+      if (result[k] != APB_OK) continue;
+      clean = end_time[k] < fall_time || start_time[register] > reset_end;
+      if (clean && result[register] == APB_OK) begin
+        allowed = value == new_value[register];
+      end else if (domain == 1) begin
+        allowed = value == final_value[register];
+      end else begin
+        allowed = value == new_value[register] || value == old_value[register] || value == sweep_reset(register);
+      end
+      if (!allowed) begin
+        fail($sformatf("%s: read %s returned 0x%08h (A 0x%04h to 0x%04h, B 0x%04h to 0x%04h, writes %s %s)", what,
+                       register == 0 ? "A" : "B", read_data[k], old_value[0], new_value[0], old_value[1],
+                       new_value[1], result[0].name(), result[1].name()));
+      end
+    end
+
+    // No write landed elsewhere
+    if (domain == 0) sentinel_known = SENTINEL_RESET;
+    if ((sentinel & SENTINEL_MASK) !== (sentinel_known & SENTINEL_MASK)) begin
+      fail($sformatf("%s: register at 0x%03h changed to 0x%08h, expected 0x%08h", what, ADDR_SENTINEL, sentinel,
+                     sentinel_known));
+    end
+    for (int r = 0; r < 2; r++) sweep_known[r] = final_value[r];
+  endtask
+
+  task automatic test_apb_resets();
+    logic [15:0] values [2];
+    realtime start;
+    int phases;
+    int iteration = 0;
+    reset_both();
+    watchdog_cycles = 1500000;
+
+    // Measure one undisturbed sequence
+    sweep_readback(sweep_known, "initial");
+    sentinel_known = SENTINEL_VALUE;
+    apb_write(ADDR_SENTINEL, SENTINEL_VALUE, "sentinel");
+    pclk_fall();
+    start = $realtime;
+    for (int k = 0; k < 4; k++) begin
+      logic [31:0] data;
+      apb_result_t result;
+      apb_access(k < 2, sweep_address(k % 2), {16'b0, sweep_value(k % 2, 1023)}, data, result);
+      if (result != APB_OK) fail($sformatf("undisturbed access %0d ended with %s", k, result.name()));
+    end
+    sequence_ns = $realtime - start;
+    sweep_readback(sweep_known, "undisturbed");
+    for (int r = 0; r < 2; r++) begin
+      if (sweep_known[r] != sweep_value(r, 1023)) fail($sformatf("undisturbed write %0d did not land", r));
+    end
+    $display("APB sweep: four accesses take %0.1f ns", sequence_ns);
+
+    for (int domain = 0; domain < 2; domain++) begin
+      phases = int'(sequence_ns / (domain == 0 ? clk_period_ns : PCLK_PERIOD_NS)) + 2;
+      $display("APB sweep: %s pulses of 1 to 10 cycles at %0d offsets", pick(domain == 0, "rst_n", "presetn"), phases);
+      for (int width = 1; width <= 10; width++) begin
+        for (int phase = 0; phase < phases; phase++) begin
+          sweep_step(domain, width, phase, iteration);
+          iteration++;
+        end
+      end
+    end
+    $display("APB sweep: %0d pulses", iteration);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Ports during and right after each reset
+
+  task automatic test_reset_ports();
+    logic [31:0] data;
+    apb_result_t result;
+    logic [31:0] expected_age;
+    reset_both();
+    write_tick_div(16'd111);
+    write_age_limit(16'h0123);
+
+    // Hold a request and send a start row through a long rst_n pulse
+    $display("resets: rst_n with a request, rows and APB accesses");
+    status_queue.push_back({2'd0, EMPTY, 16'd0});
+    status_queue.push_back({2'd1, EMPTY, 16'd0});
+    clk_fall();
+    rst_n = 1'b0;
+    cut_requests();
+    fork
+      request(2'd0);
+      begin
+        wait_cycles(2);
+        for (int tone = 0; tone < 3; tone++) begin
+          for (int antenna = 0; antenna < 4; antenna++) begin
+            ch_valid = 1'b1;
+            ch_slot = 2'd1;
+            ch_tone = 7'(tone);
+            ch_ant = 2'(antenna);
+            ch_row = {random_word(), random_word(), random_word()};
+            @(negedge clk);
+          end
+        end
+        drive_idle();
+      end
+      begin
+        repeat (4) @(negedge pclk);
+        apb_access(1'b0, ADDR_AGE_LIMIT, '0, data, result);
+        if (result != APB_ERROR) fail($sformatf("APB read during rst_n ended with %s", result.name()));
+        apb_access(1'b1, ADDR_AGE_LIMIT, 32'h0456, data, result);
+        if (result != APB_ERROR) fail($sformatf("APB write during rst_n ended with %s", result.name()));
+        if (!rst_n) begin
+          apb_access(1'b0, ADDR_TICK_DIV, '0, data, result);
+          if (result != APB_ERROR) fail($sformatf("APB read during rst_n ended with %s", result.name()));
+        end
+
+        // An APB write in the first pclk cycle after rst_n rises: done once or refused
+        while (!rst_n) @(negedge pclk);
+        apb_access(1'b1, ADDR_AGE_LIMIT, 32'h0789, data, result);
+        expected_age = result == APB_OK ? 32'h0789 : {16'b0, RESET_AGE_LIMIT};
+        if (result == APB_CUT) fail("APB write after rst_n cut");
+        $display("resets: APB write in the first cycle after rst_n ended with %s", result.name());
+      end
+      begin
+        wait_cycles(60);
+        rst_n = 1'b1;
+      end
+    join
+    sync_statuses("for the request held through rst_n");
+    request(2'd1);
+    sync_statuses("for slot 1 after the dropped start row");
+    wait_cycles(8);
+    apb_expect(ADDR_AGE_LIMIT, expected_age, 32'h0000_ffff, "AGE_LIMIT after the write right after rst_n");
+
+    // An APB access in the first pclk cycle after presetn rises
+    $display("resets: presetn with an APB access held in its access phase");
+    age_limit_value = expected_age[15:0];
+    pulse_presetn_with_access(6);
+    apb_expect(ADDR_AGE_LIMIT, expected_age, 32'h0000_ffff, "AGE_LIMIT in the first cycle after presetn");
+  endtask
+
+  // Offer an access while presetn is low: apb_pready must stay low, and the master drops it before the release
+  task automatic pulse_presetn_with_access(int cycles);
+    @(negedge pclk);
+    #1.0;
+    presetn = 1'b0;
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = ADDR_AGE_LIMIT;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    repeat (cycles) @(negedge pclk);
+    apb_release();
+    #1.0;
+    presetn = 1'b1;
+  endtask
+
+  // ------------------------------------------------------------------
+  // A request while a status waits
+
+  task automatic test_status_wait();
+    int statuses_before;
+    reset_both();
+    $display("collide: a request while a status waits");
+    status_queue.push_back({2'd2, EMPTY, 16'd0});
+    status_queue.push_back({2'd3, EMPTY, 16'd0});
+    sts_hold = 1'b1;
+    statuses_before = statuses_accepted;
+    request(2'd2);
+    fork
+      request(2'd3);
+      begin
+        wait_cycles(200);
+        if (sts_valid !== 1'b1) fail("no status offered 200 cycles after the request");
+        if (statuses_accepted != statuses_before) fail("a status was accepted while sts_ready was low");
+        sts_hold = 1'b0;
+      end
+    join
+    if (request_edge <= status_edge) begin
+      fail($sformatf("second request accepted at edge %0d, not after the first status at edge %0d", request_edge,
+                     status_edge));
+    end
+    sync_statuses("for both requests");
+    sts_hold = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------
   // Runs
 
   task automatic test_workload();
@@ -874,11 +1382,17 @@ module txbf_tb;
       "collide": begin
         run_case("same_cycle");
         run_case("overwrite");
+        test_status_wait();
       end
       "resets": begin
         run_case("reset_cut");
+        apb_traffic = 1'b1;
         run_case("reset_mid");
+        apb_traffic = 1'b0;
+        test_reset_ports();
       end
+      "apb_resets": test_apb_resets();
+      "registers": test_registers();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
