@@ -37,6 +37,15 @@ def decomposed(rng):
     return arith.jacobi(arith.gram(h))
 
 
+def corners(rng):
+    """Zero, equal-element and full-scale channels."""
+    yield [[(0, 0)] * 4 for _ in range(4)]
+    yield [[(-2048, -2048)] * 4 for _ in range(4)]
+    yield [[(2047, -2048)] * 4 for _ in range(4)]
+    for _ in range(3):
+        yield [[(rng.choice([-2048, 2047]), rng.choice([-2048, 2047])) for _ in range(4)] for _ in range(4)]
+
+
 def synthetic(rng):
     """Words that no channel gives: ties, negative eigenvalues, full-scale and zero V entries."""
     pool = [rng.randrange(-WORD_MAX - 1, WORD_MAX + 1) for _ in range(2)] + [0, 65536]
@@ -66,8 +75,12 @@ def main():
     rng = random.Random(args.seed)
     lines = []
     kinds = {"channel": 0, "synthetic": 0}
+    fixed = [arith.jacobi(arith.gram(h)) for h in corners(rng)]
     for n in range(args.count):
-        if n % 3 == 2:
+        if n < len(fixed):
+            eig, v = fixed[n]
+            kinds["channel"] += 1
+        elif n % 3 == 2:
             eig, v = synthetic(rng)
             kinds["synthetic"] += 1
         else:
