@@ -906,24 +906,50 @@ module txbf_apb_tb;
     end_group("presetn during a held calibration write");
   endtask
 
-  // Latency of plain transfers
+  // Latency of plain transfers, over many phases of clk against pclk
+  task automatic measure_one(input string name, input bit write, input logic [11:0] addr, input int target);
+    result_t result;
+    int least = 1000;
+    int most = 0;
+    for (int round = 0; round < 200; round++) begin
+      logic [31:0] value = 32'h0000_3000 + 32'(round);
+      wait_pclk($urandom_range(0, 2));
+      #($urandom_range(0, 8928) / 1000.0);
+      if (write) begin
+        expect_write(target, value);
+      end
+      next_pclk();
+      transfer(write, addr, value, result);
+      if (!result.done || result.error) begin
+        fail($sformatf("%s ended with an error", name));
+      end
+      least = (result.cycles < least) ? result.cycles : least;
+      most = (result.cycles > most) ? result.cycles : most;
+    end
+    $display("FIGURE apb_%s_cycles_min %0d", name, least);
+    $display("FIGURE apb_%s_cycles_max %0d", name, most);
+  endtask
+
   task automatic measure_latency();
     result_t result;
+    realtime first;
     begin_group("latency");
     begin_case();
-    wait_pclk(10);
-    read_word(AGE_LIMIT, result);
-    $display("FIGURE apb_register_read_cycles %0d", result.cycles);
-    expect_write(AGE_TARGET, 32'h0000_1234);
-    write_word(AGE_LIMIT, 32'h1234, result);
-    $display("FIGURE apb_register_write_cycles %0d", result.cycles);
-    read_word(CAL + 12'h100, result);
-    $display("FIGURE apb_calibration_read_cycles %0d", result.cycles);
-    expect_write(CAL_TARGET + 64, 32'h0BAD_F00D);
-    write_word(CAL + 12'h100, 32'h0BAD_F00D, result);
-    $display("FIGURE apb_calibration_write_cycles %0d", result.cycles);
-    read_word(12'h7F0, result);
+    measure_one("register_read", 1'b0, AGE_LIMIT, AGE_TARGET);
+    measure_one("register_write", 1'b1, AGE_LIMIT, AGE_TARGET);
+    measure_one("calibration_read", 1'b0, CAL + 12'h100, CAL_TARGET + 64);
+    measure_one("calibration_write", 1'b1, CAL + 12'h100, CAL_TARGET + 64);
+    next_pclk();
+    transfer(1'b0, 12'h7F0, '0, result);
     $display("FIGURE apb_error_cycles %0d", result.cycles);
+
+    // Time a run of back-to-back register reads
+    next_pclk();
+    first = $realtime;
+    for (int i = 0; i < 40; i++) begin
+      transfer(1'b0, TICK_DIV, '0, result);
+    end
+    $display("FIGURE apb_back_to_back_read_ns %0.1f", ($realtime - first) / 40.0);
     end_group("latency");
   endtask
 
@@ -953,6 +979,8 @@ module txbf_apb_tb;
   };
 
   int case_number = 0;
+  realtime pulse_start = 0.0;
+  realtime pulse_end = 0.0;
   int outcome_ok = 0;
   int outcome_error = 0;
   int outcome_cut = 0;
@@ -995,10 +1023,19 @@ module txbf_apb_tb;
         end
         continue;
       end
+      if (clk_side && !result.error && result.start > pulse_start + 2 * PCLK_PERIOD && result.start < pulse_end) begin
+        fail($sformatf("step %0d began %0.1f ns into an rst_n pulse and was served", i, result.start - pulse_start));
+      end
       if (result.error) begin
         outcome_error++;
         if (!clk_side) begin
           fail($sformatf("step %0d ended with an error during a presetn case", i));
+        end
+        // The slave decides when it would raise the request, up to three cycles after the setup phase while the
+        // last acknowledge falls
+        if (result.start < pulse_start - 4 * PCLK_PERIOD || result.start > pulse_end + 2 * CLK_PERIOD + 2 * PCLK_PERIOD) begin
+          fail($sformatf("step %0d began %0.1f ns after the start of the rst_n pulse and was refused",
+                         i, result.start - pulse_start));
         end
         if (steps[i].write) begin
           writes[write_key(steps[i].target, value)].refused = 1'b1;
@@ -1028,6 +1065,8 @@ module txbf_apb_tb;
       begin
         @(posedge pclk);
         #(offset);
+        pulse_start = $realtime;
+        pulse_end = $realtime + width * (clk_side ? CLK_PERIOD : PCLK_PERIOD);
         if (clk_side) begin
           rst_n = 1'b0;
           #(width * CLK_PERIOD);
