@@ -216,7 +216,7 @@ module txbf_output
 
   // Check the tone number that the lane offers
   always_ff @(posedge clk) begin
-    if (rst_n && sort_take) begin
+    if (sort_take) begin
       assert (lane_tone[sort_lane] == sort_tone);
     end
   end
