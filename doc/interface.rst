@@ -176,9 +176,387 @@ outcome:
 APB
 ---
 
-(This section is being written.)
+The APB slave runs on ``pclk``. The registers and the calibration memory are
+in the ``clk`` domain, so the slave passes every access to ``clk`` through a
+request and acknowledge handshake and waits for the answer. Writes always set
+a whole 32-bit word, and there is no ``pstrb`` or ``pprot``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 8 67
+
+   * - Signal
+     - Dir
+     - Function
+   * - ``apb_psel``, ``apb_penable``
+     - in
+     - Select and enable of the APB protocol
+   * - ``apb_pwrite``
+     - in
+     - High for a write
+   * - ``apb_paddr[11:0]``
+     - in
+     - Byte address, a multiple of 4
+   * - ``apb_pwdata[31:0]``
+     - in
+     - Write data
+   * - ``apb_prdata[31:0]``
+     - out
+     - Read data, valid while ``apb_pready`` ends a read
+   * - ``apb_pready``
+     - out
+     - High for one cycle at the end of each access phase
+   * - ``apb_pslverr``
+     - out
+     - Error, valid while ``apb_pready`` is high
+
+Transfers
+~~~~~~~~~
+
+The slave takes the address, direction and write data in the setup phase and
+keeps ``apb_pready`` low while the access is done in the ``clk`` domain. When
+the answer has come back, ``apb_pready`` is high for one cycle with
+``apb_pslverr`` low and, for a read, the data on ``apb_prdata``. At the end of
+a write ``apb_prdata`` is zero. All three outputs come straight from
+registers.
+
+The length of a transfer depends on the phase of ``clk`` against ``pclk``.
+Counted in ``pclk`` cycles from the setup phase to the cycle in which
+``apb_pready`` is high, at 112 MHz and 40 MHz:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Access
+     - Cycles
+   * - Register read or write
+     - 7 or 8
+   * - Calibration read or write
+     - 7 or 8
+   * - Refused access
+     - 2
+
+A calibration write also waits one cycle for every cycle in which the ingest
+reads the same word (see Collisions). When a setup phase follows the end of
+the previous transfer at once, the slave first waits for the previous
+acknowledge to fall, so back-to-back reads take about 8.3 cycles each.
+
+Errors
+~~~~~~
+
+An access ends with ``apb_pslverr`` when:
+
+* its address is not mapped (0x044 to 0x7FC),
+* its address is not a multiple of 4, or
+* the slave sees the ``clk`` domain in reset when it would pass the access on
+  (see Resets).
+
+A refused access has no wait state. ``apb_pready`` and ``apb_pslverr`` are
+high in its first access-phase cycle, ``apb_prdata`` is zero and nothing
+reaches the ``clk`` domain. A write to a read-only register is not an error.
+It ends normally and changes nothing.
+
+Resets
+~~~~~~
+
+A reset of one domain leaves the other running. An access that the slave has
+passed on takes effect at most once between two ``clk`` resets, and it is never
+answered with the data of another access.
+
+The slave sees ``rst_n`` through a synchronizer on ``pclk``. The outcome of an
+access depends on when its setup phase begins, with F the time at which
+``rst_n`` falls and R the time at which it rises:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Setup phase
+     - Outcome
+   * - Before F - 4 pclk cycles
+     - Passed on and served
+   * - From F - 4 to F + 2 pclk cycles
+     - Served, or refused with an error
+   * - From F + 2 pclk cycles to R, when ``rst_n`` is low for at least 3
+       pclk cycles, and in the first ``pclk`` cycle after R
+     - Refused with an error
+   * - Up to R + 2 ``clk`` cycles + 2 ``pclk`` cycles
+     - Served, or refused with an error
+   * - Later
+     - Served
+
+An access that has been passed on when ``rst_n`` falls is never refused. If
+its answer has not come back, it is held with wait states until the ``clk``
+domain has left reset, and then ends without error. A read returns a value that its register held at some time
+during the transfer, which can be the reset value. A write can take effect
+before the reset, after it, or both, so that afterwards its register holds
+either the written value or its reset value. A calibration word holds the
+written word in either case, because the memory is not reset.
+
+While ``presetn`` is low, and for 4 ``pclk`` cycles after it rises,
+``apb_pready`` is low. An access cut by ``presetn`` gets no ``apb_pready``,
+because the bus master is reset with it. In the ``clk`` domain it takes effect
+once or not at all. A cut read changes nothing, and a cut write may have set
+its register or word. The ``clk``-domain registers keep their values through
+``presetn``. An access whose setup phase begins in the first ``pclk`` cycle
+after ``presetn`` rises is served normally with more wait states (about 10
+cycles in all at 112 MHz and 40 MHz).
 
 Registers
 ---------
 
-(This section is being written.)
+Every register is 32 bits wide at a word-aligned offset and lives in the
+``clk`` domain. Bits that a table does not list read as 0 and ignore writes.
+Writes to read-only registers are ignored and end without error. Reading a
+register never changes anything. ``rst_n`` returns every register to its
+reset value, and ``presetn`` leaves them unchanged. The per-slot registers are
+repeated for slots s = 0 to 3 at a stride of 4 bytes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 10 44
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x54584246
+   * - 0x004
+     - ``PARAMS``
+     - RO
+     - ``LANES`` (0x00000003 as planned)
+   * - 0x008
+     - ``AGE_LIMIT``
+     - RW
+     - 0x00000400
+   * - 0x00C
+     - ``TICK_DIV``
+     - RW
+     - 0x000000FF
+   * - 0x010 + 4s
+     - ``SLOT_CFG[s]``
+     - RW
+     - 0x00000001
+   * - 0x020 + 4s
+     - ``SLOT_STATE[s]``
+     - RO
+     - 0x00000000
+   * - 0x030 + 4s
+     - ``SLOT_AGE[s]``
+     - RO
+     - 0x00000000
+   * - 0x040
+     - ``TIME``
+     - RO
+     - 0x00000000
+   * - 0x044 to 0x7FC
+     - unmapped
+     - 
+     - Every access ends with an error
+   * - 0x800 + 4w
+     - ``CAL[w]``, w = 0 to 511
+     - RW
+     - None (unknown after power-up)
+
+ID (0x000)
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 8 14 54
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Function
+   * - [31:0]
+     - ``ID``
+     - RO
+     - 0x54584246
+     - Block identifier, "TXBF" in ASCII
+
+PARAMS (0x004)
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 8 14 54
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Function
+   * - [2:0]
+     - ``LANES``
+     - RO
+     - ``LANES``
+     - Number of rotation lanes, 1 to 4 (3 as planned)
+
+AGE_LIMIT (0x008)
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 8 14 54
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Function
+   * - [15:0]
+     - ``LIMIT``
+     - RW
+     - 0x0400
+     - A request for a slot whose age exceeds this number of ticks ends STALE
+
+TICK_DIV (0x00C)
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 8 14 54
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Function
+   * - [15:0]
+     - ``DIV``
+     - RW
+     - 0x00FF
+     - The time base ticks once every DIV + 1 ``clk`` cycles. A new value
+       takes effect after the next tick.
+
+SLOT_CFG[s] (0x010 + 4s)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slot copies its configuration at its next start row (see Collisions), so
+you can write it for the next station at any time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 8 14 54
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Function
+   * - [0]
+     - ``BW40``
+     - RW
+     - 1
+     - 1 for a 40 MHz sounding (114 tones), 0 for 20 MHz (56 tones)
+   * - [1]
+     - ``UPPER``
+     - RW
+     - 0
+     - At 20 MHz, 1 when the primary channel is the upper half of the 40 MHz
+       channel
+
+SLOT_STATE[s] (0x020 + 4s)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 8 14 54
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Function
+   * - [8:0]
+     - ``ROWS``
+     - RO
+     - 0
+     - Rows counted in the slot's open or last sounding, up to 4N
+   * - [9]
+     - ``OPEN``
+     - RO
+     - 0
+     - A sounding has started and is not yet complete
+   * - [10]
+     - ``COMPLETE``
+     - RO
+     - 0
+     - The slot holds a complete sounding and can be requested
+   * - [31:16]
+     - ``STAMP``
+     - RO
+     - 0x0000
+     - Value of ``TIME`` when the sounding completed
+
+SLOT_AGE[s] (0x030 + 4s)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 8 14 54
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Function
+   * - [15:0]
+     - ``AGE``
+     - RO
+     - 0x0000
+     - Ticks since the slot's last sounding completed, or since reset if none
+       has, held at 0xFFFF
+
+TIME (0x040)
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 8 14 54
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Function
+   * - [15:0]
+     - ``TIME``
+     - RO
+     - 0x0000
+     - Time base, one count per tick, wrapping at 16 bits
+
+CAL[w] (0x800 + 4w)
+~~~~~~~~~~~~~~~~~~~
+
+Word w = 4t + a holds the calibration coefficient of 40 MHz tone t and
+antenna a. Words 456 to 511 are not read by the ingest but can be written and
+read back. The memory has no reset. It keeps its contents through both resets
+and is unknown after power-up, so you must load the whole table before the
+first sounding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 8 14 54
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Function
+   * - [15:0]
+     - ``Q``
+     - RW
+     - none
+     - Imaginary part, two's complement with 14 fraction bits
+   * - [31:16]
+     - ``I``
+     - RW
+     - none
+     - Real part, two's complement with 14 fraction bits
