@@ -41,6 +41,13 @@ module txbf_gram
     end
   end
 
+  // Check the spacing of the tones
+  always_ff @(posedge clk) begin
+    if (h_valid) begin
+      assert (stage[3:1] == '0);
+    end
+  end
+
   // Copy the column-0 flag for every entry and the trace, to keep its fan-out small
   logic [ENTRIES:0] first_column;
 
