@@ -31,7 +31,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
 # Run it, showing progress
 echo "apb test: running"
 status=0
-"$out/obj/Vtxbf_apb_tb" "$@" 2>&1 | tee "$out/run.log" | grep --line-buffered -E "^apb:|^FIGURE" || true
+timeout "${APB_TIMEOUT:-1200}" stdbuf -oL "$out/obj/Vtxbf_apb_tb" "$@" 2>&1 | tee "$out/run.log" | grep --line-buffered -E "^apb:|^FIGURE" || true
 if [ "${PIPESTATUS[0]}" -ne 0 ]; then
   status=1
 fi
