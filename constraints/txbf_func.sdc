@@ -21,9 +21,12 @@ set_max_delay 8.928 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Scan ports
-# Scan data moves only while scan_en is high, which this mode holds low, so the shift mode times these ports.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# Scan data moves only while scan_en is high, which this mode holds low, and the shift mode gives these ports
+# their tester budget. Bound their wires here by one clk period (8.928 ns) and leave hold unchecked.
+set_max_delay 8.928 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay 8.928 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -from [get_ports scan_in*]
+set_false_path -hold -to [get_ports scan_out*]
 
 # Port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
