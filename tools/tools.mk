@@ -40,7 +40,7 @@ $(SYNTH_DIR)/synth.v $(SYNTH_DIR)/synth.sdc &: $(SYNTH_DIR)/inputs.sha256
 	@mkdir -p $(SYNTH_DIR)/src && cp --parents $(RTL_FILES) $(SYNTH_DIR)/src
 	@$(SYNTHESIS) tools/synth.tcl $(SYNTH_DIR) $(THREADS) $(addprefix $(SYNTH_DIR)/src/,$(RTL_FILES)) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -E "FLOW-040|^cells|^registers|^area|worst slack|clock gates" $(SYNTH_DIR)/synth.log
+	@grep -E "FLOW-040|^cells|^registers|^area|worst slack|clock gates" $(SYNTH_DIR)/synth.log || true
 	@python3 tests/check_gates.py $(SYNTH_DIR)/synth.v > $(SYNTH_DIR)/gates.txt \
 	  || { cat $(SYNTH_DIR)/gates.txt; rm -f $(SYNTH_DIR)/synth.v; exit 1; }
 	@tail -2 $(SYNTH_DIR)/gates.txt
@@ -60,8 +60,9 @@ define prove
 	  || { tail -20 ref.log; exit 1; }
 	@perl -0pe 's/\bscan_out\s*,\s*//; s/\boutput\s*\[16:0\]\s*scan_out;/wire [16:0] scan_out;/' $(1) > $(EQUIV_DIR)/$(2)/in/net.v
 	@grep -q "wire \[16:0\] scan_out;" $(EQUIV_DIR)/$(2)/in/net.v || { echo "scan_out not found in $(1)"; exit 1; }
-	@cd $$(realpath $(EQUIV_DIR)/$(2)) && start=$$(date +%s); $(CHECKER) --config job.yaml > run.log 2>&1; \
-	  status=$$?; grep -h "Verdict" run.log; echo "$$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+	@cd $$(realpath $(EQUIV_DIR)/$(2)) && start=$$(date +%s) && status=0; \
+	  $(CHECKER) --config job.yaml > run.log 2>&1 || status=$$?; \
+	  grep -h "Verdict" run.log || tail -5 run.log; echo "$$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
 endef
 
 equiv: $(SYNTH_DIR)/synth.v
