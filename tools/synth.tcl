@@ -35,7 +35,7 @@ read_rtl -top txbf {*}$sources
 read_sdc -read_dir /opt/signoff constraints/txbf_func.sdc
 set_dont_touch [get_nets test_enable]
 
-synthesize -stages $out/hints
+synthesize -effort high -stages $out/hints
 report_results
 write_netlist $out/synth.v.raw
 write_hints $out/hints
