@@ -114,8 +114,49 @@ Checks
    * - Equivalence of that placement (17 chains) with the RTL
      - proved in 60 s
 
+Higher effort
+-------------
+
+The estimated miss came from many deep paths across the lanes and the Gram
+unit, not from one path, so the same commit was synthesized again at the
+highest effort short of the longest search. That took 2 min 17 s of wall time
+instead of 44 s, and it is now the setting of ``make synth``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Default effort
+     - High effort
+   * - Cells
+     - 138,489
+     - 134,186
+   * - Logic, inverters and buffers
+     - 118,921
+     - 114,618
+   * - Flops
+     - 19,526
+     - 19,526
+   * - Standard-cell area (um2)
+     - 1,220,192
+     - 1,182,707
+   * - Estimated miss of the clk period (ns)
+     - 0.76
+     - 0.02
+   * - Worst and total setup slack, ideal clocks (ns)
+     - -3.47 / -7,181
+     - -3.37 / -5,181
+   * - Equivalence with the RTL
+     - proved in 49 s
+     - proved in 55 s
+
+The latest path of the estimate now runs from the request unit's slot
+register to the ``sts_slot`` port, whose budget is 4.0 ns. The clock gates
+and their test enables are unchanged.
+
 Open
 ----
 
-The clk period is missed by the estimate, and the cell count is 1.73 times
-the plan, mostly in the lanes. Neither has been taken through routing yet.
+The estimate still misses the clk period by 0.02 ns, and the cell count is
+1.68 times the plan, mostly in the lanes. Neither has been taken through
+routing yet.
