@@ -31,7 +31,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=backpressure +seed=1", "+test=bw20", "+test=reload",
-                 "+test=slots", "+test=age", "+test=collide", "+test=resets"]
+                 "+test=slots", "+test=age", "+test=collide", "+test=resets", "+test=apb_resets",
+                 "+test=registers"]
   },
   "spec": "doc/specification.rst",
   "model": "model/txbf_model/__init__.py",

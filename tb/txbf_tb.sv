@@ -30,59 +30,73 @@ module txbf_tb;
   localparam int STATUS_LINES = 64;
 
   // Register map
-  localparam logic [11:0] ADDR_SLOT_CFG = 12'h000;
-  localparam logic [11:0] ADDR_TICK_DIV = 12'h010;
-  localparam logic [11:0] ADDR_AGE_LIMIT = 12'h014;
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_PARAMS = 12'h004;
+  localparam logic [11:0] ADDR_AGE_LIMIT = 12'h008;
+  localparam logic [11:0] ADDR_TICK_DIV = 12'h00c;
+  localparam logic [11:0] ADDR_SLOT_CFG = 12'h010;
+  localparam logic [11:0] ADDR_SLOT_STATE = 12'h020;
+  localparam logic [11:0] ADDR_SLOT_AGE = 12'h030;
+  localparam logic [11:0] ADDR_TIME = 12'h040;
   localparam logic [11:0] ADDR_CAL = 12'h800;
-  localparam logic [15:0] RESET_TICK_DIV = 16'd0;
-  localparam logic [15:0] RESET_AGE_LIMIT = 16'hffff;
-  localparam logic [11:0] ADDR_SENTINEL = ADDR_SLOT_CFG;
-  localparam logic [31:0] SENTINEL_VALUE = 32'h0000_0003;
-  localparam logic [31:0] SENTINEL_RESET = 32'h0000_0000;
-  localparam logic [31:0] SENTINEL_MASK = 32'h0000_0003;
-  localparam int REGISTER_COUNT = 3;
+  localparam logic [31:0] RESET_ID = 32'h5458_4246;
+  localparam logic [31:0] RESET_PARAMS = 32'd3;
+  localparam logic [15:0] RESET_AGE_LIMIT = 16'h0400;
+  localparam logic [15:0] RESET_TICK_DIV = 16'h00ff;
+  localparam logic [31:0] RESET_SLOT_CFG = 32'h0000_0001;
+  localparam int REGISTER_COUNT = 17;
   localparam logic [31:0] WALK_PATTERNS [4] = '{32'hffff_ffff, 32'h0000_0000, 32'h5555_5555, 32'haaaa_aaaa};
-  localparam logic [11:0] UNMAPPED [3] = '{12'h0fc, 12'h400, 12'h7fc};
-  localparam int READ_ONLY_WRITE_RESULT = 1;
+  localparam logic [11:0] REFUSED [10] = '{12'h044, 12'h048, 12'h100, 12'h400, 12'h7fc, 12'h001, 12'h00a, 12'h013,
+                                           12'h803, 12'hffe};
 
+  // Registers in address order: ID, PARAMS, AGE_LIMIT, TICK_DIV, SLOT_CFG, SLOT_STATE and SLOT_AGE of slots 0 to 3, TIME
   function automatic logic [11:0] register_address(int index);
-    case (index)
-      0: return ADDR_SLOT_CFG;
-      1: return ADDR_TICK_DIV;
-      default: return ADDR_AGE_LIMIT;
-    endcase
+    if (index < 4) return 12'(4 * index);
+    if (index < 16) return 12'h010 + 12'(4 * (index - 4));
+    return ADDR_TIME;
   endfunction
 
   function automatic string register_name(int index);
     case (index)
-      0: return "SLOT_CFG";
-      1: return "TICK_DIV";
-      default: return "AGE_LIMIT";
+      0: return "ID";
+      1: return "PARAMS";
+      2: return "AGE_LIMIT";
+      3: return "TICK_DIV";
+      16: return "TIME";
+      default: begin
+        if (index < 8) return $sformatf("SLOT_CFG[%0d]", index - 4);
+        if (index < 12) return $sformatf("SLOT_STATE[%0d]", index - 8);
+        return $sformatf("SLOT_AGE[%0d]", index - 12);
+      end
     endcase
   endfunction
 
   function automatic logic [31:0] register_reset(int index);
     case (index)
-      0: return 32'h0;
-      1: return {16'b0, RESET_TICK_DIV};
-      default: return {16'b0, RESET_AGE_LIMIT};
+      0: return RESET_ID;
+      1: return RESET_PARAMS;
+      2: return {16'b0, RESET_AGE_LIMIT};
+      3: return {16'b0, RESET_TICK_DIV};
+      default: return index < 8 ? RESET_SLOT_CFG : 32'h0;
     endcase
   endfunction
 
   function automatic logic [31:0] register_writable(int index);
-    case (index)
-      0: return 32'h3;
-      default: return 32'hffff;
-    endcase
+    if (index == 2 || index == 3) return 32'h0000_ffff;
+    if (index >= 4 && index < 8) return 32'h0000_0003;
+    return 32'h0;
   endfunction
 
-  function automatic logic [31:0] register_mask(int index);
-    return '1;
-  endfunction
-
+  // SLOT_AGE and TIME count ticks, so only their upper half holds still
   function automatic logic [31:0] register_static(int index);
-    return '1;
+    return index >= 12 ? 32'hffff_0000 : 32'hffff_ffff;
   endfunction
+
+  // The APB sweep also watches SLOT_CFG[0], where a misdirected write would show
+  localparam logic [11:0] ADDR_SENTINEL = ADDR_SLOT_CFG;
+  localparam logic [31:0] SENTINEL_VALUE = 32'h0000_0002;
+  localparam logic [31:0] SENTINEL_RESET = RESET_SLOT_CFG;
+  localparam logic [31:0] SENTINEL_MASK = 32'hffff_ffff;
 
   // Limits
   localparam int STATION_LIMIT = 18300;
@@ -90,6 +104,7 @@ module txbf_tb;
   localparam int APB_WAIT_LIMIT = 200;
   localparam int REQUEST_WAIT_LIMIT = 200000;
   localparam int DRAIN_CYCLES = 300;
+  localparam int RELEASE_CYCLES = 8;
   localparam real PCLK_PERIOD_NS = 25.0;
 
   // pclk starts at an odd offset so that its edges drift against clk
@@ -103,6 +118,7 @@ module txbf_tb;
   logic presetn = 1'b0;
   longint cycle = 0;
   longint pcycle = 0;
+  longint presetn_low_pcycle = 0;
   realtime clk_fall_time = -1.0;
   realtime pclk_fall_time = -1.0;
 
@@ -278,6 +294,8 @@ module txbf_tb;
   longint request_edge = 0;
   longint last_beat_edge = 0;
   longint status_edge = 0;
+  longint reset_edge = 0;
+  longint refusal_edge = -1;
 
   // Accept one outstanding request's status before the next is accepted
   bit request_outstanding = 1'b0;
@@ -362,6 +380,7 @@ module txbf_tb;
       end
       st_waiting = 1'b0;
       sts_waiting = 1'b0;
+      refusal_edge = -1;
       return;
     end
     if (st_valid && $isunknown({st_last, st_data})) begin
@@ -387,10 +406,20 @@ module txbf_tb;
     sts_waiting = sts_valid && !sts_ready;
     sts_held = {sts_slot, sts_code};
 
-    // No request accepted while a status is owed
+    // No request accepted while a status is owed, and no request kept waiting otherwise
     if (request_outstanding) begin
       assert (!req_ready)
       else fail("req_ready high before the status of the previous request was accepted");
+    end else if (cycle > reset_edge + RELEASE_CYCLES && cycle > status_edge + 2) begin
+      assert (req_ready)
+      else fail($sformatf("req_ready low with no request in progress, %0d cycles after rst_n rose and %0d after a status",
+                          cycle - reset_edge, cycle - status_edge));
+    end
+
+    // Refuse at once: an EMPTY or STALE status stands from the edge after acceptance
+    if (cycle == refusal_edge) begin
+      assert (sts_valid)
+      else fail($sformatf("no status two edges after the request accepted at edge %0d", cycle - 2));
     end
     if (sts_valid && sts_ready) begin
       check_status();
@@ -400,9 +429,16 @@ module txbf_tb;
       request_outstanding = 1'b1;
       requests_open++;
       request_edge = cycle;
+      if (status_queue.size() > 0 && status_queue[0].code inside {EMPTY, STALE} &&
+          !(beat_queue.size() > 0 && beat_queue[0].cut)) begin
+        refusal_edge = cycle + 2;
+      end
     end
     if (st_valid && st_ready) check_beat();
   endfunction
+
+  // A pulse between two rising edges still resets the block, so its release is taken from rst_n itself
+  always @(posedge rst_n) reset_edge = cycle;
 
   always @(posedge clk) begin
     if (checks_on) check_clk_ports();
@@ -420,7 +456,10 @@ module txbf_tb;
       if ($isunknown({apb_pready, apb_pslverr})) begin
         fail($sformatf("unknown APB output: apb_pready %b apb_pslverr %b", apb_pready, apb_pslverr));
       end
-      if (!presetn && apb_pready) fail("apb_pready high while presetn is low");
+      if (!presetn) presetn_low_pcycle = pcycle;
+      if (pcycle <= presetn_low_pcycle + 4 && apb_pready) begin
+        fail($sformatf("apb_pready high %0d pclk cycles after presetn", pcycle - presetn_low_pcycle));
+      end
       assert (!apb_pready || (apb_psel && apb_penable))
       else fail($sformatf("apb_pready outside an access phase (psel %b penable %b)", apb_psel, apb_penable));
       assert (!apb_pslverr || (apb_psel && apb_penable))
@@ -519,6 +558,7 @@ module txbf_tb;
 
   realtime apb_start_time = 0.0;
   realtime apb_end_time = 0.0;
+  int apb_waits = 0;
 
   // A master in reset waits, and starts in the first cycle after presetn rises
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
@@ -563,8 +603,13 @@ module txbf_tb;
       end
     end
     apb_end_time = $realtime;
+    apb_waits = waits;
     rdata = apb_prdata;
     result = apb_pslverr ? APB_ERROR : APB_OK;
+    if ((write || apb_pslverr) && apb_prdata !== '0) begin
+      fail($sformatf("APB %s of 0x%03h ended with apb_prdata 0x%08h, not zero", pick(write, "write", "read"),
+                     address, apb_prdata));
+    end
     if (!write && !apb_pslverr && $isunknown(apb_prdata)) begin
       fail($sformatf("APB read of 0x%03h returned unknown bits %h", address, apb_prdata));
     end
@@ -947,17 +992,78 @@ module txbf_tb;
   // ------------------------------------------------------------------
   // Register access
 
+  task automatic read_registers(output logic [31:0] values [REGISTER_COUNT]);
+    for (int index = 0; index < REGISTER_COUNT; index++) apb_read(register_address(index), values[index], register_name(index));
+  endtask
+
+  task automatic compare_registers(logic [31:0] values [REGISTER_COUNT], string what);
+    for (int index = 0; index < REGISTER_COUNT; index++) begin
+      apb_expect(register_address(index), values[index], register_static(index), {register_name(index), " ", what});
+    end
+  endtask
+
   task automatic test_registers();
+    logic [31:0] snapshot [REGISTER_COUNT];
     logic [31:0] data;
     logic [31:0] pattern;
+    logic [31:0] time_before;
+    logic [31:0] time_after;
+    logic [31:0] state;
+    longint cycle_before;
     apb_result_t result;
     reset_both();
 
-    // Check reset values
+    // Check reset values; the counters may have ticked a few times since the reset
     $display("registers: reset values");
     for (int index = 0; index < REGISTER_COUNT; index++) begin
-      apb_expect(register_address(index), register_reset(index), register_mask(index),
+      apb_expect(register_address(index), register_reset(index), register_static(index) | 32'h0000_fff0,
                  {register_name(index), " after reset"});
+    end
+
+    // Count the time base once a cycle
+    $display("registers: time base");
+    write_tick_div(16'd0);
+    wait_cycles(300);
+    apb_read(ADDR_TIME, time_before, "TIME");
+    cycle_before = cycle;
+    wait_cycles(1000);
+    apb_read(ADDR_TIME, time_after, "TIME");
+    if (!near(longint'(16'(time_after[15:0] - time_before[15:0])), cycle - cycle_before, 30)) begin
+      fail($sformatf("TIME moved from 0x%04h to 0x%04h over %0d cycles with TICK_DIV 0", time_before[15:0],
+                     time_after[15:0], cycle - cycle_before));
+    end
+
+    // Follow a 20 MHz sounding in SLOT_STATE and SLOT_AGE
+    $display("registers: slot state and age");
+    write_slot_cfg(2, 1'b0, 1'b0);
+    clk_fall();
+    send_random_rows(2, 0, 10, 0);
+    send_random_rows(2, 60, 1, 0);
+    wait_cycles(4);
+    apb_expect(ADDR_SLOT_STATE + 12'h8, 32'd40 | 32'h200, 32'h0000_ffff, "SLOT_STATE[2] during a sounding");
+    clk_fall();
+    send_random_rows(2, 10, 46, 0);
+    wait_cycles(2);
+    cycle_before = cycle;
+    apb_read(ADDR_SLOT_STATE + 12'h8, state, "SLOT_STATE[2]");
+    apb_read(ADDR_TIME, time_after, "TIME");
+    if (state[15:0] != (32'd224 | 32'h400)) begin
+      fail($sformatf("SLOT_STATE[2] is 0x%08h after 224 rows, expected 224 rows, complete and not open", state));
+    end
+    if (!near(longint'(16'(time_after[15:0] - state[31:16])), cycle - cycle_before, 30)) begin
+      fail($sformatf("SLOT_STATE[2] stamp 0x%04h against TIME 0x%04h %0d cycles after completion", state[31:16],
+                     time_after[15:0], cycle - cycle_before));
+    end
+    apb_read(ADDR_SLOT_AGE + 12'h8, data, "SLOT_AGE[2]");
+    if (!near(longint'(data), cycle - cycle_before, 40)) begin
+      fail($sformatf("SLOT_AGE[2] is %0d, %0d cycles after completion at one tick a cycle", data,
+                     cycle - cycle_before));
+    end
+
+    // Hold every age at 0xFFFF once the time base has wrapped
+    wait_cycles(66000);
+    for (int slot = 0; slot < 4; slot++) begin
+      apb_expect(ADDR_SLOT_AGE + 12'(4 * slot), 32'h0000_ffff, '1, $sformatf("SLOT_AGE[%0d] after 66,000 ticks", slot));
     end
 
     // Write and read back every writable bit
@@ -965,55 +1071,84 @@ module txbf_tb;
     for (int index = 0; index < REGISTER_COUNT; index++) begin
       if (register_writable(index) == 0) continue;
       foreach (WALK_PATTERNS[n]) begin
-        pattern = WALK_PATTERNS[n];
+        pattern = WALK_PATTERNS[n] ^ 32'(index);
         apb_write(register_address(index), pattern, register_name(index));
-        apb_expect(register_address(index), pattern & register_writable(index), register_mask(index),
+        apb_expect(register_address(index), pattern & register_writable(index), '1,
                    {register_name(index), $sformatf(" after writing 0x%08h", pattern)});
       end
       apb_write(register_address(index), register_reset(index), register_name(index));
     end
 
-    // Leave read-only registers unchanged by writes
+    // Ignore writes to read-only registers without an error
+    read_registers(snapshot);
     for (int index = 0; index < REGISTER_COUNT; index++) begin
       if (register_writable(index) != 0) continue;
       apb_access(1'b1, register_address(index), 32'hffff_ffff, data, result);
-      if (result != READ_ONLY_WRITE_RESULT) begin
+      if (result != APB_OK) begin
         fail($sformatf("write to read-only %s ended with %s", register_name(index), result.name()));
       end
     end
-    for (int index = 0; index < REGISTER_COUNT; index++) begin
-      apb_expect(register_address(index), register_reset(index), register_static(index),
-                 {register_name(index), " after the write sweep"});
-    end
+    compare_registers(snapshot, "after writes to read-only registers");
 
-    // Refuse unmapped addresses
-    $display("registers: unmapped addresses");
-    foreach (UNMAPPED[n]) begin
-      apb_access(1'b1, UNMAPPED[n], 32'h1234_5678, data, result);
-      if (result != APB_ERROR) fail($sformatf("write to unmapped 0x%03h ended with %s", UNMAPPED[n], result.name()));
-      apb_access(1'b0, UNMAPPED[n], '0, data, result);
-      if (result != APB_ERROR) fail($sformatf("read of unmapped 0x%03h ended with %s", UNMAPPED[n], result.name()));
+    // Refuse unmapped and unaligned addresses at once, with zero data
+    $display("registers: refused addresses");
+    read_registers(snapshot);
+    foreach (REFUSED[n]) begin
+      for (int write = 0; write < 2; write++) begin
+        apb_access(write[0], REFUSED[n], 32'hffff_ffff, data, result);
+        if (result != APB_ERROR || apb_waits != 0 || data != 0) begin
+          fail($sformatf("%s of 0x%03h ended with %s after %0d wait states, data 0x%08h; expected an error at once",
+                         pick(write == 1, "write", "read"), REFUSED[n], result.name(), apb_waits, data));
+        end
+      end
     end
-    for (int index = 0; index < REGISTER_COUNT; index++) begin
-      apb_expect(register_address(index), register_reset(index), register_static(index),
-                 {register_name(index), " after unmapped writes"});
-    end
+    compare_registers(snapshot, "after refused writes");
 
     // Read back the whole calibration window
     $display("registers: calibration window");
     for (int address = 0; address < CAL_LINES; address++) write_cal(address, cal_pattern(address));
     for (int address = 0; address < CAL_LINES; address++) begin
-      apb_expect(ADDR_CAL + 12'(4 * address), cal_pattern(address), '1, $sformatf("calibration word %0d", address));
+      apb_expect(ADDR_CAL + 12'(4 * address), cal_pattern(address), '1, $sformatf("CAL[%0d]", address));
     end
 
-    // Keep the table through rst_n
+    // Keep the table through both resets, and clear the registers with rst_n alone
     pulse_rst_n(20);
+    pulse_presetn(5);
     wait_req_ready("after rst_n");
     wait_cycles(8);
-    for (int address = 0; address < CAL_LINES; address += 37) begin
-      apb_expect(ADDR_CAL + 12'(4 * address), cal_pattern(address), '1,
-                 $sformatf("calibration word %0d after rst_n", address));
+    for (int index = 0; index < 16; index++) begin
+      apb_expect(register_address(index), register_reset(index), register_static(index) | 32'h0000_fff0,
+                 {register_name(index), " after rst_n"});
     end
+    for (int address = 0; address < CAL_LINES; address += 17) begin
+      apb_expect(ADDR_CAL + 12'(4 * address), cal_pattern(address), '1, $sformatf("CAL[%0d] after both resets", address));
+    end
+    write_age_limit(16'h1234);
+    pulse_presetn(5);
+    apb_expect(ADDR_AGE_LIMIT, 32'h1234, '1, "AGE_LIMIT after presetn");
+  endtask
+
+  function automatic bit near(longint value, longint target, longint tolerance);
+    return value >= target - tolerance && value <= target + tolerance;
+  endfunction
+
+  // Rows of random data for tones first to first + count - 1, antennas 0 to 3, from the current falling edge
+  task automatic send_random_rows(int slot, int first, int count, int gap);
+    for (int tone = first; tone < first + count; tone++) begin
+      for (int antenna = 0; antenna < 4; antenna++) begin
+        ch_valid = 1'b1;
+        ch_slot = 2'(slot);
+        ch_tone = 7'(tone);
+        ch_ant = 2'(antenna);
+        ch_row = {random_word(), random_word(), random_word()};
+        @(negedge clk);
+        if (gap > 0) begin
+          drive_idle();
+          wait_cycles(gap);
+        end
+      end
+    end
+    drive_idle();
   endtask
 
   function automatic logic [31:0] cal_pattern(int address);
@@ -1026,7 +1161,7 @@ module txbf_tb;
 
   // Values of the two registers carry a tag in their top nibble, so that a read never passes for the other
   function automatic logic [15:0] sweep_value(int register, int iteration);
-    return {register == 0 ? 4'ha : 4'h5, 10'(iteration), register == 0 ? 2'b01 : 2'b10};
+    return {register == 0 ? 4'ha : 4'h5, 10'(iteration), register == 0 ? 2'b11 : 2'b00};
   endfunction
 
   function automatic logic [11:0] sweep_address(int register);
@@ -1062,7 +1197,7 @@ module txbf_tb;
     realtime fall_time = 0.0;
     realtime rise_time = 0.0;
     realtime reset_end;
-    realtime clear_start;
+    bit long_pulse;
     string what;
     int register;
     bit allowed;
@@ -1109,24 +1244,29 @@ module txbf_tb;
     sweep_readback(final_value, what);
     apb_read(ADDR_SENTINEL, sentinel, {what, " sentinel readback"});
 
-    // The clk domain counts as in reset until its synchronizer and the pclk side have seen the release
-    reset_end = domain == 0 ? rise_time + 4.0 * clk_period_ns + 3.0 * PCLK_PERIOD_NS : rise_time;
-    clear_start = fall_time + 3.0 * PCLK_PERIOD_NS;
+    // Outcome windows of the interface description, counted from the start of each setup phase
+    reset_end = domain == 0 ? rise_time + 2.0 * clk_period_ns + 2.0 * PCLK_PERIOD_NS : rise_time;
+    long_pulse = rise_time - fall_time >= 3.0 * PCLK_PERIOD_NS;
 
     // Judge each access by where it lies against the pulse
     for (int k = 0; k < 4; k++) begin
       bit overlaps = end_time[k] >= fall_time && start_time[k] <= reset_end;
+      bit served = start_time[k] < fall_time - 4.0 * PCLK_PERIOD_NS || start_time[k] > reset_end;
+      bit refused = long_pulse && start_time[k] >= fall_time + 2.0 * PCLK_PERIOD_NS &&
+                    start_time[k] <= rise_time + PCLK_PERIOD_NS;
       string access = $sformatf("%s %s", pick(k < 2, "write", "read"), k % 2 == 0 ? "A" : "B");
+      if (domain == 1) served = !overlaps;
       if (result[k] == APB_CUT && (domain == 0 || !overlaps)) begin
         fail($sformatf("%s: %s cut although presetn stayed high", what, access));
       end
       if (domain == 1 && result[k] == APB_ERROR) begin
         fail($sformatf("%s: %s ended with an error although the clk domain was running", what, access));
       end
-      if (!overlaps && result[k] != APB_OK) begin
-        fail($sformatf("%s: %s clear of the pulse ended with %s", what, access, result[k].name()));
+      if (served && result[k] != APB_OK) begin
+        fail($sformatf("%s: %s starting %0.1f ns from the pulse ended with %s", what, access,
+                       start_time[k] - fall_time, result[k].name()));
       end
-      if (domain == 0 && start_time[k] >= clear_start && start_time[k] <= rise_time && result[k] != APB_ERROR) begin
+      if (domain == 0 && refused && result[k] != APB_ERROR) begin
         fail($sformatf("%s: %s started %0.1f ns into rst_n and ended with %s, not an error", what, access,
                        start_time[k] - fall_time, result[k].name()));
       end
@@ -1158,6 +1298,8 @@ module txbf_tb;
       clean = end_time[k] < fall_time || start_time[register] > reset_end;
       if (clean && result[register] == APB_OK) begin
         allowed = value == new_value[register];
+      end else if (domain == 0 && end_time[register] < fall_time && start_time[k] > reset_end) begin
+        allowed = value == sweep_reset(register);
       end else if (domain == 1) begin
         allowed = value == final_value[register];
       end else begin
