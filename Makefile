@@ -19,7 +19,7 @@ SCAN_STITCH ?= flow/scan_stitch.tcl
 export SCAN_CHAIN_FILE = $(BUILD)/scan_stitch/chains.txt
 export SRAM_VIEW = $(BUILD)/kit/sram.lib
 
-.PHONY: all floorplan pdn place report ci check clean-layout FORCE
+.PHONY: all floorplan pdn place report check check-faults early ci clean-layout FORCE
 all: report
 
 floorplan: $(BUILD)/floorplan/floorplan.odb
@@ -105,6 +105,38 @@ $(BUILD)/report/done: $(BUILD)/report/stamp
 	  || { tail -20 $(@D)/picture.log; exit 1; }
 	@echo "flow: picture in $(@D)/placed.png"
 	@touch $@
+
+# Hold the placed design and the settings to the floorplan and scan targets
+CHECK_INPUTS = --def $(BUILD)/report/placed.def --settings flow/settings.mk --plan $(BUILD)/floorplan/plan.json \
+	--chains $(SCAN_CHAIN_FILE)
+CHECK_FIXED = --lef $(CELL_LEF) --lef $(SRAM_LEF) --boundary flow/phy_boundary.txt \
+	--netlist $(BUILD)/report/placed.v --gates tests/check_gates.py
+
+check: $(BUILD)/report/done
+	$(PYTHON) flow/check_floorplan.py $(CHECK_INPUTS) $(CHECK_FIXED)
+
+# Show that the check finds each listed fault
+check-faults: $(BUILD)/report/done
+	$(PYTHON) flow/test_check_floorplan.py --cases tests/cases/floorplan_faults.txt --check flow/check_floorplan.py \
+	  $(CHECK_INPUTS) -- $(CHECK_FIXED)
+
+# Constraints and taps of the placed design
+early: $(BUILD)/report/done
+	signoff run signoff/txbf.toml --early $(BUILD)/report/placed.def
+
+# Continuous integration
+SIGNOFF_GROUPS ?= lock,design,bench
+# Every step runs, and the run fails at the end if any step failed
+ci:
+	@start=$$(date +%s); failed=""; \
+	step() { label=$$1; shift; echo "ci: $$label"; "$$@" || failed="$$failed; $$label"; }; \
+	step "sign-off groups $(SIGNOFF_GROUPS)" signoff run signoff/txbf.toml --only $(SIGNOFF_GROUPS); \
+	step "layout through placement" $(MAKE) --no-print-directory report; \
+	step "early sign-off of the placed design" $(MAKE) --no-print-directory early; \
+	step "floorplan and scan check" $(MAKE) --no-print-directory check; \
+	step "faults the check must find" $(MAKE) --no-print-directory check-faults; \
+	echo "ci: $$(( $$(date +%s) - start )) s"; \
+	if [ -n "$$failed" ]; then echo "ci: FAIL ($${failed#; })"; exit 1; fi; echo "ci: PASS"
 
 FORCE:
 
