@@ -72,13 +72,43 @@ proc clock_source {iterm} {
 }
 
 # Order a chain through its flops
-# The chain runs south along the western half of its strip and back north along the eastern half,
-# so that it starts and ends near the north edge, where the scan pins are.
+# The chain runs south through the western half of its strip and back north through the eastern half, so that
+# it starts and ends near the north edge, where the scan pins are. Each half is swept in bands, east and west
+# in turn, with the band count that makes the wire shortest for evenly spread flops.
+proc sweep {flops southward} {
+  if {[llength $flops] < 2} {
+    return $flops
+  }
+  set xs [lmap flop $flops { lindex $flop 1 }]
+  set ys [lmap flop $flops { lindex $flop 2 }]
+  set width [expr {max(1.0, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+  set bottom [tcl::mathfunc::min {*}$ys]
+  set height [expr {max(1.0, [tcl::mathfunc::max {*}$ys] - $bottom)}]
+  set bands [expr {max(1, round(sqrt([llength $flops] * $height / (3.0 * $width))))}]
+  set rows [dict create]
+  foreach flop $flops {
+    set band [expr {min($bands - 1, int(([lindex $flop 2] - $bottom) * $bands / $height))}]
+    if {$southward} {
+      set band [expr {$bands - 1 - $band}]
+    }
+    dict lappend rows $band $flop
+  }
+  set ordered {}
+  for {set band 0} {$band < $bands} {incr band} {
+    if {![dict exists $rows $band]} {
+      continue
+    }
+    set way [expr {$band % 2 ? "-decreasing" : "-increasing"}]
+    lappend ordered {*}[lsort -real $way -index 1 [dict get $rows $band]]
+  }
+  return $ordered
+}
+
 proc serpentine {flops} {
   set flops [lsort -real -index 1 $flops]
   set half [expr {[llength $flops] / 2}]
-  set down [lsort -real -decreasing -index 2 [lrange $flops 0 [expr {$half - 1}]]]
-  set up [lsort -real -increasing -index 2 [lrange $flops $half end]]
+  set down [sweep [lrange $flops 0 [expr {$half - 1}]] 1]
+  set up [sweep [lrange $flops $half end] 0]
   return [concat $down $up]
 }
 
