@@ -240,16 +240,16 @@ def layout(core_w, core_h, levels, macro_w, macro_h, cal_x, halo, corridor_w,
         {"unit": "u_request", "box": [corridor_w, north_band, west_x + macro_w, core_h]},
         {"unit": "u_apb", "box": [corridor_w, north_band, cal_mid, core_h]},
         {"unit": "u_regs", "box": [corridor_w, north_band, west_x + macro_w, core_h]},
-        {"unit": "u_reset", "box": [corridor_w, north_band, west_x + macro_w, core_h]},
     ]
     lane_boxes = [
         [corridor_w, 0.0, strip_x1, 0.6 * third],
-        [corridor_w, cal_y + macro_w + halo, strip_x1, north_band],
-        [west_x, north_band, core_w, core_h],
+        [corridor_w, cal_y + macro_w + halo, west_x + macro_w, core_h],
+        [west_x + macro_w, north_band, core_w, core_h],
     ]
     lanes = int(os.environ.get("LANES", "3"))
     for lane in range(lanes):
         regions.append({"unit": f"lanes[{lane}]", "box": lane_boxes[lane % len(lane_boxes)]})
+    regions.append({"unit": "u_store", "box": [west_x, levels[0], core_w, levels[5] + macro_h]})
 
     # Count what the placer may fill
     frame = (0.0, 0.0, core_w, core_h)
