@@ -328,9 +328,9 @@ module txbf_tb;
     end
     expected = beat_queue.pop_front();
     if (st_data !== expected.data || st_last !== expected.last) begin
-      fail($sformatf("tone %0d column %0d: st_last %b st_data%s, expected st_last %b st_data%s",
-                     expected.tone, expected.column, st_last, beat_text(st_data), expected.last,
-                     beat_text(expected.data)));
+      fail($sformatf("slot %0d tone %0d column %0d: st_last %b st_data%s, expected st_last %b st_data%s",
+                     status_queue.size() > 0 ? status_queue[0].slot : 2'd0, expected.tone, expected.column, st_last,
+                     beat_text(st_data), expected.last, beat_text(expected.data)));
     end
   endfunction
 
@@ -1406,12 +1406,13 @@ module txbf_tb;
           if (result != APB_ERROR) fail($sformatf("APB read during rst_n ended with %s", result.name()));
         end
 
-        // An APB write in the first pclk cycle after rst_n rises: done once or refused
+        // Refuse an APB write in the first pclk cycle after a long rst_n pulse, and serve one soon after
         while (!rst_n) @(negedge pclk);
         apb_access(1'b1, ADDR_AGE_LIMIT, 32'h0789, data, result);
-        expected_age = result == APB_OK ? 32'h0789 : {16'b0, RESET_AGE_LIMIT};
-        if (result == APB_CUT) fail("APB write after rst_n cut");
-        $display("resets: APB write in the first cycle after rst_n ended with %s", result.name());
+        if (result != APB_ERROR) fail($sformatf("APB write in the first cycle after rst_n ended with %s", result.name()));
+        apb_expect(ADDR_AGE_LIMIT, {16'b0, RESET_AGE_LIMIT}, '1, "AGE_LIMIT after the refused write");
+        apb_write(ADDR_AGE_LIMIT, 32'h0789, "AGE_LIMIT after rst_n");
+        expected_age = 32'h0789;
       end
       begin
         wait_cycles(60);
