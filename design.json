@@ -30,7 +30,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=backpressure +seed=1", "+test=bw20", "+test=reload",
+    "plusargs": ["+test=workload", "+test=backpressure +seed=1", "+test=backpressure +seed=2", "+test=bw20", "+test=reload",
                  "+test=slots", "+test=age", "+test=collide", "+test=resets", "+test=apb_resets",
                  "+test=registers"]
   },
