@@ -147,13 +147,47 @@ def on_grid(value, step, origin=0.0):
 
 
 class Checks:
-    def __init__(self):
+    def __init__(self, pending):
+        self.pending = pending
         self.failed = []
+        self.listed = []
 
     def result(self, name, ok, detail):
         print(f"check_floorplan: {'pass' if ok else 'FAIL'} {name}: {detail}")
-        if not ok:
+        if ok:
+            return
+        if f"floorplan.{name}" in self.pending:
+            print(f"check_floorplan: {name} is listed as pending: {self.pending[f'floorplan.{name}']}")
+            self.listed.append(name)
+        else:
             self.failed.append(name)
+
+
+def read_pending(path):
+    pending = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split(None, 1)
+        if len(fields) != 2:
+            raise CannotRun(f"{path}:{number}: a row needs a key and a reason")
+        pending[fields[0]] = fields[1].strip()
+    return pending
+
+
+def check_timing(checks, path):
+    figures = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) != 2:
+            raise CannotRun(f"{path}:{number}: cannot read '{line}'")
+        figures[fields[0]] = float(fields[1])
+    for key in ("wns_ns", "tns_ns", "hold_ns"):
+        if key not in figures:
+            raise CannotRun(f"{path} has no {key}")
+    checks.result("placed_timing", figures["wns_ns"] >= 0 and figures["hold_ns"] >= 0,
+                  f"WNS {figures['wns_ns']:.3f} ns, TNS {figures['tns_ns']:.3f} ns, hold {figures['hold_ns']:.3f} ns "
+                  "at placement (ss_100C_1v60, ideal clocks)")
 
 
 def check_outline(checks, design, plan):
@@ -389,10 +423,12 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--gates", required=True)
+    parser.add_argument("--figures", required=True)
+    parser.add_argument("--pending")
     args = parser.parse_args()
 
-    checks = Checks()
     try:
+        checks = Checks(read_pending(args.pending) if args.pending else {})
         print(f"check_floorplan: reading {args.def_path}")
         settings = read_settings(args.settings)
         sizes = read_lef_sizes(args.lef)
@@ -410,6 +446,7 @@ def main():
         check_pins(checks, design, boundary, settings["STEERING_THIRD"])
         check_layers(checks, design, settings)
         check_chains(checks, args.chains, design)
+        check_timing(checks, args.figures)
 
         # List the clock gates with their test enables
         print(f"check_floorplan: clock gates of {args.netlist}")
@@ -424,7 +461,10 @@ def main():
     if checks.failed:
         print(f"check_floorplan: FAIL {len(checks.failed)} checks: {' '.join(checks.failed)}")
         sys.exit(1)
-    print("check_floorplan: PASS")
+    if checks.listed:
+        print(f"check_floorplan: PASS with {len(checks.listed)} pending: {' '.join(checks.listed)}")
+    else:
+        print("check_floorplan: PASS")
 
 
 if __name__ == "__main__":

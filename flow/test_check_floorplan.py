@@ -161,6 +161,10 @@ def truncated_def(files):
     files["def"] = files["def"].split("COMPONENTS")[0]
 
 
+def figures_gap(files):
+    files["figures"] = re.sub(r"^wns_ns .*\n", "", files["figures"], flags=re.M)
+
+
 def settings_gap(files):
     files["settings"] = re.sub(r"^export MACRO_HALO = .*\n", "", files["settings"], flags=re.M)
 
@@ -168,12 +172,12 @@ def settings_gap(files):
 FAULTS = {function.__name__: function for function in (
     pin_east, pin_order, pin_third, pin_layer, store_orient, cal_upright, macro_off_grid, cell_in_halo,
     row_in_channel, corridor_open, corridor_filled, square_die, met5_signals, chain_lost, chain_mixed,
-    crowded_floorplan, truncated_def, settings_gap)}
+    crowded_floorplan, truncated_def, settings_gap, figures_gap)}
 
 
 def run_check(check, paths, fixed):
     command = [sys.executable, check, "--def", paths["def"], "--settings", paths["settings"], "--plan", paths["plan"],
-               "--chains", paths["chains"]] + fixed
+               "--chains", paths["chains"], "--figures", paths["figures"]] + fixed
     return subprocess.run(command, capture_output=True, text=True, timeout=900)
 
 
@@ -185,11 +189,13 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--figures", required=True)
     parser.add_argument("rest", nargs=argparse.REMAINDER)
     args = parser.parse_args()
     fixed = [item for item in args.rest if item != "--"]
 
-    sources = {"def": args.def_path, "settings": args.settings, "plan": args.plan, "chains": args.chains}
+    sources = {"def": args.def_path, "settings": args.settings, "plan": args.plan, "chains": args.chains,
+               "figures": args.figures}
     cases = []
     for number, line in enumerate(Path(args.cases).read_text().splitlines(), 1):
         if not line.strip() or line.startswith("#"):
@@ -198,6 +204,14 @@ def main():
         if len(fields) != 2 or fields[0] not in FAULTS:
             raise SystemExit(f"test: {args.cases}:{number}: cannot read '{line}'")
         cases.append(fields)
+
+    # Note the checks that already fail on the placed design, which no fault can show
+    baseline = run_check(args.check, sources, fixed)
+    if baseline.returncode not in (0, 1):
+        print(baseline.stdout[-2000:])
+        raise SystemExit("test: the check cannot run on the placed design")
+    failing = set(re.findall(r"FAIL (\w+):", baseline.stdout))
+    print(f"test_check_floorplan: the placed design fails {' '.join(sorted(failing)) or 'no check'}")
 
     missed = []
     with tempfile.TemporaryDirectory() as folder:
@@ -219,7 +233,7 @@ def main():
                 if expected == "cannot_run":
                     found = result.returncode == 2 and "FAIL cannot run" in result.stdout
                 else:
-                    found = result.returncode == 1 and f"FAIL {expected}:" in result.stdout
+                    found = expected not in failing and result.returncode == 1 and f"FAIL {expected}:" in result.stdout
                 print(f"test_check_floorplan: {'found' if found else 'MISSED'} {name} "
                       f"(expects {expected}, exit {result.returncode})")
                 if not found:
