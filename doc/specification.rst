@@ -453,3 +453,137 @@ means high for one cycle.
    * - ``bridge_ack``, ``bridge_rdata``
      - registers, APB slave
      - Acknowledge level, and the read data, stable while the acknowledge is high.
+
+Clocks and timing budgets
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty (setup, hold)
+     - Mode
+   * - ``clk``
+     - 8.928 ns (112 MHz)
+     - 0.27 ns, 0.05 ns
+     - functional
+   * - ``pclk``
+     - 25 ns (40 MHz), asynchronous to ``clk``
+     - 0.27 ns, 0.05 ns
+     - functional
+   * - both
+     - 40 ns (25 MHz)
+     - 0.27 ns, 0.05 ns
+     - scan shift
+
+Setup is timed at ss_100C_1v60 and hold at ss_100C_1v60 and ff_n40C_1v95,
+with 5% derates on cells and nets, early and late, and 10% on the SRAMs,
+whose Liberty is typical only, so every figure through a macro is an
+estimate. Every port is driven by ``sky130_fd_sc_hd__buf_2`` and loaded with
+20 fF. The port budgets count from the mean clock arrival at the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Input delay
+     - Output delay
+     - Left inside the block at ``clk``
+   * - Channel input
+     - 3.5 ns
+     - 
+     - 5.16 ns into the port registers
+   * - Steering output
+     - 3.5 ns (``st_ready``)
+     - 3.5 ns
+     - 5.16 ns from a register to the pin
+   * - Request and status
+     - 4.0 ns
+     - 4.0 ns
+     - 4.66 ns
+   * - APB (``pclk``)
+     - 11 ns
+     - 11 ns
+     - 13.73 ns
+   * - Every port in scan shift
+     - 10 ns
+     - 10 ns
+     - 29.73 ns
+
+Every input of the channel, request and steering interfaces goes straight
+into a register, and every output comes straight from one, so that each
+budget holds a pin-to-register wire and no logic. The only paths between the
+clocks are those of the APB bridge. They are synchronized or held stable by
+the handshake, and are bounded by a maximum delay of one ``clk`` period
+instead of being timed against either clock.
+
+Floorplan
+---------
+
+The floorplan is computed by script from the macro plan and the synthesized
+cell area. The west edge, which abuts the PHY, is the long one.
+
+* The twelve store macros stand in two columns of six on the east side, in
+  the order of their antennas. Macros are flipped in pairs so that the read
+  edges (``dout1``) of two macros face each other across a read channel of
+  60 um, which holds their capture registers, and their write edges face
+  each other across write channels of 40 um. The columns are mirrored, so
+  that the port 1 address and select pins of both face the 20 um channel
+  between them, and a 20 um channel runs along the east edge for the other
+  side pins.
+* The calibration macro is turned 90 degrees (R90) and stands in the west
+  strip near the middle third, with its read port facing the ingest. Turned,
+  its met4 supply ring has horizontal sides, over which the met5 straps of the
+  grid are laid.
+* Ingest lies between the calibration macro and the channel-input pins, the
+  Gram unit on the west side of the macro field at mid height, the output
+  stage and the steering register bank in the south third of the west strip.
+  Request, APB and registers lie near the north pins, and the lanes fill the
+  rest of the west strip and the north band.
+* A corridor along the west edge from the south third to the north third is
+  kept at low placement density, seeded with spare cells, and covered by a
+  routing blockage on met2 and met4. The 83 steering nets with 30% spare need
+  108 vertical tracks. Met2 gives 1.63 usable tracks per um and met4 1.00, so
+  the corridor is 41 um wide, rounded up to 44.16 um of sites. The I/O ECO
+  removes the blockage and routes the moved nets through it.
+
+Signals route on met1 to met4. The power grid has met1 rails, met4 straps and
+met5 straps, 1.6 um wide at a pitch of 27.2 um. The met5 straps are the
+block's supply pins and cross every store macro's vertical met4 ring.
+
+Pins
+~~~~
+
+The west-edge pins follow the PHY's boundary port list, kept once in the
+flow as a file that the pin script reads: the channel input in the middle
+third, the steering output in the south third, and the north third empty in
+the base revision. Request, status, APB, clocks, resets and scan pins are on
+the north edge. The east and south edges carry no pins.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - 13 macros of 683.1 x 416.54 um
+     - 3.70 mm2
+   * - Standard cells at the first synthesis (run record First synthesis at full size), with scan twins
+     - 1.34 mm2
+   * - Placeable area for the cells at 55%
+     - 2.44 mm2
+   * - Channels, halos, corridor and core margin
+     - the rest of the outline
+   * - Outline (floorplan of the same run)
+     - about 2.05 x 3.29 mm, 6.75 mm2, 1.60:1, under the 7 mm2 limit
+
+The cell area is 1.5 times the plan's 0.9 mm2, because each rotation lane
+takes about 31,000 cells against the 13,000 planned: a lane holds two CORDIC
+pipelines of about 6,500 cells each, and the two streams' G and V with the
+load and result buffers take about 4,500 flip-flops. Three lanes are kept,
+because two would take about 26,100 cycles for a 114-tone station against
+the limit of 18,300 (Station time). The outline still fits the limit, since
+the macros dominate it.
