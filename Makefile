@@ -30,7 +30,8 @@ report: $(BUILD)/report/done
 # Content stamps
 # A stage reruns when the hash of its inputs, settings and the stage before it
 # changes. The stamp is rewritten only then, so make sees no newer date otherwise.
-STAMP_VARS = BUILD SDC LANES STEERING_THIRD THREADS SEED ROUTER
+SETTINGS = $(shell sed -n 's/^export \([A-Z0-9_]*\) .*/\1/p' flow/settings.mk)
+STAMP_VARS = BUILD SDC LANES ROUTER $(SETTINGS)
 stamp = mkdir -p $(@D) && { sha256sum $(1); echo "$(foreach v,$(STAMP_VARS),$(v)=$($(v)))"; } \
 	| sha256sum > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@D) has new inputs"; fi
 

@@ -44,7 +44,6 @@ export INGEST_BAND = 40
 # spacing takes 2.2 um in every 27.2 um, and the rails' vias and the spare cells'
 # pins take about a quarter of met2, which leaves 1.63 + 1.00 = 2.63 tracks per
 # um. 108 / 2.63 = 41 um, rounded up to 96 sites (44.16 um).
-export CORRIDOR_NETS = 83
 export CORRIDOR_WIDTH = 44.16
 export CORRIDOR_DENSITY = 20
 export SPARE_CELLS = sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2
