@@ -31,7 +31,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=backpressure +seed=1", "+test=backpressure +seed=2", "+test=bw20", "+test=reload",
-                 "+test=slots", "+test=age", "+test=collide", "+test=resets", "+test=apb_resets",
+                 "+test=slots", "+test=collide", "+test=resets", "+test=apb_resets",
                  "+test=registers"]
   },
   "spec": "doc/specification.rst",

@@ -914,18 +914,30 @@ module txbf_tb;
     for (int address = 0; address < CAL_LINES; address++) write_cal(address, case_cal[address]);
   endtask
 
-  task automatic run_case(string name);
+  // With from_reset set, the stimulus starts in the first cycle that rst_n leaves free and the registers keep their
+  // reset values, so only a case whose slots use the reset configuration can run that way
+  task automatic run_case(string name, bit from_reset = 1'b0);
     int waited;
+    int beats_before;
+    int statuses_before;
     reset_both();
     set_ready(1, 0);
     load_case(name);
     $display("case %s: loading the calibration table", name);
     load_calibration();
+    if (from_reset) begin
+      pulse_rst_n(10);
+      wait_req_ready("after rst_n");
+    end
     clk_fall();
     $display("case %s: stimulus from cycle %0d", name, cycle);
+    beats_before = beats_accepted;
+    statuses_before = statuses_accepted;
     case_request_edges.delete();
     for (int index = 0; index < case_stim_count; index++) begin
-      if (case_stim[index][127:124] == EVENT_END) break;
+      logic [3:0] code = case_stim[index][127:124];
+      if (code == EVENT_END) break;
+      if (from_reset && (code == EVENT_REG || code == EVENT_CFG)) continue;
       run_event(case_stim[index], index);
     end
 
@@ -941,8 +953,8 @@ module txbf_tb;
     end
     wait_cycles(DRAIN_CYCLES);
     if (beat_queue.size() > 0) fail($sformatf("%0d expected beats never arrived", beat_queue.size()));
-    $display("case %s: done at cycle %0d, %0d beats and %0d statuses checked", name, cycle, beats_accepted,
-             statuses_accepted);
+    $display("case %s: done at cycle %0d, %0d beats and %0d statuses checked", name, cycle,
+             beats_accepted - beats_before, statuses_accepted - statuses_before);
     beat_queue.delete();
     status_queue.delete();
     case_name = "";
@@ -1517,8 +1529,6 @@ module txbf_tb;
       "slots": begin
         run_case("short_after_long");
         run_case("cfg_rewrite");
-      end
-      "age": begin
         run_case("age");
         run_case("age_wrap");
       end
@@ -1533,6 +1543,7 @@ module txbf_tb;
         run_case("reset_mid");
         apb_traffic = 1'b0;
         test_reset_ports();
+        run_case("workload", 1'b1);
       end
       "apb_resets": test_apb_resets();
       "registers": test_registers();
