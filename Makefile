@@ -126,7 +126,7 @@ early: $(BUILD)/report/done
 	signoff run signoff/txbf.toml --early $(BUILD)/report/placed.def
 
 # Continuous integration
-SIGNOFF_GROUPS ?= lock,design,bench
+SIGNOFF_GROUPS ?= lock,design,bench,mutants
 # Every step runs, and the run fails at the end if any step failed
 ci:
 	@start=$$(date +%s); failed=""; \

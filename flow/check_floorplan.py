@@ -270,8 +270,9 @@ def check_keepouts(checks, design, settings, plan, macros):
 
     # Corridor: met2 and met4 blocked, few cells, wide enough for the moved nets
     corridor = tuple(plan["corridor"])
-    layers = {item["layer"] for item in design["blockages"]
-              if item["layer"] and all(abs(a - b) < 0.01 for a, b in zip(item["box"], corridor))}
+    layers = {item["layer"] for item in design["blockages"] if item["layer"]
+              and item["box"][0] <= design["die"][0] + 0.01 and item["box"][1] <= corridor[1] + 0.01
+              and item["box"][2] >= corridor[2] - 0.01 and item["box"][3] >= corridor[3] - 0.01}
     width = corridor[2] - corridor[0]
     tracks_per_um = 2.63
     needed = STEERING_NETS * (1 + CORRIDOR_SPARE) / tracks_per_um
@@ -296,7 +297,7 @@ def check_keepouts(checks, design, settings, plan, macros):
         problems.append(f"{len(groups)} spare groups beside it, {spare_needed} needed")
     checks.result("corridor", not problems, "; ".join(problems) if problems else
                   f"{width:.2f} um wide ({needed:.1f} needed), y {corridor[1]:.1f} to {corridor[3]:.1f} um, "
-                  f"met2 and met4 blocked, cells at {100 * density:.1f}%, {len(groups)} spare groups")
+                  f"met2 and met4 blocked from the die edge, cells at {100 * density:.1f}%, {len(groups)} spare groups")
 
     # Placed utilization over the rows outside the corridor
     row_area = sum((row[2] - row[0]) * (row[3] - row[1]) for row in design["rows"])

@@ -4,10 +4,23 @@ source [file dirname [info script]]/load.tcl
 source $::env(PLAN_TCL)
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
-# Buffer the ports and repair slew, capacitance and fanout
-estimate_parasitics -placement
+# Buffer the ports and legalize, with room beside the tie cells
 buffer_ports
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+detailed_placement
+
+# Repair slew, capacitance and fanout on the legal places
+estimate_parasitics -placement
 repair_design
+
+# Drop the corridor's density cap before the spare cells go in, because the
+# legalizer keeps every cell out of it and the placement check counts the taps
+# under it as faults
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 # Seed the corridor with spare cells, their inputs tied low
 lassign $corridor_box x0 y0 x1 y1
@@ -40,18 +53,10 @@ for {set y [expr {$y0 + $::env(SPARE_PITCH) / 2.0}]} {$y < $y1} {set y [expr {$y
 }
 puts "place: $group spare groups in the corridor"
 
-# Legalize, with room beside the tie cells
-set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+# Legalize the spare cells and mirror cells for shorter wires
 detailed_placement
 optimize_mirroring
 
-# Drop the density caps of the corridor and the read channels once the cells are
-# legal, because the placement check counts the fixed taps under them as faults
-foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] > 0} {
-    odb::dbBlockage_destroy $blockage
-  }
-}
 check_placement -verbose
 
 write_db $::env(STAGE_OUT)

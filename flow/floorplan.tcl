@@ -83,8 +83,11 @@ tapcell -distance 14 -tapcell_master $::env(TAP_CELL) \
 source $::env(PINS_TCL)
 
 # Reserve the corridor: few cells, and no met2 or met4 wires of the base
+# The routing blockage runs out to the die edge, or the router takes the core
+# margin as a vertical path instead.
 lassign $corridor_box x0 y0 x1 y1
 create_blockage -region $corridor_box -max_density $::env(CORRIDOR_DENSITY)
+set x0 [expr {[[$block getDieArea] xMin] / double($dbu)}]
 foreach layer {met2 met4} {
   odb::dbObstruction_create $block [$tech findLayer $layer] \
     [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \

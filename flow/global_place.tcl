@@ -71,6 +71,139 @@ if {$::env(PLACE_REGIONS)} {
   set start {}
 }
 
+# Anchor the registers that meet a pin at the pin
+# Each port register stands beside its west pin, each coefficient register beside
+# the calibration macro's read pin and each capture register beside its store
+# macro's read pin. They are found through their nets and fixed on free sites, so
+# the placer builds the rest of each unit around them.
+if {$::env(ANCHOR_REGISTERS)} {
+  set site_w [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_h [[[lindex [$block getRows] 0] getSite] getHeight]
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
+  }
+
+  # Put one register on the free site nearest a point, inside a box
+  proc anchor {inst x y box} {
+    upvar 1 taken taken rows rows site_w site_w
+    lassign $box bx0 by0 bx1 by1
+    set width [[$inst getMaster] getWidth]
+    set best {}
+    foreach row $rows {
+      lassign $row row_y row_x0 row_x1 row_orient
+      if {$row_y < $by0 || $row_y > $by1 - 2720} {
+        continue
+      }
+      set low [expr {max($row_x0, $bx0)}]
+      set high [expr {min($row_x1, $bx1) - $width}]
+      set start [expr {$row_x0 + (max($low, min($high, $x - $width / 2)) - $row_x0) / $site_w * $site_w}]
+      foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10 14 -14 20 -20 30 -30 40 -40} {
+        set left [expr {$start + $step * $site_w}]
+        if {$left < $low || $left > $high} {
+          continue
+        }
+        set free 1
+        if {[dict exists $taken $row_y]} {
+          foreach span [dict get $taken $row_y] {
+            if {$left < [lindex $span 1] && [lindex $span 0] < $left + $width} {
+              set free 0
+              break
+            }
+          }
+        }
+        if {$free} {
+          set cost [expr {abs($left + $width / 2 - $x) + abs($row_y - $y)}]
+          if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $left $row_y $row_orient]
+          }
+          break
+        }
+      }
+    }
+    if {$best eq ""} {
+      return 0
+    }
+    lassign $best cost left row_y row_orient
+    $inst setOrient $row_orient
+    $inst setLocation $left $row_y
+    $inst setPlacementStatus FIRM
+    dict lappend taken $row_y [list $left [expr {$left + $width}]]
+    return 1
+  }
+
+  # Find the flop that a net feeds on its D pin, or that drives it from Q
+  proc flop_on {net pin} {
+    set flops {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq $pin && [string match sky130_fd_sc_hd__*df* [[[$iterm getInst] getMaster] getName]]} {
+        lappend flops [$iterm getInst]
+      }
+    }
+    return [expr {[llength $flops] == 1 ? [lindex $flops 0] : ""}]
+  }
+
+  # Port registers of the west edge
+  set bank [list [expr {round([lindex $corridor_box 2] * $dbu)}] 0 \
+    [expr {round(([lindex $corridor_box 2] + 40) * $dbu)}] [[$block getDieArea] yMax]]
+  set placed 0
+  set missing {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set box [$bterm getBBox]
+    if {$net eq "NULL" || [$box xMin] > [[$block getDieArea] xMin]} {
+      continue
+    }
+    set flop [flop_on $net [expr {[$bterm getIoType] eq "INPUT" ? "D" : "Q"}]]
+    if {$flop eq ""} {
+      lappend missing [$bterm getName]
+      continue
+    }
+    incr placed [anchor $flop [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}] $bank]
+  }
+  puts "place: $placed port registers beside their west pins, none found for [llength $missing]: $missing"
+
+  # Coefficient and capture registers beside the macros' read pins
+  set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set macro [$inst getBBox]
+    set placed 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![string match dout1* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+        continue
+      }
+      set flop [flop_on $net D]
+      if {$flop eq ""} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      if {[$inst getOrient] in {R90 R270}} {
+        set box [list [expr {[$macro xMin] - $halo - 40 * $dbu}] [$macro yMin] [expr {[$macro xMin] - $halo}] [$macro yMax]]
+      } elseif {$py > ([$macro yMin] + [$macro yMax]) / 2} {
+        set box [list [$macro xMin] [$macro yMax] [$macro xMax] [expr {[$macro yMax] + 40 * $dbu}]]
+      } else {
+        set box [list [$macro xMin] [expr {[$macro yMin] - 40 * $dbu}] [$macro xMax] [$macro yMin]]
+      }
+      incr placed [anchor $flop $px $py $box]
+    }
+    puts "place: $placed read registers beside [$inst getName]"
+  }
+}
+
 # Place for timing
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(SEED) {*}$start
 

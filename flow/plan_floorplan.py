@@ -215,9 +215,11 @@ def layout(core_w, core_h, levels, macro_w, macro_h, cal_x, halo, corridor_w,
     for low in (1, 3):
         channels.append({"name": f"write_channel_{low}", "box": [west_x, levels[low] + macro_h, core_w, levels[low + 1]]})
 
-    # Thirds of the west edge and the pin spans inside them
+    # Spread the channel input over its third, and the steering output at the same
+    # pitch over the north end of the south third (the north third's south end for
+    # the ECO)
     third = core_h / 3
-    pitch = 4 * 0.68 * 2
+    pitch = down((third - 40) / 108, 0.68)
     ch_span = 108 * pitch
     st_span = 83 * pitch
     spans = {

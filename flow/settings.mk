@@ -64,6 +64,7 @@ export STRAP5_PITCH = 27.2
 # Placement
 export PLACE_DENSITY = 0.62
 export PLACE_REGIONS = 0
+export ANCHOR_REGISTERS = 1
 export SIGNAL_LAYERS = met1-met4
 
 # Pictures
