@@ -3,11 +3,13 @@ Runs
 
 Each row is one run of the layout flow at full size. Timing is read at
 placement at ss_100C_1v60 with the functional constraints, estimated wires and
-ideal clocks, so hold is not yet meaningful. Overflow is the global placer's
-final density overflow, because no run has reached global routing yet, and no
-run has been routed, so there is no router DRC count. Area is the die, then the
-placed standard cells without taps. The SRAM timing rests on a typical-only
-model, so every slack here is an estimate.
+ideal clocks, so hold is not yet meaningful. No run has been routed, so there is
+no router DRC count. Where a run was followed by a trial global route, the
+overflow column gives the route's total overflow in tracks and the share of the
+die above 100% of what detailed routing can fill. That trial routes signals on
+met1 to met4 with layer adjustments of 0.5, 0.45, 0.35 and 0.25 and is not part
+of the flow. Area is the die, then the placed standard cells without taps. The
+SRAM timing rests on a typical-only model, so every slack here is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +31,7 @@ model, so every slack here is an estimate.
      - -7.27
      - -1765.1
      - 0.61
-     - 0.099
+     - not run
      - not routed
      - 6.766, 1.573
      - Routing channels
@@ -39,7 +41,7 @@ model, so every slack here is an estimate.
      - -3.656
      - -1356.0
      - 0.506
-     - 0.099
+     - not run
      - not routed
      - 6.754, 1.570
      - Routing channels
@@ -49,7 +51,7 @@ model, so every slack here is an estimate.
      - -2.382
      - -527.0
      - 0.606
-     - 0.100
+     - 194,824, 20.4%
      - not routed
      - 6.688, 1.583
      - Placement settings
@@ -59,7 +61,7 @@ model, so every slack here is an estimate.
      - -4.718
      - -1135.7
      - 0.348
-     - 0.099
+     - not run
      - not routed
      - 6.688, 1.737
      - Placement settings
@@ -69,7 +71,7 @@ model, so every slack here is an estimate.
      - -3.951
      - -1431.8
      - 0.397
-     - 0.099
+     - 145,182, 14.5%
      - not routed
      - 6.688, 1.565
      - Placement settings
@@ -79,7 +81,7 @@ model, so every slack here is an estimate.
      - -3.714
      - -1355.2
      - 0.471
-     - 0.100
+     - 148,651, 15.9%
      - not routed
      - 6.688, 1.570
      - Placement settings
@@ -89,7 +91,7 @@ model, so every slack here is an estimate.
      - -2.836
      - -1035.0
      - 0.609
-     - 0.100
+     - not run
      - not routed
      - 6.688, 1.566
      - Placement settings
@@ -99,7 +101,68 @@ model, so every slack here is an estimate.
      - -3.611
      - -1938.3
      - 0.352
-     - 0.099
+     - not run
      - not routed
      - 6.688, 1.542
      - Placement settings
+   * - P9
+     - as P3, port banks fenced beside the pins
+     - detailed placement
+     - -9.762
+     - -1251.1
+     - 0.309
+     - 142,330, 15.6%
+     - not routed
+     - 6.688, 1.573
+     - Register anchors
+   * - P10
+     - as P3, capture registers fenced in the read channels
+     - detailed placement
+     - -7.758
+     - -1834.5
+     - 0.462
+     - 180,096, 19.2%
+     - not routed
+     - 6.688, 1.569
+     - Register anchors
+   * - P11
+     - as P3, registers anchored at their pins
+     - detailed placement
+     - -3.689
+     - -1265.2
+     - 0.350
+     - 154,717, 16.9%
+     - not routed
+     - 6.688, 1.565
+     - Register anchors
+   * - P12
+     - flow of ``c78bf78`` (anchors, west pins over their thirds) on the
+       netlist of P3, seed 1
+     - detailed placement
+     - -2.725
+     - -1129.3
+     - 0.349
+     - 147,093, 15.5%
+     - not routed
+     - 6.721, 1.564
+     - Register anchors
+   * - P13
+     - as P12, seed 2
+     - detailed placement
+     - -3.171
+     - -1158.8
+     - 0.350
+     - 168,760, 19.5%
+     - not routed
+     - 6.721, 1.572
+     - Register anchors
+   * - P14
+     - as P12, seed 3
+     - detailed placement
+     - -2.284
+     - -851.8
+     - 0.349
+     - 160,540, 18.3%
+     - not routed
+     - 6.721, 1.568
+     - Register anchors
