@@ -1256,7 +1256,7 @@ module txbf_tb;
     sweep_readback(final_value, what);
     apb_read(ADDR_SENTINEL, sentinel, {what, " sentinel readback"});
 
-    // Outcome windows of the interface description, counted from the start of each setup phase
+    // Outcome windows, counted from the start of each setup phase
     reset_end = domain == 0 ? rise_time + 2.0 * clk_period_ns + 2.0 * PCLK_PERIOD_NS : rise_time;
     long_pulse = rise_time - fall_time >= 3.0 * PCLK_PERIOD_NS;
 
