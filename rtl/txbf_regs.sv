@@ -179,7 +179,10 @@ module txbf_regs #(
       case (reg_word)
         WORD_AGE_LIMIT: age_limit <= wdata[15:0];
         WORD_TICK_DIV: tick_div <= wdata[15:0];
-        9'd4, 9'd5, 9'd6, 9'd7: slot_cfg[2*slot +: 2] <= wdata[1:0];
+        9'd4: slot_cfg[1:0] <= wdata[1:0];
+        9'd5: slot_cfg[3:2] <= wdata[1:0];
+        9'd6: slot_cfg[5:4] <= wdata[1:0];
+        9'd7: slot_cfg[7:6] <= wdata[1:0];
         default: ;
       endcase
     end
