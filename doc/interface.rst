@@ -100,6 +100,12 @@ when it is not a start row and its slot has no open sounding, or while
 ``rst_n`` is low. Rows can be sent in every cycle, to any slot, including the
 slot being read (see Collisions).
 
+The ``clk`` domain leaves reset at the second rising edge of ``clk`` after
+``rst_n`` rises, through its reset synchronizer. Rows sampled before that edge
+are dropped as well. ``req_ready`` rises when the domain has left reset and a
+row sent in the cycle in which ``req_ready`` is first high is taken, so you can
+use ``req_ready`` as the sign that the block accepts traffic again.
+
 Steering output
 ---------------
 
