@@ -25,7 +25,7 @@ names the test or run of this project that covers the case.
      - Gram unit at one tone every 4 cycles, first read at R+7, each stream
        starts when its tone arrives; the rotation slot is shortened below 40
        cycles if that is not enough. The limit stays.
-     - RUN_WORKLOAD; the model's station schedule
+     - bench run ``workload``; the model's station schedule
    * - DR-2
      - Two store columns leave about 554 um of a 2.0 mm die, less than the
        calibration macro's 683 um width.
@@ -50,7 +50,7 @@ names the test or run of this project that covers the case.
      - serious
      - The per-tone shift is taken from the trace, which bounds every entry
        and eigenvalue.
-     - the model's accuracy study; the equal-element tone of RUN_WORKLOAD
+     - the model's accuracy study; the equal-element tone of bench run ``workload``
    * - DR-5
      - A 20 MHz tone numbered from 0 gets the 40 MHz entry of the same number,
        62 subcarriers away on the upper primary.
@@ -58,7 +58,7 @@ names the test or run of this project that covers the case.
      - A configuration register per slot holds bandwidth and primary
        position; ingest maps a 20 MHz tone to the 40 MHz entry at the same
        subcarrier.
-     - RUN_BW20, with a calibration phase that rises with frequency
+     - bench run ``bw20``, with a calibration phase that rises with frequency
    * - DR-6
      - If every row marks its slot valid, a cut sounding, a short sounding
        after a long one, or a request after power-up returns tones that were
@@ -67,7 +67,7 @@ names the test or run of this project that covers the case.
      - serious
      - Tone 0, antenna 0 starts a sounding; the slot is complete at 4N rows;
        an incomplete slot is EMPTY; each slot has a saturating age counter.
-     - RUN_SLOTS
+     - bench runs ``slots`` (after reset, short after long, age across a wrap of the time base) and ``resets`` (cut sounding)
    * - DR-7
      - An APB access cut by a reset of either domain can be acknowledged late
        and complete the next access with its data, or be executed twice.
@@ -75,7 +75,7 @@ names the test or run of this project that covers the case.
      - The error is decided before the request is raised, a raised request is
        held until acknowledged, the clock-side reset clears its synchronizer
        and serves a still-raised request once.
-     - RUN_APB_RESETS
+     - bench run ``apb_resets``
    * - DR-8
      - A clock gate without a test input, added by synthesis, stops its
        registers shifting.
@@ -88,14 +88,14 @@ names the test or run of this project that covers the case.
      - minor
      - First read at R+7; the store's interlock keeps every later same-address
        write and read apart.
-     - RUN_COLLIDE
+     - bench run ``collide``
    * - DR-10
      - A calibration reload during a sounding gives one tone old and new
        coefficients, reported DONE.
      - minor
      - The interface description states the word-by-word outcome; firmware
        reloads between soundings.
-     - RUN_RELOAD
+     - bench run ``reload``
    * - DR-11
      - The base router is free to fill the ECO corridor with channel-input
        nets, leaving too few tracks for the 83 moved nets.
@@ -107,7 +107,7 @@ names the test or run of this project that covers the case.
      - A lane with an odd share of tones has a last tone with no partner.
      - minor
      - A stream starts and finishes on its own tone.
-     - RUN_BW20 at three lanes; the model's schedule at four lanes
+     - bench run ``bw20`` at three lanes; the model's schedule at four lanes
    * - DR-13
      - The last row of a sounding is sampled at R and the request is accepted
        at R+1. If the slot becomes complete only when that row is written, the
@@ -117,7 +117,7 @@ names the test or run of this project that covers the case.
      - Rows are counted, and the slot completed and stamped, as they are
        sampled at the port; the check of a request accepted at R covers every
        row sampled up to R. The first read stays at R+7.
-     - RUN_SLOTS (request in the cycle after the last row)
+     - bench run ``collide`` (the last row of a sounding and the request for its slot at one edge)
    * - DR-14
      - Firmware writes a slot's configuration for the next station while the
        slot still holds a complete sounding of the other bandwidth. A request
@@ -127,4 +127,4 @@ names the test or run of this project that covers the case.
      - Each slot copies its configuration at its start row and uses the copy
        for mapping, completion and reads; the tone count is latched when a
        request is accepted.
-     - RUN_SLOTS (configuration rewritten before a request)
+     - bench run ``slots`` (configuration rewritten before a request)
