@@ -113,7 +113,7 @@ def corridor_filled(files):
     plan = json.loads(files["plan"])
     x0, y0, x1, y1 = [int(value * 1000) for value in plan["corridor"]]
     text = files["def"]
-    cells = list(re.finditer(r"^    - (u_\S+) sky130_fd_sc_hd__(?!tap)\S+ \+ PLACED \( (-?\d+) (-?\d+) \) (\S+) ;$", text, re.M))
+    cells = list(re.finditer(r"^    - (\S+) sky130_fd_sc_hd__(?!tap)\S+ \+ PLACED \( (-?\d+) (-?\d+) \) (\S+) ;$", text, re.M))
     if len(cells) < 6000:
         raise SystemExit("test: too few cells to fill the corridor")
     pieces, last = [], 0
