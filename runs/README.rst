@@ -137,7 +137,8 @@ SRAM timing rests on a typical-only model, so every slack here is an estimate.
      - Register anchors
    * - P12
      - flow of ``c78bf78`` (anchors, west pins over their thirds) on the
-       netlist of P3, seed 1
+       netlist of P3, seed 1; a clean clone of ``c78bf78`` by ``.ci/run`` gave
+       the same figures
      - detailed placement
      - -2.725
      - -1129.3
