@@ -154,6 +154,40 @@ The latest path of the estimate now runs from the request unit's slot
 register to the ``sts_slot`` port, whose budget is 4.0 ns. The clock gates
 and their test enables are unchanged.
 
+Register check
+--------------
+
+Sign-off's register check compares the netlist with the RTL flop by flop,
+after pairing them by name. On a stitched placement of commit ``0a5e649`` it
+found 56 registers whose next states differ, all in the valid pipelines of
+the seven CORDIC instances (``valid_pipe`` and ``valid_gain``). The
+equivalence checker proves the same netlist equal to the RTL, so the fault is
+in the pairing: synthesis numbers the stages of the one-bit unpacked array
+``valid_pipe`` from the other end than the RTL reader, and so each stage was
+paired with another.
+
+Numbering the bits of every unpacked array over the whole array, as the RTL
+reader does, mended the valid pipelines but broke the arrays of words: 207
+registers differed, in the lanes' ``load_word`` and the Gram unit's ``sums``.
+The synthesis keeps its usual numbering, and the valid pipelines are listed
+as retimed in the sign-off configuration, so that what they feed rests on
+the check's random runs. On a stitched placement of commit ``d0475c8`` the
+register check then passed in 1,594 s (1,241 of 59,467 compare points rest
+on the random cycles), with the structure and crossings checks. Declaring
+``valid_pipe`` as a packed vector in the CORDIC would let the entry go.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Array numbering, entry
+     - Registers that differ
+   * - By element, no entry
+     - 56
+   * - Over the whole array, no entry
+     - 207
+   * - By element, valid pipelines listed
+     - 0
+
 Open
 ----
 
