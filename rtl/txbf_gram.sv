@@ -18,26 +18,27 @@ module txbf_gram
 );
 
   localparam int ENTRIES = 16;
+  localparam int PAIRS = 6;
   localparam int PRODUCT_W = 2 * SAMPLE_W;
   localparam int SQUARE_W = 2 * SAMPLE_W;
   localparam int SUM_W = 27;
   localparam int TRACE_W = 28;
-  localparam int SCALE_W = 5;
   localparam int WINDOW_W = WORD_W + 1;
-  localparam int EXTENDED_W = (1 << SCALE_W) + WINDOW_W - 1;
+  localparam int PART_W = WINDOW_W + 3;
+  localparam int EXTENDED_W = 4 * ((TRACE_W - 1) / 4) + PART_W;
 
-  // Rows and columns of G behind each entry, in the order of the lane words
-  localparam int ENTRY_ROW [ENTRIES] = '{0, 1, 2, 3, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 2, 2};
-  localparam int ENTRY_COLUMN [ENTRIES] = '{0, 1, 2, 3, 1, 1, 2, 2, 3, 3, 2, 2, 3, 3, 3, 3};
+  // Rows and columns of G behind each pair of lane words above the diagonal
+  localparam int PAIR_ROW [PAIRS] = '{0, 0, 0, 1, 1, 2};
+  localparam int PAIR_COLUMN [PAIRS] = '{1, 2, 3, 2, 3, 3};
 
   // Tone position in the pipeline
-  logic [7:1] stage;
+  logic [8:1] stage;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage <= '0;
     end else begin
-      stage <= {stage[6:1], h_valid};
+      stage <= {stage[7:1], h_valid};
     end
   end
 
@@ -55,7 +56,7 @@ module txbf_gram
     if (!rst_n) begin
       first_column <= '0;
     end else begin
-      first_column <= {(ENTRIES + 1){stage[1]}};
+      first_column <= {(ENTRIES + 1){stage[2]}};
     end
   end
 
@@ -88,83 +89,103 @@ module txbf_gram
       tone_summed <= tone_taken;
       lane_summed <= lane_taken;
     end
-    if (stage[6]) begin
+    if (stage[7]) begin
       g_tone <= tone_summed;
       lane_scaled <= lane_summed;
     end
   end
 
-  // Antenna rows, shifted so that column k is at the bottom k cycles after the sample
+  // Take the antenna rows of a tone
+  // The rows hold still for the four columns, and each multiplier group picks its column with a select
+  // of its own.
   logic [95:0] rows [4];
-  logic signed [SAMPLE_W-1:0] sample_i [4];
-  logic signed [SAMPLE_W-1:0] sample_q [4];
 
-  for (genvar a = 0; a < 4; a++) begin : g_row
-    always_ff @(posedge gated_clk) begin
-      if (h_valid) begin
+  always_ff @(posedge gated_clk) begin
+    if (h_valid) begin
+      for (int a = 0; a < 4; a++) begin
         rows[a] <= h_data[96*a +: 96];
-      end else begin
-        rows[a] <= {24'd0, rows[a][95:24]};
       end
     end
-
-    assign sample_i[a] = rows[a][23:12];
-    assign sample_q[a] = rows[a][11:0];
   end
 
+  // Pick column k of a row in the cycle k + 1 after the sample, by a one-hot select
+  function automatic logic [23:0] pick(input logic [95:0] row, input logic [3:0] select);
+    logic [23:0] element;
+    element = '0;
+    for (int k = 0; k < 4; k++) begin
+      element = element | (row[24*k +: 24] & {24{select[k]}});
+    end
+    return element;
+  endfunction
+
   // Products of one column and their sums over the four columns
+  // Each diagonal entry and each pair above the diagonal picks and registers its own operands, with a
+  // select of its own, so that the long wires from the shared rows end at a register and not in a multiplier.
   logic signed [SUM_W-1:0] sums [ENTRIES];
-  logic signed [SUM_W-1:0] held [ENTRIES];
   logic [SQUARE_W-1:0] square_sums [4];
 
-  for (genvar n = 0; n < ENTRIES; n++) begin : g_entry
-    localparam int ROW = ENTRY_ROW[n];
-    localparam int COLUMN = ENTRY_COLUMN[n];
-    localparam bit IMAGINARY = (n >= 4) && (n % 2 == 1);
-
+  for (genvar n = 0; n < 4; n++) begin : g_diagonal
+    logic [3:0] select;
+    logic signed [SAMPLE_W-1:0] operand_i;
+    logic signed [SAMPLE_W-1:0] operand_q;
     logic signed [SUM_W-1:0] base;
+
+    always_ff @(posedge gated_clk) begin
+      select <= {stage[3:1], h_valid};
+      {operand_i, operand_q} <= pick(rows[n], select);
+    end
+
+    // Sum the two squares of one element
+    always_ff @(posedge gated_clk) begin
+      square_sums[n] <= SQUARE_W'(operand_i * operand_i + operand_q * operand_q);
+    end
 
     // Start afresh on column 0
     assign base = first_column[n] ? '0 : sums[n];
 
-    if (n < 4) begin : g_diagonal
-      // Sum the two squares of one element
-      always_ff @(posedge gated_clk) begin
-        square_sums[n] <= SQUARE_W'(sample_i[ROW] * sample_i[ROW] + sample_q[ROW] * sample_q[ROW]);
-      end
+    always_ff @(posedge gated_clk) begin
+      sums[n] <= base + SUM_W'(square_sums[n]);
+    end
+  end
 
-      always_ff @(posedge gated_clk) begin
-        sums[n] <= base + SUM_W'(square_sums[n]);
-      end
-    end else begin : g_product
-      logic signed [SAMPLE_W-1:0] first_b;
-      logic signed [SAMPLE_W-1:0] second_b;
-      logic signed [PRODUCT_W-1:0] first_product;
-      logic signed [PRODUCT_W-1:0] second_product;
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+    localparam int ROW = PAIR_ROW[p];
+    localparam int COLUMN = PAIR_COLUMN[p];
+    localparam int REAL = 4 + 2 * p;
+    localparam int IMAGINARY = 5 + 2 * p;
 
-      // Select conj(a) b as re = ai bi + aq bq, im = ai bq - aq bi
-      assign first_b = IMAGINARY ? sample_q[COLUMN] : sample_i[COLUMN];
-      assign second_b = IMAGINARY ? sample_i[COLUMN] : sample_q[COLUMN];
+    logic [3:0] select;
+    logic signed [SAMPLE_W-1:0] row_i;
+    logic signed [SAMPLE_W-1:0] row_q;
+    logic signed [SAMPLE_W-1:0] column_i;
+    logic signed [SAMPLE_W-1:0] column_q;
+    logic signed [PRODUCT_W-1:0] real_first;
+    logic signed [PRODUCT_W-1:0] real_second;
+    logic signed [PRODUCT_W-1:0] imaginary_first;
+    logic signed [PRODUCT_W-1:0] imaginary_second;
+    logic signed [SUM_W-1:0] real_base;
+    logic signed [SUM_W-1:0] imaginary_base;
 
-      always_ff @(posedge gated_clk) begin
-        first_product <= sample_i[ROW] * first_b;
-        second_product <= sample_q[ROW] * second_b;
-      end
-
-      if (IMAGINARY) begin : g_difference
-        always_ff @(posedge gated_clk) begin
-          sums[n] <= base + SUM_W'(first_product) - SUM_W'(second_product);
-        end
-      end else begin : g_sum
-        always_ff @(posedge gated_clk) begin
-          sums[n] <= base + SUM_W'(first_product) + SUM_W'(second_product);
-        end
-      end
+    always_ff @(posedge gated_clk) begin
+      select <= {stage[3:1], h_valid};
+      {row_i, row_q} <= pick(rows[ROW], select);
+      {column_i, column_q} <= pick(rows[COLUMN], select);
     end
 
-    // Hold the finished entry while the scale is found
+    // Form conj(a) b as re = ai bi + aq bq, im = ai bq - aq bi
     always_ff @(posedge gated_clk) begin
-      held[n] <= sums[n];
+      real_first <= row_i * column_i;
+      real_second <= row_q * column_q;
+      imaginary_first <= row_i * column_q;
+      imaginary_second <= row_q * column_i;
+    end
+
+    assign real_base = first_column[REAL] ? '0 : sums[REAL];
+    assign imaginary_base = first_column[IMAGINARY] ? '0 : sums[IMAGINARY];
+
+    always_ff @(posedge gated_clk) begin
+      sums[REAL] <= real_base + SUM_W'(real_first) + SUM_W'(real_second);
+      sums[IMAGINARY] <= imaginary_base + SUM_W'(imaginary_first) - SUM_W'(imaginary_second);
     end
   end
 
@@ -183,32 +204,41 @@ module txbf_gram
   end
 
   // Find the leading one of the trace, which is bitlength(T) - 1
-  logic [SCALE_W-1:0] scale_next;
+  logic [4:0] leading;
+  logic [2:0] group;
+  logic [1:0] place;
 
   always_comb begin
-    scale_next = '0;
+    leading = '0;
     for (int b = 0; b < TRACE_W; b++) begin
       if (trace[b]) begin
-        scale_next = SCALE_W'(b);
+        leading = 5'(b);
       end
     end
   end
 
-  // Scale every entry by round(x, s) or x << -s, with s = scale - 15
+  assign group = leading[4:2];
+  assign place = leading[1:0];
+
+  // Scale every entry by round(x, s) or x << -s, with s = leading - 15
+  // Shift over two edges, by whole groups of four bits as the sum is taken, then by
+  // the place in the group with the rounding. The trace is ready only with the sums.
   for (genvar n = 0; n < ENTRIES; n++) begin : g_scale
-    logic [SCALE_W-1:0] scale;
     logic [EXTENDED_W-1:0] extended;
+    logic [PART_W-1:0] part;
+    logic [1:0] fine;
     logic [WINDOW_W-1:0] window;
     logic [WINDOW_W-1:0] rounded;
 
-    // Keep a copy of the scale for each entry, to keep its fan-out small
+    // Place x at bit 16, so that a right shift by the leading one leaves one bit below the result
+    assign extended = {{(EXTENDED_W - SUM_W - 16){sums[n][SUM_W-1]}}, sums[n], 16'd0};
+
     always_ff @(posedge gated_clk) begin
-      scale <= scale_next;
+      part <= extended[4*group +: PART_W];
+      fine <= place;
     end
 
-    // Place x at bit 16, so that a right shift by scale leaves one bit below the result
-    assign extended = {{(EXTENDED_W - SUM_W - 16){held[n][SUM_W-1]}}, held[n], 16'd0};
-    assign window = extended[scale +: WINDOW_W];
+    assign window = part[fine +: WINDOW_W];
     assign rounded = window + WINDOW_W'(1);
 
     always_ff @(posedge gated_clk) begin
@@ -222,7 +252,7 @@ module txbf_gram
       g_valid <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        g_valid[lane] <= stage[7] && (lane_scaled == 2'(lane));
+        g_valid[lane] <= stage[8] && (lane_scaled == 2'(lane));
       end
     end
   end

@@ -6,7 +6,7 @@ module txbf_gram_tb;
   import txbf_pkg::*;
 
   localparam int LANES = 3;
-  localparam int LATENCY = 8;
+  localparam int LATENCY = 9;
   localparam int MAX_TONES = 4096;
 
   logic              clk = 1'b0;
