@@ -47,15 +47,22 @@ def read_settings(path):
 
 def read_lef_sizes(paths):
     sizes = {}
+    supplies = {}
     for path in paths:
         text = Path(path).read_text()
         for match in re.finditer(r"^MACRO (\S+)(.*?)^END\s+\1", text, re.S | re.M):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
             if size:
                 sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+            pins = {}
+            for pin in re.finditer(r"PIN (\S+)(.*?)END \1\b", match.group(2), re.S):
+                use = re.search(r"USE (POWER|GROUND)", pin.group(2))
+                if use:
+                    pins[pin.group(1)] = "VPWR" if use.group(1) == "POWER" else "VGND"
+            supplies[match.group(1)] = pins
     if not sizes:
         raise CannotRun("no cell sizes in the LEF files")
-    return sizes
+    return sizes, supplies
 
 
 def sections(text):
@@ -125,6 +132,11 @@ def read_def(path, sizes):
             raise CannotRun(f"{path}: cannot read blockage '{entry[:80]}'")
         box = tuple(int(value) / scale for value in match.groups()[3:])
         design["blockages"].append({"layer": match.group(2), "box": box, "soft": "SOFT" in match.group(3)})
+
+    count, body = found["SPECIALNETS"]
+    design["supplies"] = {}
+    for match in re.finditer(r"^    - (\S+) (.*?)(?=^    - |\Z)", body, re.S | re.M):
+        design["supplies"][match.group(1)] = set(re.findall(r"\( (\S+) (\S+) \)", match.group(2).split("+")[0]))
 
     count, body = found["NETS"]
     design["signal_layers"] = set(re.findall(r"(?:ROUTED|NEW) (met\d|li1)", body))
@@ -369,6 +381,23 @@ def check_layers(checks, design, settings):
                   "supply pins on met5")
 
 
+def check_supplies(checks, design, supplies):
+    problems = []
+    for net in ("VPWR", "VGND"):
+        if net not in design["supplies"]:
+            problems.append(f"no special net {net}")
+    loose = []
+    for item in design["components"]:
+        for pin, net in supplies.get(item["master"], {}).items():
+            joined = design["supplies"].get(net, set())
+            if (item["name"], pin) not in joined and ("*", pin) not in joined:
+                loose.append(f"{item['name']}/{pin}")
+    if loose:
+        problems.append(f"{len(loose)} supply pins off their net, first {loose[0]}")
+    checks.result("supplies", not problems, "; ".join(problems) if problems else
+                  f"every supply pin of {len(design['components'])} instances is on VPWR or VGND")
+
+
 def check_chains(checks, path, design):
     rows = []
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
@@ -432,7 +461,7 @@ def main():
         checks = Checks(read_pending(args.pending) if args.pending else {})
         print(f"check_floorplan: reading {args.def_path}")
         settings = read_settings(args.settings)
-        sizes = read_lef_sizes(args.lef)
+        sizes, supplies = read_lef_sizes(args.lef)
         design = read_def(args.def_path, sizes)
         plan = json.loads(Path(args.plan).read_text())
         boundary = [line.strip() for line in Path(args.boundary).read_text().splitlines()
@@ -446,6 +475,7 @@ def main():
         check_keepouts(checks, design, settings, plan, macros)
         check_pins(checks, design, boundary, settings["STEERING_THIRD"])
         check_layers(checks, design, settings)
+        check_supplies(checks, design, supplies)
         check_chains(checks, args.chains, design)
         check_timing(checks, args.figures)
 

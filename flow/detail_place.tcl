@@ -57,6 +57,8 @@ puts "place: $group spare groups in the corridor"
 detailed_placement
 optimize_mirroring
 
+# Join the supply pins of every cell added since the power grid
+global_connect
 check_placement -verbose
 
 write_db $::env(STAGE_OUT)

@@ -134,6 +134,13 @@ def met5_signals(files):
     files["settings"] = re.sub(r"^export SIGNAL_LAYERS = .*$", "export SIGNAL_LAYERS = met1-met5", files["settings"], flags=re.M)
 
 
+def supply_loose(files):
+    text, count = re.subn(r"\( \* VPB \) ", "", files["def"])
+    if count != 1:
+        raise SystemExit("test: no VPB connection of all cells to drop")
+    files["def"] = text
+
+
 def chain_lost(files):
     lines = files["chains"].splitlines(keepends=True)
     last = max(int(line.split("\t")[0]) for line in lines if line[:1].isdigit())
@@ -172,7 +179,7 @@ def settings_gap(files):
 FAULTS = {function.__name__: function for function in (
     pin_east, pin_order, pin_third, pin_layer, store_orient, cal_upright, macro_off_grid, cell_in_halo,
     row_in_channel, corridor_open, corridor_filled, square_die, met5_signals, chain_lost, chain_mixed,
-    crowded_floorplan, truncated_def, settings_gap, figures_gap)}
+    crowded_floorplan, truncated_def, settings_gap, figures_gap, supply_loose)}
 
 
 def run_check(check, paths, fixed):
