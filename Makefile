@@ -109,9 +109,8 @@ $(BUILD)/report/done: $(BUILD)/report/stamp
 
 # Hold the placed design and the settings to the floorplan and scan targets
 CHECK_INPUTS = --def $(BUILD)/report/placed.def --settings flow/settings.mk --plan $(BUILD)/floorplan/plan.json \
-	--chains $(SCAN_CHAIN_FILE) --figures $(BUILD)/report/figures.txt
-CHECK_FIXED = --lef $(CELL_LEF) --lef $(SRAM_LEF) --boundary flow/phy_boundary.txt \
-	--netlist $(BUILD)/report/placed.v --gates tests/check_gates.py
+	--chains $(SCAN_CHAIN_FILE) --figures $(BUILD)/report/figures.txt --netlist $(BUILD)/report/placed.v
+CHECK_FIXED = --lef $(CELL_LEF) --lef $(SRAM_LEF) --boundary flow/phy_boundary.txt --gates tests/check_gates.py
 
 check: $(BUILD)/report/done
 	$(PYTHON) flow/check_floorplan.py $(CHECK_INPUTS) $(CHECK_FIXED) --pending signoff/pending

@@ -168,6 +168,14 @@ def truncated_def(files):
     files["def"] = files["def"].split("COMPONENTS")[0]
 
 
+def ungated_clock(files):
+    text, count = re.subn(r"\bsky130_fd_sc_hd__sdlclkp_(\d+)(\s+\S+\s*\()", r"sky130_fd_sc_hd__dlclkp_\1\2",
+                          files["netlist"], count=1)
+    if count != 1:
+        raise SystemExit("test: no clock gate in the netlist")
+    files["netlist"] = text.replace(".SCE(", ".SCE_UNUSED(", 1)
+
+
 def figures_gap(files):
     files["figures"] = re.sub(r"^wns_ns .*\n", "", files["figures"], flags=re.M)
 
@@ -179,12 +187,12 @@ def settings_gap(files):
 FAULTS = {function.__name__: function for function in (
     pin_east, pin_order, pin_third, pin_layer, store_orient, cal_upright, macro_off_grid, cell_in_halo,
     row_in_channel, corridor_open, corridor_filled, square_die, met5_signals, chain_lost, chain_mixed,
-    crowded_floorplan, truncated_def, settings_gap, figures_gap, supply_loose)}
+    crowded_floorplan, truncated_def, settings_gap, figures_gap, supply_loose, ungated_clock)}
 
 
 def run_check(check, paths, fixed):
     command = [sys.executable, check, "--def", paths["def"], "--settings", paths["settings"], "--plan", paths["plan"],
-               "--chains", paths["chains"], "--figures", paths["figures"]] + fixed
+               "--chains", paths["chains"], "--figures", paths["figures"], "--netlist", paths["netlist"]] + fixed
     return subprocess.run(command, capture_output=True, text=True, timeout=900)
 
 
@@ -197,12 +205,13 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--figures", required=True)
+    parser.add_argument("--netlist", required=True)
     parser.add_argument("rest", nargs=argparse.REMAINDER)
     args = parser.parse_args()
     fixed = [item for item in args.rest if item != "--"]
 
     sources = {"def": args.def_path, "settings": args.settings, "plan": args.plan, "chains": args.chains,
-               "figures": args.figures}
+               "figures": args.figures, "netlist": args.netlist}
     cases = []
     for number, line in enumerate(Path(args.cases).read_text().splitlines(), 1):
         if not line.strip() or line.startswith("#"):
@@ -229,10 +238,11 @@ def main():
         for name, expected in cases:
             files = dict(originals)
             FAULTS[name](files)
-            paths = {}
+            paths = dict(sources)
             for key, text in files.items():
-                paths[key] = str(Path(folder) / f"{name}.{key}")
-                Path(paths[key]).write_text(text)
+                if text is not originals[key]:
+                    paths[key] = str(Path(folder) / f"{name}.{key}")
+                    Path(paths[key]).write_text(text)
             runs.append((name, expected, paths))
         with concurrent.futures.ThreadPoolExecutor(max_workers=4) as pool:
             results = pool.map(lambda run: run_check(args.check, run[2], fixed), runs)
