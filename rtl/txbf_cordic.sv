@@ -98,8 +98,10 @@ module txbf_cordic #(
   end
 
   // Iterate: stage 0 runs iteration 0, stage k iterations 2k-1 and 2k
+  // The mode is held three times, one copy each for the x, y and z halves of an iteration,
+  // so that no direction signal drives all 60 bits of a stage.
   logic             valid_pipe [PAIRS+1];
-  logic             vectoring_pipe [PAIRS+1];
+  logic [2:0]       vectoring_pipe [PAIRS+1];
   logic [TAG_W-1:0] tag_pipe [PAIRS+1];
   point_t           point_pipe [PAIRS+1];
 
@@ -112,15 +114,23 @@ module txbf_cordic #(
   end
 
   always_ff @(posedge clk) begin
-    vectoring_pipe[0] <= vectoring_in;
+    vectoring_pipe[0] <= {3{vectoring_in}};
     tag_pipe[0] <= tag_in;
     point_pipe[0] <= iterate(vectoring_in, turned, 0);
   end
 
   for (genvar k = 1; k <= PAIRS; k++) begin : g_pair
     point_t middle;
+    point_t last_of_pair;
 
-    assign middle = iterate(vectoring_pipe[k-1], point_pipe[k-1], 2 * k - 1);
+    always_comb begin
+      middle.x = iterate(vectoring_pipe[k-1][0], point_pipe[k-1], 2 * k - 1).x;
+      middle.y = iterate(vectoring_pipe[k-1][1], point_pipe[k-1], 2 * k - 1).y;
+      middle.z = iterate(vectoring_pipe[k-1][2], point_pipe[k-1], 2 * k - 1).z;
+      last_of_pair.x = iterate(vectoring_pipe[k-1][0], middle, 2 * k).x;
+      last_of_pair.y = iterate(vectoring_pipe[k-1][1], middle, 2 * k).y;
+      last_of_pair.z = iterate(vectoring_pipe[k-1][2], middle, 2 * k).z;
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -133,7 +143,7 @@ module txbf_cordic #(
     always_ff @(posedge clk) begin
       vectoring_pipe[k] <= vectoring_pipe[k-1];
       tag_pipe[k] <= tag_pipe[k-1];
-      point_pipe[k] <= iterate(vectoring_pipe[k-1], middle, 2 * k);
+      point_pipe[k] <= last_of_pair;
     end
   end
 
@@ -154,7 +164,9 @@ module txbf_cordic #(
   localparam wide_t GAIN_CONSTANT = 22'sd5;
 
   always_comb begin
-    last = iterate(vectoring_pipe[PAIRS], point_pipe[PAIRS], 13);
+    last.x = iterate(vectoring_pipe[PAIRS][0], point_pipe[PAIRS], 13).x;
+    last.y = iterate(vectoring_pipe[PAIRS][1], point_pipe[PAIRS], 13).y;
+    last.z = iterate(vectoring_pipe[PAIRS][2], point_pipe[PAIRS], 13).z;
     x_terms[0] = last.x >>> 1;
     x_terms[1] = last.x >>> 3;
     x_terms[2] = ~(last.x >>> 6);
