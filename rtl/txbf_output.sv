@@ -54,7 +54,7 @@ module txbf_output
 
   // Sorted tone, waiting for the issue
   logic       sorted_valid;
-  logic [5:0] sorted_ahead;
+  logic [1:0] sorted_order [4];
   logic [1:0] sorted_lane;
   logic       sorted_last;
 
@@ -71,6 +71,7 @@ module txbf_output
   logic       rotate_issue;
   logic       issue_done;
   logic       issue_load;
+  logic       issue_loaded;
   logic [3:0] take_pending;
 
   // Beat credits, FIFO and skid buffer
@@ -128,35 +129,19 @@ module txbf_output
     end
   end
 
-  // Eigenvalues of the lane that holds the next tone
-  logic [RESULT_W-1:0] sort_data;
-  word_t eigenvalue [4];
-  logic [1:0] rank [4];
-  logic [1:0] order [4];
-
-  assign sort_data = lane_result[sort_lane];
-
-  for (genvar c = 0; c < 4; c++) begin : g_eigenvalue
-    assign eigenvalue[c] = sort_data[WORD_W*c +: WORD_W];
-  end
-
   // Compare the eigenvalues in pairs: the lower column goes first unless it is smaller
   localparam int PAIR_FIRST [6] = '{0, 0, 0, 1, 1, 2};
   localparam int PAIR_SECOND [6] = '{1, 2, 3, 2, 3, 3};
 
-  logic [5:0] ahead;
-
-  for (genvar pair = 0; pair < 6; pair++) begin : g_pair
-    assign ahead[pair] = eigenvalue[PAIR_FIRST[pair]] >= eigenvalue[PAIR_SECOND[pair]];
-  end
-
   // Rank each column by the pairs it loses, then list the columns by rank
-  always_comb begin
+  function automatic logic [7:0] order_of(input logic [5:0] ahead);
+    logic [1:0] rank [4];
+    logic [1:0] order [4];
     for (int c = 0; c < 4; c++) begin
       rank[c] = '0;
     end
     for (int pair = 0; pair < 6; pair++) begin
-      if (sorted_ahead[pair]) begin
+      if (ahead[pair]) begin
         rank[PAIR_SECOND[pair]] = rank[PAIR_SECOND[pair]] + 2'd1;
       end else begin
         rank[PAIR_FIRST[pair]] = rank[PAIR_FIRST[pair]] + 2'd1;
@@ -170,6 +155,46 @@ module txbf_output
         end
       end
     end
+    return {order[3], order[2], order[1], order[0]};
+  endfunction
+
+  // Sort in every lane ahead of the take, so that the wires from the lanes end at a register
+  // A lane loads its result only while res_valid is low and holds it until it samples res_take. The
+  // pairs are compared in the cycle after the result is seen and ranked in the next, and lane_ordered
+  // marks an order of the result that the lane still offers.
+  logic [7:0] lane_order [4];
+  logic [3:0] lane_ordered;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_sort
+    if (lane < LANES) begin : g_used
+      word_t eigenvalue [4];
+      logic [5:0] ahead;
+      logic seen;
+
+      for (genvar c = 0; c < 4; c++) begin : g_eigenvalue
+        assign eigenvalue[c] = lane_result[lane][WORD_W*c +: WORD_W];
+      end
+
+      always_ff @(posedge clk) begin
+        for (int pair = 0; pair < 6; pair++) begin
+          ahead[pair] <= eigenvalue[PAIR_FIRST[pair]] >= eigenvalue[PAIR_SECOND[pair]];
+        end
+        lane_order[lane] <= order_of(ahead);
+      end
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          seen <= 1'b0;
+          lane_ordered[lane] <= 1'b0;
+        end else begin
+          seen <= lane_valid[lane] && !take_pending[lane];
+          lane_ordered[lane] <= seen && !take_pending[lane];
+        end
+      end
+    end else begin : g_unused
+      assign lane_order[lane] = '0;
+      assign lane_ordered[lane] = 1'b0;
+    end
   end
 
   // Take the next tone from its lane once the issue can follow. A lane is busy until the cycle after
@@ -177,7 +202,7 @@ module txbf_output
   assign sort_lane_busy = (issue_active && issue_lane == sort_lane)
                         || (sorted_valid && sorted_lane == sort_lane)
                         || take_pending[sort_lane];
-  assign sort_take = (sort_tone != tones) && lane_valid[sort_lane] && !sort_lane_busy && !sorted_valid;
+  assign sort_take = (sort_tone != tones) && lane_ordered[sort_lane] && !sort_lane_busy && !sorted_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -198,18 +223,21 @@ module txbf_output
     end
   end
 
+  // Hold the sorted tone until the issue has loaded it
+  // The sort sits by the lanes and the issue by the CORDIC, so each side hands the other only registers.
+  // The sorted tone is released in the cycle after the load, by issue_loaded.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sorted_valid <= 1'b0;
       sorted_lane <= '0;
       sorted_last <= 1'b0;
-      sorted_ahead <= '0;
+      sorted_order <= '{default: '0};
     end else if (sort_take) begin
       sorted_valid <= 1'b1;
       sorted_lane <= sort_lane;
       sorted_last <= (sort_tone == tones - 7'd1);
-      sorted_ahead <= ahead;
-    end else if (issue_load) begin
+      {sorted_order[3], sorted_order[2], sorted_order[1], sorted_order[0]} <= lane_order[sort_lane];
+    end else if (issue_loaded) begin
       sorted_valid <= 1'b0;
     end
   end
@@ -222,11 +250,20 @@ module txbf_output
   end
 
   // Issue: vectoring of every column in sorted order, then three rotations per column.
-  // A vectoring waits for a free beat, so every result in flight has room to land.
+  // A vectoring waits for a free beat, so every result in flight has room to land. The next tone is
+  // loaded in the cycle after issue_done, which keeps issue_done off the load enables.
   assign vector_issue = issue_active && (vector_count != 3'd4) && (credits != '0);
   assign rotate_issue = issue_active && !vector_issue && angle_ready[rotate_column];
   assign issue_done = rotate_issue && (rotate_column == 2'd3) && (rotate_element == 2'd2);
-  assign issue_load = sorted_valid && (!issue_active || issue_done);
+  assign issue_load = sorted_valid && !issue_active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_loaded <= 1'b0;
+    end else begin
+      issue_loaded <= issue_load;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -241,7 +278,7 @@ module txbf_output
       issue_active <= 1'b1;
       issue_lane <= sorted_lane;
       issue_last <= sorted_last;
-      issue_order <= order;
+      issue_order <= sorted_order;
       vector_count <= '0;
       rotate_column <= '0;
       rotate_element <= '0;
@@ -276,31 +313,61 @@ module txbf_output
 
   assign res_take = take_pending[LANES-1:0];
 
-  // Operands from the lane in issue
-  logic [RESULT_W-1:0] issue_data;
+  // Register each operation before the CORDIC
+  // The issue decision loads only these few registers, and the operands are read with them a cycle
+  // later. A lane keeps its result through the cycle of res_take, which is the cycle of the last read.
   logic [1:0] operand_position;
   logic [1:0] operand_row;
-  logic [1:0] operand_column;
-  logic [3:0] operand_entry;
-  logic [15:0] minus_angle [4];
+  logic       operation_valid;
+  logic       operation_vectoring;
+  logic [1:0] operation_lane;
+  logic [1:0] operation_position;
+  logic [1:0] operation_row;
+  logic [3:0] operation_entry;
+  logic       operation_last;
 
-  assign issue_data = lane_result[issue_lane];
   assign operand_position = vector_issue ? vector_count[1:0] : rotate_column;
   assign operand_row = vector_issue ? 2'd3 : rotate_element;
-  assign operand_column = issue_order[operand_position];
-  assign operand_entry = {operand_column, operand_row};
 
-  assign cordic_valid = vector_issue || rotate_issue;
-  assign cordic_x = issue_data[WORD_W*(4 + 2*operand_entry) +: WORD_W];
-  assign cordic_y = issue_data[WORD_W*(5 + 2*operand_entry) +: WORD_W];
-  assign cordic_z = vector_issue ? 16'd0 : minus_angle[rotate_column];
-  assign cordic_tag = {vector_issue, operand_position, operand_row, issue_last};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operation_valid <= 1'b0;
+      operation_vectoring <= 1'b0;
+      operation_lane <= '0;
+      operation_position <= '0;
+      operation_row <= '0;
+      operation_entry <= '0;
+      operation_last <= 1'b0;
+    end else begin
+      operation_valid <= vector_issue || rotate_issue;
+      if (vector_issue || rotate_issue) begin
+        operation_vectoring <= vector_issue;
+        operation_lane <= issue_lane;
+        operation_position <= operand_position;
+        operation_row <= operand_row;
+        operation_entry <= {issue_order[operand_position], operand_row};
+        operation_last <= issue_last;
+      end
+    end
+  end
+
+  // Operands from the lane of the operation
+  logic [RESULT_W-1:0] issue_data;
+  logic [15:0] minus_angle [4];
+
+  assign issue_data = lane_result[operation_lane];
+
+  assign cordic_valid = operation_valid;
+  assign cordic_x = issue_data[WORD_W*(4 + 2*operation_entry) +: WORD_W];
+  assign cordic_y = issue_data[WORD_W*(5 + 2*operation_entry) +: WORD_W];
+  assign cordic_z = operation_vectoring ? 16'd0 : minus_angle[operation_position];
+  assign cordic_tag = {operation_vectoring, operation_position, operation_row, operation_last};
 
   txbf_cordic #(.TAG_W(TAG_W)) u_cordic (
     .clk          (gated_clk),
     .rst_n        (rst_n),
     .in_valid     (cordic_valid),
-    .in_vectoring (vector_issue),
+    .in_vectoring (operation_vectoring),
     .in_x         (cordic_x),
     .in_y         (cordic_y),
     .in_z         (cordic_z),
