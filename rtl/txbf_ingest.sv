@@ -243,16 +243,19 @@ module txbf_ingest
   end
 
   // Coefficient capture, E0 + 2
-  // The capture register loads every cycle and feeds only the multipliers,
-  // because the macro leaves it half a cycle.
+  // The capture registers load every cycle and feed only the multipliers,
+  // because the macro leaves them half a cycle. Each element has a copy of its
+  // own, which keeps the wires from the macro to the multipliers short.
   logic        capture_valid;
   logic [95:0] capture_row;
   logic [1:0]  capture_ant;
   logic [8:0]  capture_addr;
-  logic [31:0] coefficient;
+  logic [31:0] coefficient [ELEMENTS];
 
   always_ff @(posedge clk) begin
-    coefficient <= cal_rd_data;
+    for (int k = 0; k < ELEMENTS; k++) begin
+      coefficient[k] <= cal_rd_data;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -296,19 +299,10 @@ module txbf_ingest
   // Partial products, E0 + 3, and sums, E0 + 4
   // Each 12 x 16 product is split at bit 8 of the coefficient, so that no
   // stage holds a whole multiplier. The sums add the rounding constant.
-  logic signed [7:0] coefficient_i_high;
-  logic signed [8:0] coefficient_i_low;
-  logic signed [7:0] coefficient_q_high;
-  logic signed [8:0] coefficient_q_low;
   logic [1:0]        product_ant;
   logic [8:0]        product_addr;
   logic [1:0]        sum_ant;
   logic [8:0]        sum_addr;
-
-  assign coefficient_i_high = coefficient[31:24];
-  assign coefficient_i_low = {1'b0, coefficient[23:16]};
-  assign coefficient_q_high = coefficient[15:8];
-  assign coefficient_q_low = {1'b0, coefficient[7:0]};
 
   always_ff @(posedge multiply_clk) begin
     product_ant <= capture_ant;
@@ -323,6 +317,10 @@ module txbf_ingest
   for (genvar k = 0; k < ELEMENTS; k++) begin : elements
     logic signed [11:0] sample_i;
     logic signed [11:0] sample_q;
+    logic signed [7:0]  coefficient_i_high;
+    logic signed [8:0]  coefficient_i_low;
+    logic signed [7:0]  coefficient_q_high;
+    logic signed [8:0]  coefficient_q_low;
     logic signed [19:0] product_ii_high;
     logic signed [19:0] product_ii_low;
     logic signed [19:0] product_qq_high;
@@ -338,6 +336,10 @@ module txbf_ingest
 
     assign sample_i = capture_row[24 * k + 12 +: 12];
     assign sample_q = capture_row[24 * k +: 12];
+    assign coefficient_i_high = coefficient[k][31:24];
+    assign coefficient_i_low = {1'b0, coefficient[k][23:16]};
+    assign coefficient_q_high = coefficient[k][15:8];
+    assign coefficient_q_low = {1'b0, coefficient[k][7:0]};
 
     always_ff @(posedge multiply_clk) begin
       product_ii_high <= sample_i * coefficient_i_high;
