@@ -157,56 +157,73 @@ module txbf_lane
   end
 
   // Count the slot, parked at 0 while the lane is idle
+  logic [5:0] slot_time_next;
+  logic [5:0] stream_time_next [2];
+
+  always_comb begin
+    if (lane_idle || slot_time == 6'(SLOT - 1)) begin
+      slot_time_next = '0;
+    end else begin
+      slot_time_next = slot_time + 6'd1;
+    end
+  end
+
+  assign stream_time_next[0] = slot_time_next;
+  assign stream_time_next[1] = (slot_time_next >= 6'(HALF)) ? slot_time_next - 6'(HALF)
+                                                            : slot_time_next + 6'(HALF);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_time <= '0;
-    end else if (lane_idle || slot_time == 6'(SLOT - 1)) begin
-      slot_time <= '0;
     end else begin
-      slot_time <= slot_time + 6'd1;
+      slot_time <= slot_time_next;
     end
   end
 
   // Step each stream through its rotations
+  // The next state is formed apart, so that the schedule can be decoded a cycle ahead.
+  stream_state_t state_next [2];
+  logic [2:0]    pivot_next [2];
+  logic [1:0]    sweep_next [2];
+
   for (genvar s = 0; s < 2; s++) begin : stream_sequence
     logic slot_end;
 
     assign slot_end = (stream_time[s] == 6'(SLOT - 1));
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        state[s] <= IDLE;
-        pivot[s] <= '0;
-        sweep[s] <= '0;
-      end else if (take[s]) begin
-        state[s] <= (slot_end || lane_idle) ? RUN : LOADED;
-        pivot[s] <= '0;
-        sweep[s] <= '0;
+    always_comb begin
+      state_next[s] = state[s];
+      pivot_next[s] = pivot[s];
+      sweep_next[s] = sweep[s];
+      if (take[s]) begin
+        state_next[s] = (slot_end || lane_idle) ? RUN : LOADED;
+        pivot_next[s] = '0;
+        sweep_next[s] = '0;
       end else if (hand_over[s]) begin
-        state[s] <= IDLE;
+        state_next[s] = IDLE;
       end else begin
         case (state[s])
           LOADED: begin
             if (slot_end) begin
-              state[s] <= RUN;
+              state_next[s] = RUN;
             end
           end
           RUN: begin
             if (slot_end) begin
               if (pivot[s] == 3'd5) begin
-                pivot[s] <= '0;
-                sweep[s] <= sweep[s] + 2'd1;
+                pivot_next[s] = '0;
+                sweep_next[s] = sweep[s] + 2'd1;
                 if (sweep[s] == 2'd3) begin
-                  state[s] <= DRAIN;
+                  state_next[s] = DRAIN;
                 end
               end else begin
-                pivot[s] <= pivot[s] + 3'd1;
+                pivot_next[s] = pivot[s] + 3'd1;
               end
             end
           end
           DRAIN: begin
             if (stream_time[s] == 6'(T_LAST_WRITE)) begin
-              state[s] <= DONE;
+              state_next[s] = DONE;
             end
           end
           default: begin
@@ -214,9 +231,42 @@ module txbf_lane
         endcase
       end
     end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        state[s] <= IDLE;
+        pivot[s] <= '0;
+        sweep[s] <= '0;
+      end else begin
+        state[s] <= state_next[s];
+        pivot[s] <= pivot_next[s];
+        sweep[s] <= sweep_next[s];
+      end
+    end
   end
 
   // Track the load buffer, the older stream and the result handshake
+  logic older_next;
+  logic res_valid_next;
+
+  always_comb begin
+    older_next = older;
+    if (take_any) begin
+      if (state[!take_stream] != IDLE && !hand_over[!take_stream]) begin
+        older_next = !take_stream;
+      end else begin
+        older_next = take_stream;
+      end
+    end
+    if (hand_over != 2'b00) begin
+      res_valid_next = 1'b1;
+    end else if (res_take) begin
+      res_valid_next = 1'b0;
+    end else begin
+      res_valid_next = res_valid;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_full <= 1'b0;
@@ -225,19 +275,47 @@ module txbf_lane
       credit <= 1'b0;
     end else begin
       load_full <= g_valid || (load_full && !take_any);
-      if (take_any) begin
-        if (state[!take_stream] != IDLE && !hand_over[!take_stream]) begin
-          older <= !take_stream;
-        end else begin
-          older <= take_stream;
+      older <= older_next;
+      res_valid <= res_valid_next;
+      credit <= (hand_over != 2'b00);
+    end
+  end
+
+  // Copy the hand-over state once for each group of result words
+  // The result buffer spreads from the streams to the output stage, so each group decides the
+  // hand-over from its own copies rather than from one signal with 650 loads.
+  localparam int RESULT_GROUPS = 4;
+  localparam int GROUP_WORDS = 9;
+
+  logic [RESULT_GROUPS-1:0] group_res_valid;
+  logic [RESULT_GROUPS-1:0] group_older;
+  logic [RESULT_GROUPS-1:0] group_done [2];
+  logic [1:0]               group_hand_over [RESULT_GROUPS];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_res_valid <= '0;
+      group_older <= '0;
+      group_done[0] <= '0;
+      group_done[1] <= '0;
+    end else begin
+      group_res_valid <= {RESULT_GROUPS{res_valid_next}};
+      group_older <= {RESULT_GROUPS{older_next}};
+      group_done[0] <= {RESULT_GROUPS{state_next[0] == DONE}};
+      group_done[1] <= {RESULT_GROUPS{state_next[1] == DONE}};
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < RESULT_GROUPS; n++) begin
+      group_hand_over[n] = 2'b00;
+      if (!group_res_valid[n]) begin
+        if (group_done[0][n] && (!group_done[1][n] || !group_older[n])) begin
+          group_hand_over[n][0] = 1'b1;
+        end else if (group_done[1][n]) begin
+          group_hand_over[n][1] = 1'b1;
         end
       end
-      if (hand_over != 2'b00) begin
-        res_valid <= 1'b1;
-      end else if (res_take) begin
-        res_valid <= 1'b0;
-      end
-      credit <= (hand_over != 2'b00);
     end
   end
 
@@ -251,64 +329,199 @@ module txbf_lane
     .gated_clk   (gated_clk)
   );
 
-  // Find the stream and G operation of this cycle
-  logic       g_issue;
-  logic       g_stream;
-  logic [2:0] g_op;
-  logic [2:0] g_pivot;
+  // Plan the operations two cycles ahead
+  // A stream's state and pivot change only at the end of its slot, so every operation two or
+  // more cycles into a slot follows from the present state. Only the first vectoring of a
+  // rotation, at the start of a slot, is found one cycle ahead from the next state.
+  logic [5:0] stream_time_ahead [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_time_ahead[0] <= 6'd2;
+      stream_time_ahead[1] <= 6'(HALF + 2);
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        stream_time_ahead[s] <= (stream_time_next[s] >= 6'(SLOT - 2)) ? stream_time_next[s] - 6'(SLOT - 2)
+                                                                      : stream_time_next[s] + 6'd2;
+      end
+    end
+  end
+
+  // Find the stream and G operation two cycles ahead
+  logic       g_issue_ahead;
+  logic       g_stream_ahead;
+  logic [2:0] g_op_ahead;
+  logic [2:0] g_pivot_ahead;
 
   always_comb begin
-    g_issue = 1'b0;
-    g_stream = 1'b0;
-    g_op = OP_VEC1;
+    g_issue_ahead = 1'b0;
+    g_stream_ahead = 1'b0;
+    g_op_ahead = OP_VEC1;
     for (int s = 0; s < 2; s++) begin
       if (state[s] == RUN) begin
-        case (int'(stream_time[s]))
-          T_VEC1: begin
-            g_issue = 1'b1;
-            g_stream = 1'(s);
-            g_op = OP_VEC1;
-          end
+        case (int'(stream_time_ahead[s]))
           T_VEC2: begin
-            g_issue = 1'b1;
-            g_stream = 1'(s);
-            g_op = OP_VEC2;
+            g_issue_ahead = 1'b1;
+            g_stream_ahead = 1'(s);
+            g_op_ahead = OP_VEC2;
           end
           T_G_PHI, T_G_PHI + 1: begin
-            g_issue = 1'b1;
-            g_stream = 1'(s);
-            g_op = OP_PHI | 3'(int'(stream_time[s]) - T_G_PHI);
+            g_issue_ahead = 1'b1;
+            g_stream_ahead = 1'(s);
+            g_op_ahead = OP_PHI | 3'(int'(stream_time_ahead[s]) - T_G_PHI);
           end
           T_G_REAL, T_G_REAL + 1, T_G_REAL + 2, T_G_REAL + 3: begin
-            g_issue = 1'b1;
-            g_stream = 1'(s);
-            g_op = OP_REAL | 3'(int'(stream_time[s]) - T_G_REAL);
+            g_issue_ahead = 1'b1;
+            g_stream_ahead = 1'(s);
+            g_op_ahead = OP_REAL | 3'(int'(stream_time_ahead[s]) - T_G_REAL);
           end
           default: begin
           end
         endcase
       end
     end
-    g_pivot = pivot[g_stream];
+    g_pivot_ahead = pivot[g_stream_ahead];
+  end
+
+  logic       g_issue_next;
+  logic       g_stream_next;
+  logic [2:0] g_op_next;
+  logic [2:0] g_pivot_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      g_issue_next <= 1'b0;
+      g_stream_next <= 1'b0;
+      g_op_next <= OP_VEC1;
+      g_pivot_next <= '0;
+    end else begin
+      g_issue_next <= g_issue_ahead;
+      g_stream_next <= g_stream_ahead;
+      g_op_next <= g_op_ahead;
+      g_pivot_next <= g_pivot_ahead;
+    end
+  end
+
+  // Find the first vectoring of the next cycle
+  logic       vec1_issue;
+  logic       vec1_stream;
+  logic [3:0] vec1_word;
+
+  always_comb begin
+    vec1_issue = 1'b0;
+    vec1_stream = 1'b0;
+    for (int s = 0; s < 2; s++) begin
+      if (state_next[s] == RUN && stream_time_next[s] == 6'(T_VEC1)) begin
+        vec1_issue = 1'b1;
+        vec1_stream = 1'(s);
+      end
+    end
+    vec1_word = 4'd4 + {pivot_next[vec1_stream], 1'b0};
+  end
+
+  // Decode the G operands of the next cycle
+  logic [1:0] g_p;
+  logic [1:0] g_q;
+  logic [1:0] g_j;
+  logic [3:0] g_read_a;
+  logic [3:0] g_read_b;
+  logic       g_negate_a_next;
+  logic       g_negate_b_next;
+
+  always_comb begin
+    g_p = pivot_p(g_pivot_next);
+    g_q = pivot_q(g_pivot_next);
+    g_j = pivot_j(g_pivot_next, g_op_next[1]);
+    g_read_a = entry_word(g_p, g_q);
+    g_read_b = entry_word(g_p, g_q) | 4'd1;
+    g_negate_a_next = 1'b0;
+    g_negate_b_next = 1'b0;
+    case (g_op_next)
+      OP_VEC2: begin
+        g_read_a = {2'b00, g_p};
+        g_read_b = {2'b00, g_q};
+      end
+      OP_PHI, OP_PHI | 3'd1: begin
+        g_j = pivot_j(g_pivot_next, g_op_next[0]);
+        g_read_a = entry_word(g_q, g_j);
+        g_read_b = entry_word(g_q, g_j) | 4'd1;
+        g_negate_b_next = (g_q > g_j);
+      end
+      OP_REAL, OP_REAL | 3'd1, OP_REAL | 3'd2, OP_REAL | 3'd3: begin
+        g_read_a = entry_word(g_p, g_j) | {3'b000, g_op_next[0]};
+        g_negate_a_next = g_op_next[0] && (g_p > g_j);
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // Register the G operation, its one-hot operand selects and its sources
+  logic       g_issue;
+  logic       g_stream;
+  logic [2:0] g_op;
+  logic [2:0] g_pivot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      g_issue <= 1'b0;
+      g_stream <= 1'b0;
+      g_op <= OP_VEC1;
+      g_pivot <= '0;
+    end else begin
+      g_issue <= vec1_issue || g_issue_next;
+      g_stream <= vec1_issue ? vec1_stream : g_stream_next;
+      g_op <= vec1_issue ? OP_VEC1 : g_op_next;
+      g_pivot <= vec1_issue ? pivot_next[vec1_stream] : g_pivot_next;
+    end
+  end
+
+  logic [15:0] g_select_a [2];
+  logic [15:0] g_select_b [2];
+  logic        g_negate_a;
+  logic        g_negate_b;
+  logic        g_difference;
+  logic        g_vectoring;
+  logic        g_y_from_b;
+  logic        g_y_from_cordic;
+  logic [3:0]  g_y_turned;
+  logic        g_z_phi;
+  logic        g_z_theta;
+
+  always_ff @(posedge gated_clk) begin
+    for (int s = 0; s < 2; s++) begin
+      for (int n = 0; n < 16; n++) begin
+        g_select_a[s][n] <= (vec1_issue && vec1_stream == 1'(s) && vec1_word == 4'(n))
+                            || (g_issue_next && g_stream_next == 1'(s) && g_read_a == 4'(n));
+        g_select_b[s][n] <= (vec1_issue && vec1_stream == 1'(s) && (vec1_word | 4'd1) == 4'(n))
+                            || (g_issue_next && g_stream_next == 1'(s) && g_read_b == 4'(n));
+      end
+    end
+    g_negate_a <= g_issue_next && g_negate_a_next;
+    g_negate_b <= g_issue_next && g_negate_b_next;
+    g_difference <= g_issue_next && (g_op_next == OP_VEC2);
+    g_vectoring <= vec1_issue || (g_issue_next && g_op_next == OP_VEC2);
+    g_y_from_b <= vec1_issue || (g_issue_next && g_op_next[2:1] == OP_PHI[2:1]);
+    g_y_from_cordic <= g_issue_next && (g_op_next == OP_VEC2);
+    for (int n = 0; n < 4; n++) begin
+      g_y_turned[n] <= g_issue_next && g_op_next[2] && (g_op_next[1:0] == 2'(n));
+    end
+    g_z_phi <= g_issue_next && (g_op_next[2:1] == OP_PHI[2:1]);
+    g_z_theta <= g_issue_next && g_op_next[2];
   end
 
   // Select the G operands
   angle_t     phi;
   angle_t     minus_phi;
   angle_t     minus_theta;
-  logic signed [WORD_W:0] diag_sum;
+  // Hold -theta twice, once beside each CORDIC, because the two may be placed far apart
+  angle_t     v_minus_theta;
+  word_t      diag_p;
+  word_t      diag_q;
   word_t      phi_turned [2][2];
 
-  logic [1:0] g_p;
-  logic [1:0] g_q;
-  logic [1:0] g_j;
-  logic [3:0] g_read_a;
-  logic [3:0] g_read_b;
-  logic       g_negate_a;
-  logic       g_negate_b;
   word_t      g_a;
   word_t      g_b;
-  word_t      g_a_signed;
   word_t      g_b_signed;
 
   logic       g_in_vectoring;
@@ -323,57 +536,29 @@ module txbf_lane
   logic [6:0] g_out_tag;
 
   always_comb begin
-    g_p = pivot_p(g_pivot);
-    g_q = pivot_q(g_pivot);
-    g_j = pivot_j(g_pivot, g_op[1]);
-    g_read_a = entry_word(g_p, g_q);
-    g_read_b = entry_word(g_p, g_q) | 4'd1;
-    g_negate_a = 1'b0;
-    g_negate_b = 1'b0;
-    case (g_op)
-      OP_VEC2: begin
-        g_read_a = {2'b00, g_p};
-        g_read_b = {2'b00, g_q};
+    g_a = '0;
+    g_b = '0;
+    for (int s = 0; s < 2; s++) begin
+      for (int n = 0; n < 16; n++) begin
+        g_a = g_a | (g_word[s][n] & {WORD_W{g_select_a[s][n]}});
+        g_b = g_b | (g_word[s][n] & {WORD_W{g_select_b[s][n]}});
       end
-      OP_PHI, OP_PHI | 3'd1: begin
-        g_j = pivot_j(g_pivot, g_op[0]);
-        g_read_a = entry_word(g_q, g_j);
-        g_read_b = entry_word(g_q, g_j) | 4'd1;
-        g_negate_b = (g_q > g_j);
-      end
-      OP_REAL, OP_REAL | 3'd1, OP_REAL | 3'd2, OP_REAL | 3'd3: begin
-        g_read_a = entry_word(g_p, g_j) | {3'b000, g_op[0]};
-        g_negate_a = g_op[0] && (g_p > g_j);
-      end
-      default: begin
-      end
-    endcase
-    g_a = g_word[g_stream][g_read_a];
-    g_b = g_word[g_stream][g_read_b];
-    g_a_signed = g_negate_a ? -g_a : g_a;
-    g_b_signed = g_negate_b ? -g_b : g_b;
+    end
 
-    g_in_vectoring = 1'b0;
-    g_in_x = g_a_signed;
-    g_in_y = g_b_signed;
-    g_in_z = '0;
-    case (g_op)
-      OP_VEC1: begin
-        g_in_vectoring = 1'b1;
-      end
-      OP_VEC2: begin
-        g_in_vectoring = 1'b1;
-        g_in_x = g_a - g_b;
-        g_in_y = g_out_x <<< 1;
-      end
-      OP_PHI, OP_PHI | 3'd1: begin
-        g_in_z = phi;
-      end
-      default: begin
-        g_in_y = phi_turned[g_op[1]][g_op[0]];
-        g_in_z = minus_theta;
-      end
-    endcase
+    g_in_vectoring = g_vectoring;
+    if (g_difference) begin
+      g_in_x = g_a - g_b;
+    end else if (g_negate_a) begin
+      g_in_x = -g_a;
+    end else begin
+      g_in_x = g_a;
+    end
+    g_b_signed = g_negate_b ? -g_b : g_b;
+    g_in_y = (g_b_signed & {WORD_W{g_y_from_b}}) | ((g_out_x <<< 1) & {WORD_W{g_y_from_cordic}});
+    for (int n = 0; n < 4; n++) begin
+      g_in_y = g_in_y | (phi_turned[n / 2][n % 2] & {WORD_W{g_y_turned[n]}});
+    end
+    g_in_z = (phi & {ANGLE_W{g_z_phi}}) | (minus_theta & {ANGLE_W{g_z_theta}});
   end
 
   txbf_cordic #(.TAG_W(7)) u_cordic_g (
@@ -414,8 +599,8 @@ module txbf_lane
     gw_p = pivot_p(gw_pivot);
     gw_q = pivot_q(gw_pivot);
     gw_j = pivot_j(gw_pivot, gw_op[1]);
-    diag_high = diag_sum + g_out_x;
-    diag_low = diag_sum - g_out_x;
+    diag_high = (WORD_W+2)'(diag_p) + (WORD_W+2)'(diag_q) + (WORD_W+2)'(g_out_x);
+    diag_low = (WORD_W+2)'(diag_p) + (WORD_W+2)'(diag_q) - (WORD_W+2)'(g_out_x);
     gw_enable = g_out_valid && (gw_op != OP_PHI) && (gw_op != (OP_PHI | 3'd1));
     gw_x_index = entry_word(gw_p, gw_j) | {3'b000, gw_op[0]};
     gw_y_index = entry_word(gw_q, gw_j) | {3'b000, gw_op[0]};
@@ -450,8 +635,9 @@ module txbf_lane
   word_t w_turned [4][2];
 
   always_ff @(posedge gated_clk) begin
-    if (g_issue && g_op == OP_VEC2) begin
-      diag_sum <= g_a + g_b;
+    if (g_issue && g_difference) begin
+      diag_p <= g_a;
+      diag_q <= g_b;
     end
     if (g_out_valid && g_out_tag[2:0] == OP_VEC1) begin
       phi <= g_out_z;
@@ -459,6 +645,7 @@ module txbf_lane
     end
     if (g_out_valid && g_out_tag[2:0] == OP_VEC2) begin
       minus_theta <= -{g_out_z[15], g_out_z[15:1]};
+      v_minus_theta <= -{g_out_z[15], g_out_z[15:1]};
     end
     if (g_out_valid && g_out_tag[2:1] == OP_PHI[2:1]) begin
       phi_turned[g_out_tag[0]][0] <= g_out_x;
@@ -466,40 +653,111 @@ module txbf_lane
     end
   end
 
-  // Find the stream and V operation of this cycle
-  logic       v_issue;
-  logic       v_stream;
-  logic [3:0] v_op;
-  logic [2:0] v_pivot;
+  // Find the stream and V operation two cycles ahead
+  logic       v_issue_ahead;
+  logic       v_stream_ahead;
+  logic [3:0] v_op_ahead;
+  logic [2:0] v_pivot_ahead;
 
   always_comb begin
-    v_issue = 1'b0;
-    v_stream = 1'b0;
-    v_op = '0;
+    v_issue_ahead = 1'b0;
+    v_stream_ahead = 1'b0;
+    v_op_ahead = '0;
     for (int s = 0; s < 2; s++) begin
       if (state[s] == RUN) begin
-        if (int'(stream_time[s]) >= T_V_PHI && int'(stream_time[s]) < T_V_PHI + 4) begin
-          v_issue = 1'b1;
-          v_stream = 1'(s);
-          v_op = 4'(int'(stream_time[s]) - T_V_PHI);
+        if (int'(stream_time_ahead[s]) >= T_V_PHI && int'(stream_time_ahead[s]) < T_V_PHI + 4) begin
+          v_issue_ahead = 1'b1;
+          v_stream_ahead = 1'(s);
+          v_op_ahead = 4'(int'(stream_time_ahead[s]) - T_V_PHI);
         end
-        if (int'(stream_time[s]) >= T_V_REAL && int'(stream_time[s]) < T_V_REAL + 8) begin
-          v_issue = 1'b1;
-          v_stream = 1'(s);
-          v_op = 4'b1000 | 4'(int'(stream_time[s]) - T_V_REAL);
+        if (int'(stream_time_ahead[s]) >= T_V_REAL && int'(stream_time_ahead[s]) < T_V_REAL + 8) begin
+          v_issue_ahead = 1'b1;
+          v_stream_ahead = 1'(s);
+          v_op_ahead = 4'b1000 | 4'(int'(stream_time_ahead[s]) - T_V_REAL);
         end
       end
     end
-    v_pivot = pivot[v_stream];
+    v_pivot_ahead = pivot[v_stream_ahead];
   end
 
-  // Select the V operands: V[r][q] turned by -phi, then (V[r][p], w) turned by -theta
+  logic       v_issue_next;
+  logic       v_stream_next;
+  logic [3:0] v_op_next;
+  logic [2:0] v_pivot_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      v_issue_next <= 1'b0;
+      v_stream_next <= 1'b0;
+      v_op_next <= '0;
+      v_pivot_next <= '0;
+    end else begin
+      v_issue_next <= v_issue_ahead;
+      v_stream_next <= v_stream_ahead;
+      v_op_next <= v_op_ahead;
+      v_pivot_next <= v_pivot_ahead;
+    end
+  end
+
+  // Decode the V operands of the next cycle: V[r][q] turned by -phi, then (V[r][p], w) turned by -theta
   logic [1:0] v_p;
   logic [1:0] v_q;
   logic [1:0] v_row;
   logic       v_part;
   logic [4:0] v_read_a;
   logic [4:0] v_read_b;
+
+  always_comb begin
+    v_p = pivot_p(v_pivot_next);
+    v_q = pivot_q(v_pivot_next);
+    v_row = v_op_next[3] ? v_op_next[2:1] : v_op_next[1:0];
+    v_part = v_op_next[3] && v_op_next[0];
+    v_read_a = v_op_next[3] ? {v_p, v_row, v_part} : {v_q, v_row, 1'b0};
+    v_read_b = {v_q, v_row, 1'b1};
+  end
+
+  // Register the V operation, its one-hot operand selects and its sources
+  logic       v_issue;
+  logic       v_stream;
+  logic [3:0] v_op;
+  logic [2:0] v_pivot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      v_issue <= 1'b0;
+      v_stream <= 1'b0;
+      v_op <= '0;
+      v_pivot <= '0;
+    end else begin
+      v_issue <= v_issue_next;
+      v_stream <= v_stream_next;
+      v_op <= v_op_next;
+      v_pivot <= v_pivot_next;
+    end
+  end
+
+  logic [31:0] v_select_a [2];
+  logic [31:0] v_select_b [2];
+  logic        v_y_from_cordic;
+  logic [7:0]  v_y_turned;
+  logic        v_z_phi;
+
+  always_ff @(posedge gated_clk) begin
+    for (int s = 0; s < 2; s++) begin
+      for (int n = 0; n < 32; n++) begin
+        v_select_a[s][n] <= v_issue_next && (v_stream_next == 1'(s)) && (v_read_a == 5'(n));
+        v_select_b[s][n] <= v_issue_next && (v_stream_next == 1'(s)) && (v_read_b == 5'(n)) && !v_op_next[3];
+      end
+    end
+    // Take w of row 0 straight from the CORDIC, which delivers it in the cycle of its use
+    v_y_from_cordic <= (v_op_next == 4'b1000);
+    for (int n = 0; n < 8; n++) begin
+      v_y_turned[n] <= v_op_next[3] && (v_op_next[2:0] != 3'd0) && ({v_row, v_part} == 3'(n));
+    end
+    v_z_phi <= !v_op_next[3];
+  end
+
+  // Select the V operands
   word_t      v_in_x;
   word_t      v_in_y;
   angle_t     v_in_z;
@@ -511,24 +769,18 @@ module txbf_lane
   logic [7:0] v_out_tag;
 
   always_comb begin
-    v_p = pivot_p(v_pivot);
-    v_q = pivot_q(v_pivot);
-    v_row = v_op[3] ? v_op[2:1] : v_op[1:0];
-    v_part = v_op[3] && v_op[0];
-    v_read_a = v_op[3] ? {v_p, v_row, v_part} : {v_q, v_row, 1'b0};
-    v_read_b = {v_q, v_row, 1'b1};
-    v_in_x = v_word[v_stream][v_read_a];
-    if (!v_op[3]) begin
-      v_in_y = v_word[v_stream][v_read_b];
-      v_in_z = minus_phi;
-    end else if (v_op[2:0] == 3'd0) begin
-      // Take w of row 0 straight from the CORDIC, which delivers it in this cycle
-      v_in_y = v_out_x;
-      v_in_z = minus_theta;
-    end else begin
-      v_in_y = w_turned[v_row][v_part];
-      v_in_z = minus_theta;
+    v_in_x = '0;
+    v_in_y = v_out_x & {WORD_W{v_y_from_cordic}};
+    for (int s = 0; s < 2; s++) begin
+      for (int n = 0; n < 32; n++) begin
+        v_in_x = v_in_x | (v_word[s][n] & {WORD_W{v_select_a[s][n]}});
+        v_in_y = v_in_y | (v_word[s][n] & {WORD_W{v_select_b[s][n]}});
+      end
     end
+    for (int n = 0; n < 8; n++) begin
+      v_in_y = v_in_y | (w_turned[n / 2][n % 2] & {WORD_W{v_y_turned[n]}});
+    end
+    v_in_z = v_z_phi ? minus_phi : v_minus_theta;
   end
 
   txbf_cordic #(.TAG_W(8)) u_cordic_v (
@@ -610,14 +862,26 @@ module txbf_lane
   end
 
   // Fill the result buffer with the eigenvalues, then V column by column
-  always_ff @(posedge gated_clk) begin
-    if (hand_over != 2'b00) begin
-      res_tone <= stream_tone[hand_over[1]];
+  word_t result_word [2][36];
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
       for (int n = 0; n < 4; n++) begin
-        res_data[WORD_W*n +: WORD_W] <= g_word[hand_over[1]][n];
+        result_word[s][n] = g_word[s][n];
       end
       for (int n = 0; n < 32; n++) begin
-        res_data[WORD_W*(n+4) +: WORD_W] <= v_word[hand_over[1]][n];
+        result_word[s][n + 4] = v_word[s][n];
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (group_hand_over[0] != 2'b00) begin
+      res_tone <= stream_tone[group_hand_over[0][1]];
+    end
+    for (int n = 0; n < 36; n++) begin
+      if (group_hand_over[n / GROUP_WORDS] != 2'b00) begin
+        res_data[WORD_W*n +: WORD_W] <= result_word[group_hand_over[n / GROUP_WORDS][1]][n];
       end
     end
   end
