@@ -167,3 +167,23 @@ SRAM timing rests on a typical-only model, so every slack here is an estimate.
      - not routed
      - 6.721, 1.568
      - Register anchors
+   * - P15
+     - clean clone of ``831d5e7`` by ``.ci/run`` (new Gram unit), seed 1
+     - detailed placement
+     - -2.366
+     - -715.1
+     - 0.322
+     - 251,610, 29.4%
+     - not routed
+     - 6.721, 1.601
+     - Routing room
+   * - P16
+     - as P15, cells at 50% of the placeable area
+     - detailed placement
+     - -2.851
+     - -819.9
+     - 0.310
+     - 168,124, 17.5%
+     - not routed
+     - 6.968, 1.590
+     - Routing room
