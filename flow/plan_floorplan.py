@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan plan for txbf"""
+"""Outline and macro plan for txbf"""
 
 import argparse
 import json
