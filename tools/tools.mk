@@ -72,3 +72,66 @@ equiv-final: $(FINAL_NETLIST)
 	$(call prove,$(FINAL_NETLIST),final)
 
 tools-force:
+
+# Netlist simulations
+# The kit's flops and latches get a unit delay and every other cell none, so a clock edge reaches every
+# register, through the gates and buffers of its tree, before any register output moves.
+SIM_NETLIST ?= $(BUILD)/report/placed.v
+SCAN_DIR ?= $(BUILD)/scan_sim
+XCHECK_DIR ?= $(BUILD)/xcheck
+SIM_SEED ?= 1
+SIM_TIMEOUT ?= 1800
+CELL_MODELS := $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+SRAM_MODEL := $(KIT)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+
+.PHONY: scan-sim scan-sim-faults xcheck xcheck-faults
+
+# Check the inputs and make a quiet copy of the SRAM model in the run folder
+define sim_prepare
+	@for file in $(SIM_NETLIST) $(CELL_MODELS) $(SRAM_MODEL) $(2); do \
+	  [ -f "$$file" ] || { echo "$(1): $$file not found"; exit 1; }; done
+	@command -v $(SIMULATOR) > /dev/null || { echo "$(1): $(SIMULATOR) not found"; exit 1; }
+	@rm -rf $(3) && mkdir -p $(3)
+	@sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $(SRAM_MODEL) > $(3)/sram.v
+	@grep -q "parameter VERBOSE = 0" $(3)/sram.v || { echo "$(1): could not quiet $(SRAM_MODEL)"; exit 1; }
+endef
+
+# Run a bench on the netlist, showing its progress
+# Only exit 0 together with the bench's closing line passes.
+define sim_run
+	@echo "$(1): $(SIM_NETLIST)"
+	@start=$$(date +%s); \
+	{ status=0; timeout $(SIM_TIMEOUT) stdbuf -oL $(SIMULATOR) sim --threads $(THREADS) --build-threads $(THREADS) \
+	    -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify --seed $(SIM_SEED) $(CELL_MODELS) $(2)/sram.v $(SIM_NETLIST) $(3) \
+	    || status=$$?; echo $$status > $(2)/exit; } 2>&1 | tee $(2)/run.log | { grep --line-buffered "^$(1):" || true; }; \
+	seconds=$$(( $$(date +%s) - start )); echo $$seconds > $(2)/seconds; status=$$(cat $(2)/exit); \
+	if [ "$$status" -ne 0 ]; then grep -v "warning" $(2)/run.log | tail -5; \
+	  echo "$(1): FAIL, exit $$status after $$seconds s, log in $(2)/run.log"; exit 1; fi; \
+	grep -qE "^$(1): [0-9]+ passed, 0 failed$$" $(2)/run.log || { echo "$(1): FAIL, no closing line in $(2)/run.log"; exit 1; }; \
+	echo "$(1): done in $$seconds s"
+endef
+
+# Shift a pattern through every scan chain
+# Every flop and latch starts at a random value, which the shift must flush.
+scan-sim:
+	$(call sim_prepare,scan,$(SCAN_CHAIN_FILE),$(SCAN_DIR))
+	@$(PYTHON) tests/scan/chain_list.py --chains $(SCAN_CHAIN_FILE) --header $(SCAN_DIR)/scan_chains.svh \
+	  > $(SCAN_DIR)/chains.log || { tail -3 $(SCAN_DIR)/chains.log; exit 1; }
+	@tail -1 $(SCAN_DIR)/chains.log
+	$(call sim_run,scan,$(SCAN_DIR),-initreg random:$(SIM_SEED) +seed=$(SIM_SEED) \
+	  +unknown_list=$(SCAN_DIR)/unknown.txt +incdir+$(SCAN_DIR) tests/scan/scan_tb.sv --top scan_tb)
+
+# Show that a broken, reordered or miscounted chain fails
+scan-sim-faults:
+	$(PYTHON) tests/scan/scan_faults.py --netlist $(SIM_NETLIST) --chains $(SCAN_CHAIN_FILE) --out $(BUILD)/scan_faults \
+	  --run "$(MAKE) --no-print-directory scan-sim BUILD=$(BUILD) THREADS=$(THREADS) SIM_SEED=$(SIM_SEED)"
+
+# Reset from an unknown state and watch the control outputs
+xcheck:
+	$(call sim_prepare,xcheck,,$(XCHECK_DIR))
+	$(call sim_run,xcheck,$(XCHECK_DIR),tests/xcheck/xcheck_tb.sv --top xcheck_tb)
+
+# Show that a control register without its reset fails
+xcheck-faults:
+	$(PYTHON) tests/xcheck/xcheck_faults.py --netlist $(SIM_NETLIST) --out $(BUILD)/xcheck_faults \
+	  --run "$(MAKE) --no-print-directory xcheck BUILD=$(BUILD) THREADS=$(THREADS)"
