@@ -33,6 +33,12 @@ set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_1
 
 read_rtl -top txbf {*}$sources
 read_sdc -read_dir /opt/signoff constraints/txbf_func.sdc
+
+# Tighten clk for synthesis only
+# With the sign-off uncertainty alone, synthesis spends the slack that it sees on area and builds slow ripple
+# adders, and placement then adds wires, scan multiplexers and buffers to every path. A further 1.0 ns of setup
+# uncertainty keeps fast adders where the layout needs them.
+set_clock_uncertainty -setup 1.27 [get_clocks clk]
 set_dont_touch [get_nets test_enable]
 
 synthesize -effort high -stages $out/hints
