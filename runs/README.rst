@@ -187,3 +187,14 @@ SRAM timing rests on a typical-only model, so every slack here is an estimate.
      - not routed
      - 6.968, 1.590
      - Routing room
+   * - P17
+     - clean clone of ``90b2e77`` by ``.ci/run`` (new lanes), seed 1; CI passed
+       with the two placed misses pending
+     - detailed placement
+     - -2.233
+     - -763.3
+     - 0.349
+     - not run
+     - not routed
+     - 6.809, 1.647
+     - Routing room
