@@ -281,33 +281,50 @@ module txbf_lane
     end
   end
 
-  // Copy the hand-over state once for each group of result words
-  // The result buffer spreads from the streams to the output stage, so each group decides the
-  // hand-over from its own copies rather than from one signal with 650 loads.
-  localparam int RESULT_GROUPS = 4;
+  // Copy the stream state once for each group of words
+  // The words of a lane spread from the Gram unit to the output stage, so each group takes a
+  // tone and hands one over by its own copies rather than by signals with over 600 loads.
+  // Groups 0 to 3 hold nine result words each, with the V words behind them, and group 4 the G words.
+  localparam int WORD_GROUPS = 5;
   localparam int GROUP_WORDS = 9;
+  localparam int G_GROUP = 4;
 
-  logic [RESULT_GROUPS-1:0] group_res_valid;
-  logic [RESULT_GROUPS-1:0] group_older;
-  logic [RESULT_GROUPS-1:0] group_done [2];
-  logic [1:0]               group_hand_over [RESULT_GROUPS];
+  logic [WORD_GROUPS-1:0] group_res_valid;
+  logic [WORD_GROUPS-1:0] group_older;
+  logic [WORD_GROUPS-1:0] group_load_full;
+  logic [WORD_GROUPS-1:0] group_first_half;
+  logic [WORD_GROUPS-1:0] group_done [2];
+  logic [WORD_GROUPS-1:0] group_idle [2];
+  logic [1:0]             group_hand_over [WORD_GROUPS];
+  logic [1:0]             group_take [WORD_GROUPS];
+  logic [1:0]             group_free [WORD_GROUPS];
+  logic                   group_stream [WORD_GROUPS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       group_res_valid <= '0;
       group_older <= '0;
-      group_done[0] <= '0;
-      group_done[1] <= '0;
+      group_load_full <= '0;
+      group_first_half <= '1;
+      for (int s = 0; s < 2; s++) begin
+        group_done[s] <= '0;
+        group_idle[s] <= '1;
+      end
     end else begin
-      group_res_valid <= {RESULT_GROUPS{res_valid_next}};
-      group_older <= {RESULT_GROUPS{older_next}};
-      group_done[0] <= {RESULT_GROUPS{state_next[0] == DONE}};
-      group_done[1] <= {RESULT_GROUPS{state_next[1] == DONE}};
+      group_res_valid <= {WORD_GROUPS{res_valid_next}};
+      group_older <= {WORD_GROUPS{older_next}};
+      group_load_full <= {WORD_GROUPS{g_valid || (load_full && !take_any)}};
+      group_first_half <= {WORD_GROUPS{slot_time_next < 6'(HALF)}};
+      for (int s = 0; s < 2; s++) begin
+        group_done[s] <= {WORD_GROUPS{state_next[s] == DONE}};
+        group_idle[s] <= {WORD_GROUPS{state_next[s] == IDLE}};
+      end
     end
   end
 
+  // Decide the hand-over and the take in each group as for the whole lane
   always_comb begin
-    for (int n = 0; n < RESULT_GROUPS; n++) begin
+    for (int n = 0; n < WORD_GROUPS; n++) begin
       group_hand_over[n] = 2'b00;
       if (!group_res_valid[n]) begin
         if (group_done[0][n] && (!group_done[1][n] || !group_older[n])) begin
@@ -316,6 +333,18 @@ module txbf_lane
           group_hand_over[n][1] = 1'b1;
         end
       end
+
+      group_free[n][0] = group_idle[0][n] || group_hand_over[n][0];
+      group_free[n][1] = group_idle[1][n] || group_hand_over[n][1];
+      if ((group_idle[0][n] && group_idle[1][n]) || (group_free[n][0] && !group_free[n][1])) begin
+        group_stream[n] = 1'b0;
+      end else if (group_free[n][1] && !group_free[n][0]) begin
+        group_stream[n] = 1'b1;
+      end else begin
+        group_stream[n] = group_first_half[n];
+      end
+      group_take[n][0] = group_load_full[n] && (group_free[n] != 2'b00) && !group_stream[n];
+      group_take[n][1] = group_load_full[n] && (group_free[n] != 2'b00) && group_stream[n];
     end
   end
 
@@ -518,6 +547,7 @@ module txbf_lane
   angle_t     v_minus_theta;
   word_t      diag_p;
   word_t      diag_q;
+  logic signed [WORD_W:0] diag_sum;
   word_t      phi_turned [2][2];
 
   word_t      g_a;
@@ -599,8 +629,8 @@ module txbf_lane
     gw_p = pivot_p(gw_pivot);
     gw_q = pivot_q(gw_pivot);
     gw_j = pivot_j(gw_pivot, gw_op[1]);
-    diag_high = (WORD_W+2)'(diag_p) + (WORD_W+2)'(diag_q) + (WORD_W+2)'(g_out_x);
-    diag_low = (WORD_W+2)'(diag_p) + (WORD_W+2)'(diag_q) - (WORD_W+2)'(g_out_x);
+    diag_high = diag_sum + g_out_x;
+    diag_low = diag_sum - g_out_x;
     gw_enable = g_out_valid && (gw_op != OP_PHI) && (gw_op != (OP_PHI | 3'd1));
     gw_x_index = entry_word(gw_p, gw_j) | {3'b000, gw_op[0]};
     gw_y_index = entry_word(gw_q, gw_j) | {3'b000, gw_op[0]};
@@ -639,6 +669,9 @@ module txbf_lane
       diag_p <= g_a;
       diag_q <= g_b;
     end
+    // Add the diagonal in every cycle: the operands stand still from the second vectoring until
+    // its result returns, and the other stream takes them only half a slot later.
+    diag_sum <= diag_p + diag_q;
     if (g_out_valid && g_out_tag[2:0] == OP_VEC1) begin
       phi <= g_out_z;
       minus_phi <= -g_out_z;
@@ -766,7 +799,7 @@ module txbf_lane
   word_t      v_out_x;
   word_t      v_out_y;
   angle_t     v_out_z;
-  logic [7:0] v_out_tag;
+  logic [8:0] v_out_tag;
 
   always_comb begin
     v_in_x = '0;
@@ -783,7 +816,8 @@ module txbf_lane
     v_in_z = v_z_phi ? minus_phi : v_minus_theta;
   end
 
-  txbf_cordic #(.TAG_W(8)) u_cordic_v (
+  // Carry p and q rather than the pivot, so that the write needs no decode
+  txbf_cordic #(.TAG_W(9)) u_cordic_v (
     .clk          (gated_clk),
     .rst_n        (rst_n),
     .in_valid     (v_issue),
@@ -791,7 +825,7 @@ module txbf_lane
     .in_x         (v_in_x),
     .in_y         (v_in_y),
     .in_z         (v_in_z),
-    .in_tag       ({v_stream, v_pivot, v_op}),
+    .in_tag       ({v_stream, pivot_p(v_pivot), pivot_q(v_pivot), v_op}),
     .out_valid    (v_out_valid),
     .out_x        (v_out_x),
     .out_y        (v_out_y),
@@ -801,17 +835,15 @@ module txbf_lane
 
   // Write V results
   logic       vw_stream;
-  logic [2:0] vw_pivot;
   logic       vw_enable;
   logic [4:0] vw_x_index;
   logic [4:0] vw_y_index;
 
   always_comb begin
-    vw_stream = v_out_tag[7];
-    vw_pivot = v_out_tag[6:4];
+    vw_stream = v_out_tag[8];
     vw_enable = v_out_valid && v_out_tag[3];
-    vw_x_index = {pivot_p(vw_pivot), v_out_tag[2:1], v_out_tag[0]};
-    vw_y_index = {pivot_q(vw_pivot), v_out_tag[2:1], v_out_tag[0]};
+    vw_x_index = {v_out_tag[7:6], v_out_tag[2:1], v_out_tag[0]};
+    vw_y_index = {v_out_tag[5:4], v_out_tag[2:1], v_out_tag[0]};
   end
 
   always_ff @(posedge gated_clk) begin
@@ -834,28 +866,25 @@ module txbf_lane
   // Load G and V of a stream, then update them from the CORDICs
   for (genvar s = 0; s < 2; s++) begin : stream_matrix
     always_ff @(posedge gated_clk) begin
-      if (take[s]) begin
+      if (group_take[G_GROUP][s]) begin
         stream_tone[s] <= load_tone;
-        for (int n = 0; n < 16; n++) begin
+      end
+      for (int n = 0; n < 16; n++) begin
+        if (group_take[G_GROUP][s]) begin
           g_word[s][n] <= load_word[n];
+        end else if (gw_enable && gw_stream == 1'(s) && gw_x_index == 4'(n)) begin
+          g_word[s][n] <= gw_x_data;
+        end else if (gw_enable && gw_stream == 1'(s) && gw_y_index == 4'(n)) begin
+          g_word[s][n] <= gw_y_data;
         end
-        for (int n = 0; n < 32; n++) begin
+      end
+      for (int n = 0; n < 32; n++) begin
+        if (group_take[(n + 4) / GROUP_WORDS][s]) begin
           v_word[s][n] <= ((n % 2 == 0) && (n / 8 == (n / 2) % 4)) ? ONE : '0;
-        end
-      end else begin
-        for (int n = 0; n < 16; n++) begin
-          if (gw_enable && gw_stream == 1'(s) && gw_x_index == 4'(n)) begin
-            g_word[s][n] <= gw_x_data;
-          end else if (gw_enable && gw_stream == 1'(s) && gw_y_index == 4'(n)) begin
-            g_word[s][n] <= gw_y_data;
-          end
-        end
-        for (int n = 0; n < 32; n++) begin
-          if (vw_enable && vw_stream == 1'(s) && vw_x_index == 5'(n)) begin
-            v_word[s][n] <= v_out_x;
-          end else if (vw_enable && vw_stream == 1'(s) && vw_y_index == 5'(n)) begin
-            v_word[s][n] <= v_out_y;
-          end
+        end else if (vw_enable && vw_stream == 1'(s) && vw_x_index == 5'(n)) begin
+          v_word[s][n] <= v_out_x;
+        end else if (vw_enable && vw_stream == 1'(s) && vw_y_index == 5'(n)) begin
+          v_word[s][n] <= v_out_y;
         end
       end
     end
