@@ -160,9 +160,11 @@ outcome:
    * - A store write and a tone read of the same address at the same edge
      - The read is held for one cycle and follows the write, so it returns the
        new row. Reads and writes of different addresses proceed together.
-   * - An APB write to a calibration word that the ingest reads at the same
-       edge
-     - The write is held for one cycle; the ingest reads the old word.
+   * - An APB write to a calibration word while the ingest reads a
+       coefficient of the same antenna at the same edge
+     - The write is held for that cycle and lands at the next edge at which
+       the ingest reads no coefficient of that antenna; a read of the word
+       itself at that edge returns the old word.
    * - A calibration reload during a sounding
      - Each row is calibrated with the coefficient word held at its read,
        one cycle after the row is sampled. A tone whose words are rewritten
@@ -244,7 +246,7 @@ Counted in ``pclk`` cycles from the setup phase to the cycle in which
      - 2
 
 A calibration write also waits one cycle for every cycle in which the ingest
-reads the same word (see Collisions). When a setup phase follows the end of
+reads a coefficient of the same antenna (see Collisions). When a setup phase follows the end of
 the previous transfer at once, the slave first waits for the previous
 acknowledge to fall, so back-to-back reads take about 8.3 cycles each.
 

@@ -82,8 +82,10 @@ module txbf_regs #(
   assign reg_word = word[8:0];
   assign slot = word[1:0];
 
-  // Hold a calibration write back while the ingest reads the same word, because port 1 would read an undefined value
-  assign cal_hold = write & cal_rd_enable & (cal_rd_addr == word[8:0]);
+  // Hold a calibration write back while the ingest reads a word of the same antenna
+  // Port 1 would read an undefined value if port 0 wrote its word at the same edge. Comparing the antenna alone
+  // keeps the tone mapping of the ingest out of this path, at the cost of holding a few writes that would be safe.
+  assign cal_hold = write & cal_rd_enable & (cal_rd_addr[1:0] == word[1:0]);
 
   // Drive port 0 of the calibration macro
   assign cal_enable = (state == ACCESS) & cal_select & ~cal_hold;
