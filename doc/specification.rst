@@ -406,6 +406,10 @@ means high for one cycle.
    * - ``wr_valid``, ``wr_ant``, ``wr_addr``, ``wr_data``
      - ingest, store
      - Register outputs of E0 + 5. The macros of antenna ``wr_ant`` sample them at E0 + 6.
+   * - ``wr_next_valid``, ``wr_next_addr``
+     - ingest, request
+     - Register outputs of E0 + 4: the write that the macros will sample one
+       edge after the next.
    * - ``row_valid``, ``row_slot``
      - ingest, request
      - The port registers: a row was sampled at the last edge.
@@ -417,11 +421,12 @@ means high for one cycle.
      - ingest, registers
      - Slot state for ``SLOT_STATE``, ``SLOT_AGE`` and ``TIME``; 9-bit row
        counts and 16-bit stamps and ages, slot s at the s-th field.
-   * - ``rd_valid``, ``rd_addr``, ``rd_lane``; ``rd_block``
+   * - ``rd_valid``, ``rd_addr``, ``rd_lane``
      - request, store
-     - A tone read sampled by all twelve macros at the next edge. ``rd_block``
-       is combinational from the current write and ``rd_addr``, and
-       ``rd_valid`` is never high while it is.
+     - Register outputs. A tone read sampled by all twelve macros at the next
+       edge. The request decides it a cycle ahead and holds it back while the
+       next write (``wr_next_valid``) goes to its word, so a read never meets
+       the write of its address at one edge.
    * - ``h_valid``, ``h_tone``, ``h_lane``, ``h_data``
      - store, Gram
      - One tone, two edges after its read; antenna row a at [96a+95:96a], as
@@ -524,14 +529,16 @@ Floorplan
 The floorplan is computed by script from the macro plan and the synthesized
 cell area. The west edge, which abuts the PHY, is the long one.
 
-* The twelve store macros stand in two columns of six on the east side, in
-  the order of their antennas. Macros are flipped in pairs so that the read
-  edges (``dout1``) of two macros face each other across a read channel of
-  60 um, which holds their capture registers, and their write edges face
-  each other across write channels of 40 um. The columns are mirrored, so
-  that the port 1 address and select pins of both face the 20 um channel
-  between them, and a 20 um channel runs along the east edge for the other
-  side pins.
+* The twelve store macros stand in two columns of six on the east side,
+  ordered by the 32-bit slice that they hold, so that each write channel
+  carries one slice of the calibrated row to the four macros that take it.
+  Macros are flipped in pairs so that the read edges (``dout1``) of two macros
+  face each other across a read channel of 60 um, which holds their capture
+  registers, and their write edges face each other across write channels of
+  40 um. The columns are mirrored so that the busier port 0 side (ten pins,
+  ``clk0`` among them) of both faces the 20 um channel between them, where one
+  clock route serves both columns, and a 20 um channel runs along the east
+  edge for the port 1 side pins. The channels have no placement rows.
 * The calibration macro is turned 90 degrees (R90) and stands in the west
   strip near the middle third, with its read port facing the ingest. Turned,
   its met4 supply ring has horizontal sides, over which the met5 straps of the
@@ -549,8 +556,10 @@ cell area. The west edge, which abuts the PHY, is the long one.
   removes the blockage and routes the moved nets through it.
 
 Signals route on met1 to met4. The power grid has met1 rails, met4 straps and
-met5 straps, 1.6 um wide at a pitch of 27.2 um. The met5 straps are the
-block's supply pins and cross every store macro's vertical met4 ring.
+met5 straps, 1.6 um wide. The met5 pitch of 27.145 um is fitted so that the
+straps land on the turned calibration macro's horizontal ring sides. The met5
+straps are the block's supply pins and cross every store macro's vertical met4
+ring.
 
 Pins
 ~~~~
@@ -571,14 +580,14 @@ Sizes and margins
      - Size
    * - 13 macros of 683.1 x 416.54 um
      - 3.70 mm2
-   * - Standard cells at the first synthesis (run record First synthesis at full size), with scan twins
-     - 1.34 mm2
+   * - Standard cells after synthesis, with scan twins (layout run P17)
+     - 1.35 mm2
    * - Placeable area for the cells at 55%
-     - 2.44 mm2
+     - 2.50 mm2
    * - Channels, halos, corridor and core margin
      - the rest of the outline
-   * - Outline (floorplan of the same run)
-     - about 2.05 x 3.29 mm, 6.75 mm2, 1.60:1, under the 7 mm2 limit
+   * - Outline (layout run P17)
+     - 2.062 x 3.302 mm, 6.81 mm2, 1.60:1, under the 7 mm2 limit
 
 The cell area is 1.5 times the plan's 0.9 mm2, because each rotation lane
 takes about 31,000 cells against the 13,000 planned: a lane holds two CORDIC
