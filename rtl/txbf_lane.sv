@@ -364,15 +364,10 @@ module txbf_lane
   // rotation, at the start of a slot, is found one cycle ahead from the next state.
   logic [5:0] stream_time_ahead [2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stream_time_ahead[0] <= 6'd2;
-      stream_time_ahead[1] <= 6'(HALF + 2);
-    end else begin
-      for (int s = 0; s < 2; s++) begin
-        stream_time_ahead[s] <= (stream_time_next[s] >= 6'(SLOT - 2)) ? stream_time_next[s] - 6'(SLOT - 2)
-                                                                      : stream_time_next[s] + 6'd2;
-      end
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      stream_time_ahead[s] <= (stream_time_next[s] >= 6'(SLOT - 2)) ? stream_time_next[s] - 6'(SLOT - 2)
+                                                                    : stream_time_next[s] + 6'd2;
     end
   end
 
@@ -420,15 +415,16 @@ module txbf_lane
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       g_issue_next <= 1'b0;
-      g_stream_next <= 1'b0;
-      g_op_next <= OP_VEC1;
-      g_pivot_next <= '0;
     end else begin
       g_issue_next <= g_issue_ahead;
-      g_stream_next <= g_stream_ahead;
-      g_op_next <= g_op_ahead;
-      g_pivot_next <= g_pivot_ahead;
     end
+  end
+
+  // Leave the operation itself without reset, because it counts only with its issue bit
+  always_ff @(posedge clk) begin
+    g_stream_next <= g_stream_ahead;
+    g_op_next <= g_op_ahead;
+    g_pivot_next <= g_pivot_ahead;
   end
 
   // Find the first vectoring of the next cycle
@@ -494,15 +490,15 @@ module txbf_lane
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       g_issue <= 1'b0;
-      g_stream <= 1'b0;
-      g_op <= OP_VEC1;
-      g_pivot <= '0;
     end else begin
       g_issue <= vec1_issue || g_issue_next;
-      g_stream <= vec1_issue ? vec1_stream : g_stream_next;
-      g_op <= vec1_issue ? OP_VEC1 : g_op_next;
-      g_pivot <= vec1_issue ? pivot_next[vec1_stream] : g_pivot_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    g_stream <= vec1_issue ? vec1_stream : g_stream_next;
+    g_op <= vec1_issue ? OP_VEC1 : g_op_next;
+    g_pivot <= vec1_issue ? pivot_next[vec1_stream] : g_pivot_next;
   end
 
   logic [15:0] g_select_a [2];
@@ -721,15 +717,15 @@ module txbf_lane
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       v_issue_next <= 1'b0;
-      v_stream_next <= 1'b0;
-      v_op_next <= '0;
-      v_pivot_next <= '0;
     end else begin
       v_issue_next <= v_issue_ahead;
-      v_stream_next <= v_stream_ahead;
-      v_op_next <= v_op_ahead;
-      v_pivot_next <= v_pivot_ahead;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    v_stream_next <= v_stream_ahead;
+    v_op_next <= v_op_ahead;
+    v_pivot_next <= v_pivot_ahead;
   end
 
   // Decode the V operands of the next cycle: V[r][q] turned by -phi, then (V[r][p], w) turned by -theta
@@ -758,15 +754,15 @@ module txbf_lane
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       v_issue <= 1'b0;
-      v_stream <= 1'b0;
-      v_op <= '0;
-      v_pivot <= '0;
     end else begin
       v_issue <= v_issue_next;
-      v_stream <= v_stream_next;
-      v_op <= v_op_next;
-      v_pivot <= v_pivot_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    v_stream <= v_stream_next;
+    v_op <= v_op_next;
+    v_pivot <= v_pivot_next;
   end
 
   logic [31:0] v_select_a [2];
