@@ -135,6 +135,9 @@ ci:
 	step "early sign-off of the placed design" $(MAKE) --no-print-directory early; \
 	step "floorplan and scan check" $(MAKE) --no-print-directory check; \
 	step "faults the check must find" $(MAKE) --no-print-directory check-faults; \
+	step "equivalence of the placed netlist" $(MAKE) --no-print-directory equiv-final FINAL_NETLIST=$(BUILD)/report/placed.v; \
+	step "scan shift through every chain" $(MAKE) --no-print-directory scan-sim; \
+	step "four-state run after reset" $(MAKE) --no-print-directory xcheck; \
 	echo "ci: $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "ci: FAIL ($${failed#; })"; exit 1; fi; echo "ci: PASS"
 

@@ -13,6 +13,9 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 
+# Repair setup on the legal places, with the wires of the placement
+repair_timing -setup
+
 # Drop the corridor's density cap before the spare cells go in, because the
 # legalizer keeps every cell out of it and the placement check counts the taps
 # under it as faults
@@ -27,7 +30,7 @@ lassign $corridor_box x0 y0 x1 y1
 set tie [[ord::get_db] findMaster $::env(TIE_CELL)]
 set group 0
 for {set y [expr {$y0 + $::env(SPARE_PITCH) / 2.0}]} {$y < $y1} {set y [expr {$y + $::env(SPARE_PITCH)}]} {
-  set low [odb::dbNet_create $block spare_tie_$group]
+  set low [odb::dbNet_create $block spare_low_$group]
   set tie_inst [odb::dbInst_create $block $tie spare_tie_$group]
   [$tie_inst findITerm LO] connect $low
   set cells [list $tie_inst]
