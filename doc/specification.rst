@@ -416,9 +416,11 @@ means high for one cycle.
    * - ``slot_complete_next``, ``slot_bw40_next``, ``slot_age_next``
      - ingest, request
      - Slot state as it will be after the next edge, that is, with the row in
-       the port registers counted. The request registers its check from these.
+       the port registers counted. The age leaves out a completion at that
+       edge, so the request judges it only for a slot that is complete now
+       (``slot_complete``). The request registers its check from these.
    * - ``slot_complete``, ``slot_open``, ``slot_rows``, ``slot_stamp``, ``slot_age``, ``time_now``
-     - ingest, registers
+     - ingest, registers (``slot_complete`` also request)
      - Slot state for ``SLOT_STATE``, ``SLOT_AGE`` and ``TIME``; 9-bit row
        counts and 16-bit stamps and ages, slot s at the s-th field.
    * - ``rd_valid``, ``rd_addr``, ``rd_lane``

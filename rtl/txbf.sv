@@ -106,7 +106,8 @@ module txbf
   logic        rd_valid;
   logic [8:0]  rd_addr;
   logic [1:0]  rd_lane;
-  logic        rd_block;
+  logic        wr_next_valid;
+  logic [8:0]  wr_next_addr;
 
   // Tone path
   logic                  h_valid;
@@ -210,6 +211,8 @@ module txbf
     .wr_ant             (wr_ant),
     .wr_addr            (wr_addr),
     .wr_data            (wr_data),
+    .wr_next_valid      (wr_next_valid),
+    .wr_next_addr       (wr_next_addr),
     .row_valid          (row_valid),
     .row_slot           (row_slot),
     .slot_complete_next (slot_complete_next),
@@ -233,7 +236,6 @@ module txbf
     .rd_valid (rd_valid),
     .rd_addr  (rd_addr),
     .rd_lane  (rd_lane),
-    .rd_block (rd_block),
     .h_valid  (h_valid),
     .h_tone   (h_tone),
     .h_lane   (h_lane),
@@ -251,6 +253,7 @@ module txbf
     .sts_slot           (sts_slot),
     .sts_code           (sts_code),
     .age_limit          (age_limit),
+    .slot_complete      (slot_complete),
     .slot_complete_next (slot_complete_next),
     .slot_bw40_next     (slot_bw40_next),
     .slot_age_next      (slot_age_next),
@@ -259,7 +262,8 @@ module txbf
     .rd_valid           (rd_valid),
     .rd_addr            (rd_addr),
     .rd_lane            (rd_lane),
-    .rd_block           (rd_block),
+    .wr_next_valid      (wr_next_valid),
+    .wr_next_addr       (wr_next_addr),
     .lane_credit        (lane_credit),
     .station_start      (station_start),
     .station_tones      (station_tones),

@@ -20,6 +20,8 @@ module txbf_ingest
   output logic [1:0]   wr_ant,
   output logic [8:0]   wr_addr,
   output logic [95:0]  wr_data,
+  output logic         wr_next_valid,
+  output logic [8:0]   wr_next_addr,
   output logic         row_valid,
   output logic [1:0]   row_slot,
   output logic [3:0]   slot_complete_next,
@@ -136,45 +138,55 @@ module txbf_ingest
   end
 
   // Next slot state, with the row at the port counted
+  // A slot finishes on an in-range row that finds it one row short. The flag
+  // is registered, so the completion seen by the request is only a few gates
+  // from the port registers.
+  logic [SLOTS-1:0]       short_q;
+  logic [SLOTS-1:0]       short_d;
   logic [SLOTS-1:0]       open_d;
   logic [SLOTS-1:0]       complete_d;
   logic [SLOTS-1:0]       bw40_d;
   logic [SLOTS-1:0]       upper_d;
   logic [SLOTS-1:0][8:0]  rows_d;
   logic [SLOTS-1:0][15:0] stamp_d;
+  logic [SLOTS-1:0][15:0] age_step;
   logic [SLOTS-1:0][15:0] age_d;
+  logic                   port_row_start;
+  logic                   port_below_20;
+  logic                   port_below_40;
+
+  assign port_row_start = port_tone == 7'd0 && port_ant == 2'd0;
+  assign port_below_20 = port_tone < 7'(TONES_20);
+  assign port_below_40 = port_tone < 7'(TONES_40);
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       logic hit;
       logic start;
       logic count;
-      logic last;
       logic finish;
 
-      hit = port_slot == 2'(s);
-      start = port_start && hit;
-      count = port_accept && hit;
-      last = rows_q[s] == (bw40_q[s] ? LAST_ROW_40 : LAST_ROW_20);
-      finish = count && !start && last;
+      hit = port_valid && port_slot == 2'(s);
+      start = hit && port_row_start;
+      count = port_accept && port_slot == 2'(s);
+      finish = hit && !port_row_start && short_q[s] && (bw40_q[s] ? port_below_40 : port_below_20);
 
       open_d[s] = open_q[s];
-      complete_d[s] = complete_q[s];
-      bw40_d[s] = bw40_q[s];
+      complete_d[s] = !start && (complete_q[s] || finish);
+      bw40_d[s] = start ? slot_cfg[2 * s] : bw40_q[s];
       upper_d[s] = upper_q[s];
       rows_d[s] = rows_q[s];
       stamp_d[s] = stamp_q[s];
-      age_d[s] = age_q[s];
 
       // Age in ticks, held at the top
+      age_step[s] = age_q[s];
       if (tick && age_q[s] != 16'hffff) begin
-        age_d[s] = age_q[s] + 16'd1;
+        age_step[s] = age_q[s] + 16'd1;
       end
+      age_d[s] = age_step[s];
 
       if (start) begin
         open_d[s] = 1'b1;
-        complete_d[s] = 1'b0;
-        bw40_d[s] = slot_cfg[2 * s];
         upper_d[s] = slot_cfg[2 * s + 1];
         rows_d[s] = 9'd1;
       end else if (count) begin
@@ -183,16 +195,18 @@ module txbf_ingest
 
       if (finish) begin
         open_d[s] = 1'b0;
-        complete_d[s] = 1'b1;
         stamp_d[s] = time_q;
         age_d[s] = '0;
       end
+
+      short_d[s] = open_d[s] && rows_d[s] == (bw40_d[s] ? LAST_ROW_40 : LAST_ROW_20);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       open_q <= '0;
+      short_q <= '0;
       complete_q <= '0;
       bw40_q <= '0;
       upper_q <= '0;
@@ -201,6 +215,7 @@ module txbf_ingest
       age_q <= '0;
     end else begin
       open_q <= open_d;
+      short_q <= short_d;
       complete_q <= complete_d;
       bw40_q <= bw40_d;
       upper_q <= upper_d;
@@ -212,7 +227,9 @@ module txbf_ingest
 
   assign slot_complete_next = complete_d;
   assign slot_bw40_next = bw40_d;
-  assign slot_age_next = age_d;
+  // Leave a completion out of the age the request sees, because the request
+  // judges the age of complete slots only
+  assign slot_age_next = age_step;
   assign slot_complete = complete_q;
   assign slot_open = open_q;
   assign slot_rows = rows_q;
@@ -375,6 +392,10 @@ module txbf_ingest
       end
     end
   end
+
+  // Export the write of the edge after next, for the read interlock
+  assign wr_next_valid = sum_valid;
+  assign wr_next_addr = sum_addr;
 
   // Store write, E0 + 5
   always_ff @(posedge clk or negedge rst_n) begin

@@ -15,6 +15,7 @@ module txbf_request
   output logic [1:0]       sts_slot,
   output logic [1:0]       sts_code,
   input  logic [15:0]      age_limit,
+  input  logic [3:0]       slot_complete,
   input  logic [3:0]       slot_complete_next,
   input  logic [3:0]       slot_bw40_next,
   input  logic [63:0]      slot_age_next,
@@ -23,7 +24,8 @@ module txbf_request
   output logic             rd_valid,
   output logic [8:0]       rd_addr,
   output logic [1:0]       rd_lane,
-  input  logic             rd_block,
+  input  logic             wr_next_valid,
+  input  logic [8:0]       wr_next_addr,
   input  logic [LANES-1:0] lane_credit,
   output logic             station_start,
   output logic [6:0]       station_tones,
@@ -33,8 +35,9 @@ module txbf_request
   localparam int SLOTS = 4;
   localparam int CREDITS = 3;
 
-  // The first read leaves edge R + 7, every later one 4 edges after the last
-  localparam logic [2:0] FIRST_GAP = 3'd5;
+  // The first read is decided at edge R + 6 and sampled at R + 7, every later
+  // one 4 edges after the last
+  localparam logic [2:0] FIRST_GAP = 3'd4;
   localparam logic [2:0] READ_GAP = 3'd3;
 
   typedef enum logic [2:0] {
@@ -42,6 +45,7 @@ module txbf_request
     CHECK,
     READ,
     LAST,
+    CLOSE,
     WAIT,
     REPORT
   } state_t;
@@ -54,13 +58,15 @@ module txbf_request
   logic       overwritten;
 
   // Slot check against the state after the coming edge
+  // A slot that completes at that edge starts at age 0, so only a slot that is
+  // complete now is judged by its age.
   logic [SLOTS-1:0] stale_by_slot;
   logic             check_complete;
   logic             check_stale;
   logic             check_bw40;
 
   for (genvar s = 0; s < SLOTS; s++) begin : slots
-    assign stale_by_slot[s] = slot_age_next[16 * s +: 16] > age_limit;
+    assign stale_by_slot[s] = slot_complete[s] && slot_age_next[16 * s +: 16] > age_limit;
   end
 
   assign check_complete = slot_complete_next[slot];
@@ -71,12 +77,13 @@ module txbf_request
   logic [LANES-1:0][1:0] credit;
   logic [3:0]            room;
   logic [LANES-1:0]      issue;
+  logic                  read_next;
 
   always_comb begin
     room = '0;
     for (int l = 0; l < LANES; l++) begin
       room[l] = credit[l] != 2'd0;
-      issue[l] = rd_valid && lane == 2'(l);
+      issue[l] = read_next && lane == 2'(l);
     end
   end
 
@@ -93,9 +100,25 @@ module txbf_request
   end
 
   // Tone read
-  assign rd_valid = state == READ && gap == 3'd0 && room[lane] && !rd_block;
-  assign rd_addr = {slot, tone};
-  assign rd_lane = lane;
+  // The read is registered, so the macros sample it one edge after it is
+  // decided. It is held back while the ingest's next write goes to the same
+  // word, because that write and the read would meet at the same edge.
+  logic read_meets_write;
+
+  assign read_meets_write = wr_next_valid && wr_next_addr == {slot, tone};
+  assign read_next = state == READ && gap == 3'd0 && room[lane] && !read_meets_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_valid <= 1'b0;
+      rd_addr <= '0;
+      rd_lane <= '0;
+    end else begin
+      rd_valid <= read_next;
+      rd_addr <= {slot, tone};
+      rd_lane <= lane;
+    end
+  end
 
   // Request sequence
   always_ff @(posedge clk or negedge rst_n) begin
@@ -124,7 +147,12 @@ module txbf_request
           end
         end
 
+        // Load the sequencer whatever the outcome, to keep the check's fan-out small
         CHECK: begin
+          tone <= '0;
+          lane <= '0;
+          gap <= FIRST_GAP;
+          overwritten <= 1'b0;
           if (!check_complete) begin
             sts_code <= STS_EMPTY;
             sts_valid <= 1'b1;
@@ -136,10 +164,6 @@ module txbf_request
           end else begin
             station_start <= 1'b1;
             station_tones <= check_bw40 ? 7'(TONES_40) : 7'(TONES_20);
-            tone <= '0;
-            lane <= '0;
-            gap <= FIRST_GAP;
-            overwritten <= 1'b0;
             state <= READ;
           end
         end
@@ -148,7 +172,7 @@ module txbf_request
           if (row_valid && row_slot == slot) begin
             overwritten <= 1'b1;
           end
-          if (rd_valid) begin
+          if (read_next) begin
             tone <= tone + 7'd1;
             lane <= (lane == 2'(LANES - 1)) ? 2'd0 : lane + 2'd1;
             gap <= READ_GAP;
@@ -160,8 +184,15 @@ module txbf_request
           end
         end
 
-        // Rows sampled at the edge of the last read still count
+        // Count rows up to the edge at which the macros sample the last read
         LAST: begin
+          if (row_valid && row_slot == slot) begin
+            overwritten <= 1'b1;
+          end
+          state <= CLOSE;
+        end
+
+        CLOSE: begin
           if (row_valid && row_slot == slot) begin
             overwritten <= 1'b1;
           end

@@ -12,15 +12,20 @@ module txbf_store
   input  logic         rd_valid,
   input  logic [8:0]   rd_addr,
   input  logic [1:0]   rd_lane,
-  output logic         rd_block,
   output logic         h_valid,
   output logic [6:0]   h_tone,
   output logic [1:0]   h_lane,
   output logic [383:0] h_data
 );
 
-  // Hold back a read that meets the write of the same word
-  assign rd_block = wr_valid && wr_addr == rd_addr;
+  // Check the request's interlock
+  // The macro model leaves a read undefined when the write of the same edge
+  // goes to its address, and the request holds such a read back a cycle.
+  always_ff @(posedge clk) begin
+    if (rd_valid && wr_valid) begin
+      assert (rd_addr != wr_addr);
+    end
+  end
 
   // Macros and their capture registers
   // Each capture register loads every cycle and sits beside its macro's read

@@ -61,7 +61,8 @@ module control_tb;
   logic         rd_valid;
   logic [8:0]   rd_addr;
   logic [1:0]   rd_lane;
-  logic         rd_block;
+  logic         wr_next_valid;
+  logic [8:0]   wr_next_addr;
   logic         h_valid;
   logic [6:0]   h_tone;
   logic [1:0]   h_lane;
@@ -110,6 +111,8 @@ module control_tb;
     .wr_ant             (wr_ant),
     .wr_addr            (wr_addr),
     .wr_data            (wr_data),
+    .wr_next_valid      (wr_next_valid),
+    .wr_next_addr       (wr_next_addr),
     .row_valid          (row_valid),
     .row_slot           (row_slot),
     .slot_complete_next (slot_complete_next),
@@ -133,7 +136,6 @@ module control_tb;
     .rd_valid (rd_valid),
     .rd_addr  (rd_addr),
     .rd_lane  (rd_lane),
-    .rd_block (rd_block),
     .h_valid  (h_valid),
     .h_tone   (h_tone),
     .h_lane   (h_lane),
@@ -151,6 +153,7 @@ module control_tb;
     .sts_slot           (sts_slot),
     .sts_code           (sts_code),
     .age_limit          (age_limit),
+    .slot_complete      (slot_complete),
     .slot_complete_next (slot_complete_next),
     .slot_bw40_next     (slot_bw40_next),
     .slot_age_next      (slot_age_next),
@@ -159,7 +162,8 @@ module control_tb;
     .rd_valid           (rd_valid),
     .rd_addr            (rd_addr),
     .rd_lane            (rd_lane),
-    .rd_block           (rd_block),
+    .wr_next_valid      (wr_next_valid),
+    .wr_next_addr       (wr_next_addr),
     .lane_credit        (lane_credit),
     .station_start      (station_start),
     .station_tones      (station_tones),
@@ -253,9 +257,6 @@ module control_tb;
 
     // Tone read sampled at this edge
     if (rd_valid) begin
-      if (rd_block) begin
-        fail("read while the interlock blocks it");
-      end
       if (!request_active || !served(request_code) && request_code != CUT) begin
         fail("read without a served request");
       end else begin
@@ -384,7 +385,7 @@ module control_tb;
   always @(negedge clk) begin
     if (started) begin
       // Control outputs are known
-      if ($isunknown({req_ready, sts_valid, rd_valid, wr_valid, h_valid, station_start, cal_rd_enable, row_valid, rd_block})) begin
+      if ($isunknown({req_ready, sts_valid, rd_valid, wr_valid, h_valid, station_start, cal_rd_enable, row_valid, wr_next_valid})) begin
         fail("unknown control output");
       end
       if (sts_valid && $isunknown({sts_code, sts_slot})) begin

@@ -400,6 +400,15 @@ def case_age(script):
     script.request(1, STALE)
     script.drain()
 
+    # A sounding that completes at the acceptance edge is fresh, whatever the old age
+    script.sounding(1, TONES_20, skip_last=1)
+    script.request(1, DONE)
+    script.row(1, TONES_20 - 1, 3)
+    script.drain()
+    script.idle(120)
+    script.request(1, STALE)
+    script.drain()
+
     # A new sounding clears the age
     script.sounding(1, TONES_20)
     script.drain()
