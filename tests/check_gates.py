@@ -10,7 +10,10 @@ from pathlib import Path
 TEST_PORTS = {"scan_en", "scan_mode"}
 GATE = re.compile(r"(dlclkp|lgcp|icg)", re.IGNORECASE)
 GOOD_GATE = re.compile(r"^sky130_fd_sc_hd__sdlclkp_\d+$")
-DEPTH = 16
+# Deepest cone to follow from SCE
+# Timing repair in placement strings buffer chains of 30 and more along the test
+# pins, so the bound only stops a trace that has lost its way.
+DEPTH = 256
 
 
 def fail(message):
