@@ -161,9 +161,12 @@ stage carries the 384 bits to the Gram unit. A read issued at edge Ra reaches
 the Gram unit's input at Ra + 2.
 
 The macro model leaves a read undefined when port 0 writes the address that
-port 1 reads at the same edge. The store compares the write of each edge with
-the read that the request unit offers and blocks the read for that cycle when
-the addresses are equal, so the read follows one cycle later.
+port 1 reads at the same edge. The request unit decides each read one cycle
+ahead and drives it from registers, because its select reaches all twelve
+macros. It compares the read with the write that the macros will sample at the
+same edge, which the ingest holds in its E0 + 4 stage, and delays a read that
+would meet that write by one cycle. The store asserts that a read and a write
+of one address never meet at one edge.
 
 Requests and status
 -------------------
