@@ -36,9 +36,9 @@ read_sdc -read_dir /opt/signoff constraints/txbf_func.sdc
 
 # Tighten clk for synthesis only
 # With the sign-off uncertainty alone, synthesis spends the slack that it sees on area and builds slow ripple
-# adders, and placement then adds wires, scan multiplexers and buffers to every path. A further 1.0 ns of setup
+# adders, and placement then adds wires, scan multiplexers and buffers to every path. A further 0.5 ns of setup
 # uncertainty keeps fast adders where the layout needs them.
-set_clock_uncertainty -setup 1.27 [get_clocks clk]
+set_clock_uncertainty -setup 0.77 [get_clocks clk]
 set_dont_touch [get_nets test_enable]
 
 synthesize -effort high -stages $out/hints
