@@ -198,3 +198,45 @@ SRAM timing rests on a typical-only model, so every slack here is an estimate.
      - not routed
      - 6.809, 1.647
      - Routing room
+   * - L1
+     - RTL of ``f1fb8d5`` with the lanes of ``151e609``, synthesis with 1.0 ns
+       of extra setup margin, no setup repair
+     - detailed placement
+     - -1.907
+     - -169.7
+     - 0.349
+     - not run
+     - not routed
+     - 6.848, 1.670
+     - Setup repair at placement
+   * - L2
+     - as L1, with setup repair after the first legalization
+     - detailed placement
+     - -0.237
+     - -2.7
+     - 0.350
+     - not run
+     - not routed
+     - 6.889, 1.701
+     - Setup repair at placement
+   * - L3
+     - RTL of ``91fcd38`` (registered store read, shallow slot check, lane
+       reset trim), setup repair, 1.0 ns margin
+     - detailed placement
+     - +0.522
+     - 0.0
+     - 0.326
+     - not run
+     - not routed
+     - 6.968, not recorded
+     - Setup repair at placement
+   * - L4
+     - ``93dad4c``: as L3 with 0.5 ns of synthesis margin
+     - detailed placement
+     - +0.674
+     - 0.0
+     - 0.349
+     - not run
+     - not routed
+     - 6.843, 1.669
+     - Setup repair at placement
