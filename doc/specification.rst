@@ -332,6 +332,44 @@ Four beats leave per tone, one column each, with ``st_last`` on the last beat
 of the station. ``st_ready`` feeds only a two-entry skid buffer, so the path
 from that pin is one register deep.
 
+Accuracy
+--------
+
+The reference model was compared with a double-precision eigendecomposition
+(``numpy.linalg.eigh`` of conj(H) H^T, columns in descending order, element 3
+made real) over 2,000 random Rayleigh tones at a realistic scale (I and Q of
+each element normal with a sigma of 256), 2,000 scaled to full input scale,
+and the equal-element channel at full scale in 64 phases. The figures are
+from ``python3 model/accuracy.py``, whose output the model keeps beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure, after rounding to 10 bits
+     - Median
+     - 99%
+     - Largest
+   * - Sine error of the principal column, full-scale tones
+     - 1.3e-3
+     - 2.1e-3
+     - 6.0e-3
+   * - Sine error of every column whose eigenvalue gap exceeds 1% of the trace
+     - 1.5e-3
+     - 5.5e-3
+     - 1.2e-2
+   * - Eigenvalue error, as a share of the trace
+     - 
+     - 
+     - 7.3e-4
+
+The 10-bit LSB is 2.0e-3, so the principal column is within about one LSB.
+No tone had its columns out of order by more than 1e-3 of the trace, the
+equal-element channel (the plan's DR-4 case, eigenvalues 16|h|^2, 0, 0, 0)
+gives the flat principal column exactly, nothing saturated, and the largest
+lane word was 65,539 of 131,071. An all-zero tone gives a fixed but arbitrary
+unitary matrix rather than the identity, because the CORDIC's angle of the
+zero vector is not zero. It is the same in the model and the RTL.
+
 Station time
 ------------
 
