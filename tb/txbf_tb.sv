@@ -147,6 +147,8 @@ module txbf_tb;
   logic [31:0]  apb_prdata;
   logic         apb_pready;
   logic         apb_pslverr;
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
   logic [16:0]  scan_out;
 
   txbf dut (
@@ -154,8 +156,8 @@ module txbf_tb;
     .rst_n       (rst_n),
     .pclk        (pclk),
     .presetn     (presetn),
-    .scan_en     (1'b0),
-    .scan_mode   (1'b0),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
     .scan_in     (17'b0),
     .scan_out    (scan_out),
     .ch_valid    (ch_valid),
@@ -1492,6 +1494,115 @@ module txbf_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Short rst_n pulses on the first tone reads of a request
+
+  // Pulse rst_n between two rising edges of clk
+  // In scan mode rst_n reaches the registers without its synchronizer, so the clk domain is reset with no clock
+  // edge while it is in reset.
+  task automatic pulse_rst_n_short();
+    clk_fall();
+    rst_n = 1'b0;
+    cut_requests();
+    #(clk_period_ns / 4.0);
+    rst_n = 1'b1;
+  endtask
+
+  // Keep the next register write clear of the window in which the APB slave may still refuse it
+  task automatic settle_after_rst_n(string what);
+    wait_req_ready(what);
+    repeat (3) @(negedge pclk);
+    clk_fall();
+  endtask
+
+  // Offsets in clk cycles from the edge that accepts the request, over the first read, its way to the Gram unit
+  // and one more read period
+  localparam int SHORT_CUT_FIRST = 6;
+  localparam int SHORT_CUT_LAST = 13;
+  localparam int SHORT_CUT_TONES = 6;
+  localparam int SHORT_CUT_WAIT = 4000;
+
+  // The bandwidth20 case sounds slots 1 and 2 with the same rows and different calibration, so a tone left over
+  // from a cut request for slot 1 cannot pass for a tone of slot 2
+  task automatic test_short_resets();
+    logic [127:0] setup [$];
+    logic [127:0] rows [4][$];
+    beat_t beats [4][$];
+    status_t statuses [$];
+    int beats_before;
+    int waited;
+    bit last;
+
+    reset_both();
+    set_ready(1, 0);
+    load_case("bandwidth20");
+    $display("short resets: loading the calibration table");
+    load_calibration();
+
+    // Sort the case into register writes, rows and beats by slot
+    for (int index = 0; index < case_stim_count; index++) begin
+      logic [3:0] code = case_stim[index][127:124];
+      if (code == EVENT_ROW) rows[case_stim[index][121:120]].push_back(case_stim[index]);
+      if (code == EVENT_REG || code == EVENT_CFG) setup.push_back(case_stim[index]);
+    end
+    statuses = status_queue;
+    status_queue.delete();
+    foreach (statuses[n]) begin
+      for (int b = 0; b < statuses[n].beats; b++) beats[statuses[n].slot].push_back(beat_queue.pop_front());
+    end
+    if (statuses.size() != 2 || statuses[0].slot != 2'd1 || statuses[1].slot != 2'd2 || statuses[1].code != DONE ||
+        beats[2].size() < 4 * SHORT_CUT_TONES || rows[1].size() == 0 || rows[2].size() == 0) begin
+      fail("case bandwidth20 does not hold a served request for slot 1 and then one for slot 2");
+      finish_bench();
+    end
+
+    for (int offset = SHORT_CUT_FIRST; offset <= SHORT_CUT_LAST; offset++) begin
+      last = offset == SHORT_CUT_LAST;
+
+      // Cut a request for slot 1 on its way through the read path
+      $display("short resets: rst_n pulse %0d cycles after the request for slot 1", offset);
+      foreach (setup[n]) run_event(setup[n], n);
+      foreach (rows[1][n]) run_event(rows[1][n], n);
+      request(2'd1);
+      wait_cycles(offset);
+      pulse_rst_n_short();
+      settle_after_rst_n("after the pulse on the first reads");
+
+      // Sound slot 2 afresh and check its first tones, or the whole station after the last offset
+      foreach (setup[n]) run_event(setup[n], n);
+      foreach (rows[2][n]) run_event(rows[2][n], n);
+      foreach (beats[2][n]) begin
+        beat_t beat = beats[2][n];
+        beat.cut = !last && n >= 4 * SHORT_CUT_TONES;
+        beat_queue.push_back(beat);
+      end
+      if (last) status_queue.push_back(statuses[1]);
+      beats_before = beats_accepted;
+      request(2'd2);
+      if (last) begin
+        sync_statuses("for slot 2 after the last pulse");
+      end else begin
+        waited = 0;
+        while (beats_accepted - beats_before < 4 * SHORT_CUT_TONES && waited < SHORT_CUT_WAIT) begin
+          @(negedge clk);
+          waited++;
+        end
+        if (beats_accepted - beats_before < 4 * SHORT_CUT_TONES) begin
+          fail($sformatf("slot 2 sent %0d beats in %0d cycles after a pulse %0d cycles into a request, expected %0d",
+                         beats_accepted - beats_before, waited, offset, 4 * SHORT_CUT_TONES));
+        end
+        pulse_rst_n_short();
+        if (beat_queue.size() > 0) fail($sformatf("%0d beats of slot 2 left after its cut", beat_queue.size()));
+        beat_queue.delete();
+        settle_after_rst_n("after cutting the request for slot 2");
+      end
+    end
+    wait_cycles(DRAIN_CYCLES);
+    if (beat_queue.size() > 0) fail($sformatf("%0d expected beats of slot 2 never arrived", beat_queue.size()));
+    beat_queue.delete();
+    case_name = "";
+  endtask
+
+  // ------------------------------------------------------------------
   // Runs
 
   task automatic test_workload();
@@ -1544,6 +1655,12 @@ module txbf_tb;
         apb_traffic = 1'b0;
         test_reset_ports();
         run_case("workload", 1'b1);
+      end
+      // Run traffic as in a capture cycle of scan test, with every clock gate open and both resets taken from the pins
+      "scan": begin
+        scan_mode = 1'b1;
+        test_reset_ports();
+        test_short_resets();
       end
       "apb_resets": test_apb_resets();
       "registers": test_registers();
