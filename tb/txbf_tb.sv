@@ -1023,6 +1023,7 @@ module txbf_tb;
     logic [31:0] time_before;
     logic [31:0] time_after;
     logic [31:0] state;
+    logic [31:0] age_before;
     longint cycle_before;
     apb_result_t result;
     reset_both();
@@ -1072,6 +1073,37 @@ module txbf_tb;
     if (!near(longint'(data), cycle - cycle_before, 40)) begin
       fail($sformatf("SLOT_AGE[2] is %0d, %0d cycles after completion at one tick a cycle", data,
                      cycle - cycle_before));
+    end
+
+    // Keep counting the age of a slot whose sounding starts again one row short of complete
+    for (int slot = 0; slot < 4; slot++) begin
+      write_slot_cfg(slot, 1'b0, 1'b0);
+      clk_fall();
+      send_random_rows(slot, 0, 55, 0);
+      for (int antenna = 0; antenna < 3; antenna++) begin
+        ch_valid = 1'b1;
+        ch_slot = 2'(slot);
+        ch_tone = 7'd55;
+        ch_ant = 2'(antenna);
+        ch_row = {random_word(), random_word(), random_word()};
+        @(negedge clk);
+      end
+      drive_idle();
+      wait_cycles(4);
+      apb_expect(ADDR_SLOT_STATE + 12'(4 * slot), 32'd223 | 32'h200, 32'h0000_ffff,
+                 $sformatf("SLOT_STATE[%0d] one row short", slot));
+      apb_read(ADDR_SLOT_AGE + 12'(4 * slot), age_before, $sformatf("SLOT_AGE[%0d]", slot));
+      cycle_before = cycle;
+      clk_fall();
+      send_random_rows(slot, 0, 1, 0);
+      wait_cycles(4);
+      apb_expect(ADDR_SLOT_STATE + 12'(4 * slot), 32'd4 | 32'h200, 32'h0000_ffff,
+                 $sformatf("SLOT_STATE[%0d] after a new start row", slot));
+      apb_read(ADDR_SLOT_AGE + 12'(4 * slot), data, $sformatf("SLOT_AGE[%0d]", slot));
+      if (!near(longint'(data) - longint'(age_before), cycle - cycle_before, 40)) begin
+        fail($sformatf("SLOT_AGE[%0d] went from %0d to %0d over %0d cycles across a start row one row short of complete",
+                       slot, age_before, data, cycle - cycle_before));
+      end
     end
 
     // Hold every age at 0xFFFF once the time base has wrapped
