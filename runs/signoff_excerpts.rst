@@ -25,8 +25,10 @@ each.
 Early sign-off of the placed design
 -----------------------------------
 
-``make early`` on the placed DEF of the clean-clone CI run of ``e25c68d``
-(the same layout as run L4):
+``make early`` on the placed DEF of layout run L4 (``93dad4c``, in the
+project's own build); the clean-clone CI run of ``e25c68d`` gave the same
+items (placement 111 s, the rest 187 s), with lock not applicable in the
+clone:
 
 .. code-block:: text
 
@@ -41,8 +43,8 @@ Early sign-off of the placed design
 Equivalence of the placed netlist
 ---------------------------------
 
-``make equiv-final FINAL_NETLIST=build/txbf/report/placed.v`` in the same
-CI run:
+``make equiv-final FINAL_NETLIST=build/txbf/report/placed.v`` on layout run
+L4 (the clean-clone CI run proved the same in 59 s):
 
 .. code-block:: text
 
