@@ -1,6 +1,7 @@
 # Fill, GDS, hand-off views and sign-off
 
 FINAL = $(BUILD)/final
+VIEWS = $(BUILD)/views
 
 # Fill
 # Decap cells take every gap of three sites or more, plain fill the narrower ones.
@@ -13,7 +14,22 @@ export CELL_GDS ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc
 export SRAM_GDS ?= $(SRAM_DIR)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 export KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
-.PHONY: finish gds
+# Hand-off corners
+# Each corner is extracted with the kit's rules for it: maximum RC at the slow
+# corner, nominal at the typical one and minimum at the fast one.
+export TYPICAL_LIB ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+export RCX_DIR ?= $(PDK_ROOT)/sky130A/libs.tech/openlane
+VIEW_SLOW = ss_100C_1v60
+VIEW_FAST = ff_n40C_1v95
+VIEW_CORNERS = $(VIEW_SLOW) tt_025C_1v80 $(VIEW_FAST)
+LIB_ss_100C_1v60 = $(SLOW_LIB)
+LIB_tt_025C_1v80 = $(TYPICAL_LIB)
+LIB_ff_n40C_1v95 = $(FAST_LIB)
+RULES_ss_100C_1v60 = $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
+RULES_tt_025C_1v80 = $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
+RULES_ff_n40C_1v95 = $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
+
+.PHONY: finish gds views
 
 finish: $(FINAL)/final.odb
 gds: $(FINAL)/final.gds
@@ -42,3 +58,45 @@ $(FINAL)/final.gds: $(FINAL)/gds_stamp
 	  > $(@D)/gds.log 2>&1 || { grep "^gds: " $(@D)/gds.log | tail -5; echo "flow: gds failed, log in $(@D)/gds.log"; exit 1; }; \
 	grep -E "^gds: (the DEF|via cuts|[0-9]+ instances)" $(@D)/gds.log; \
 	echo $$(( $$(date +%s) - start )) > $(@D)/gds_seconds; echo "flow: gds done in $$(cat $(@D)/gds_seconds) s"
+
+# Constraints for the timing models, without the drivers of the ports
+$(VIEWS)/model/txbf_func.sdc: constraints/txbf_func.sdc constraints/txbf_common.sdc
+	mkdir -p $(@D)
+	cp constraints/txbf_func.sdc $@
+	sed '/set_driving_cell/d' constraints/txbf_common.sdc > $(@D)/txbf_common.sdc
+	grep -q "txbf_common.sdc" $@ && ! grep -q set_driving_cell $(@D)/txbf_common.sdc
+
+# Views of one corner: SPEF, timing model and clock arrivals, and the abstract at the slow corner
+VIEW_DONE = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(corner)/done)
+VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/txbf_$(corner).lib)
+VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/txbf_$(corner).spef)
+
+$(VIEWS)/%/stamp: $(FINAL)/final.odb FORCE
+	@$(call stamp,$(FINAL)/stamp flow/views.tcl constraints/txbf_func.sdc constraints/txbf_common.sdc \
+	  $(SRAM_VIEW) $(LIB_$*) $(RULES_$*))
+
+$(VIEW_DONE): $(VIEWS)/%/done: $(VIEWS)/%/stamp $(VIEWS)/model/txbf_func.sdc | $(SRAM_VIEW)
+	@export VIEW_DIR=$(VIEWS) CORNER=$* CORNER_LIB=$(LIB_$*) CORNER_RULES=$(RULES_$*) \
+	  VIEW_SDC=$(VIEWS)/model/txbf_func.sdc $(if $(filter $*,$(VIEW_SLOW)),ABSTRACT=$(VIEWS)/txbf.lef); \
+	echo "flow: views of the $* corner"; $(call route,views,$(FINAL)/final.odb,flow/views.tcl)
+	@grep "^views: " $(@D)/views.log
+	@touch $@
+
+$(VIEW_LIBS): $(VIEWS)/txbf_%.lib: $(VIEWS)/%/done ;
+$(VIEW_SPEFS): $(VIEWS)/txbf_%.spef: $(VIEWS)/%/done ;
+$(VIEWS)/txbf.lef: $(VIEWS)/$(VIEW_SLOW)/done ;
+
+# Copies for the hand-off
+$(VIEWS)/txbf.v: $(FINAL)/final.v
+	cp $< $@
+
+$(VIEWS)/txbf.gds: $(FINAL)/final.gds
+	cp $< $@
+
+$(VIEWS)/txbf_%.sdc: constraints/txbf_%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEWS)/txbf.lef $(VIEWS)/txbf.v $(VIEWS)/txbf.gds \
+  $(VIEWS)/txbf_func.sdc $(VIEWS)/txbf_shift.sdc $(VIEWS)/txbf_common.sdc
+	@ls -l $^
