@@ -29,7 +29,12 @@ RULES_ss_100C_1v60 = $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
 RULES_tt_025C_1v80 = $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
 RULES_ff_n40C_1v95 = $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
 
-.PHONY: finish gds views
+# Clock tree
+# The specification sets no skew limit, so the tree is held to the 2% of the clk
+# period (179 ps) that sign-off allows port registers around the mean arrival.
+export CLOCK_SKEW_LIMIT ?= 0.179
+
+.PHONY: finish gds views clock-tree clock-tree-faults
 
 finish: $(FINAL)/final.odb
 gds: $(FINAL)/final.gds
@@ -100,3 +105,26 @@ $(VIEWS)/txbf_%.sdc: constraints/txbf_%.sdc
 views: $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEWS)/txbf.lef $(VIEWS)/txbf.v $(VIEWS)/txbf.gds \
   $(VIEWS)/txbf_func.sdc $(VIEWS)/txbf_shift.sdc $(VIEWS)/txbf_common.sdc
 	@ls -l $^
+
+# Clock skew and insertion delay at the slow and fast corners
+CLOCK_TREE_CHECK = $(PYTHON) flow/clock_tree.py --corner $(VIEWS)/$(VIEW_SLOW) --corner $(VIEWS)/$(VIEW_FAST) \
+	--clock clk --clock pclk
+
+clock-tree: $(VIEWS)/$(VIEW_SLOW)/done $(VIEWS)/$(VIEW_FAST)/done
+	$(CLOCK_TREE_CHECK) --limit $(CLOCK_SKEW_LIMIT) --out $(FINAL)/clock_tree.txt
+
+# Show that a skew over the limit, a cut line and an unknown clock each fail
+CLOCK_FAULTS = $(BUILD)/clock_tree_faults
+clock-tree-faults: $(VIEWS)/$(VIEW_SLOW)/done $(VIEWS)/$(VIEW_FAST)/done
+	@rm -rf $(CLOCK_FAULTS) && mkdir -p $(CLOCK_FAULTS)/$(VIEW_SLOW) $(CLOCK_FAULTS)/$(VIEW_FAST)
+	@sed '50s/\t[^\t]*$$//' $(VIEWS)/$(VIEW_SLOW)/arrivals.tsv > $(CLOCK_FAULTS)/$(VIEW_SLOW)/arrivals.tsv
+	@cp $(VIEWS)/$(VIEW_FAST)/arrivals.tsv $(CLOCK_FAULTS)/$(VIEW_FAST)/
+	@failed=""; \
+	expect_fail() { label=$$1; shift; echo "clock-tree-faults: $$label"; \
+	  if "$$@" > $(CLOCK_FAULTS)/run.log 2>&1; then echo "clock-tree-faults: MISSED, the check passed"; failed="$$failed; $$label"; \
+	  else grep "FAIL" $(CLOCK_FAULTS)/run.log | tail -1; fi; }; \
+	expect_fail "a limit of 1 ps" $(CLOCK_TREE_CHECK) --limit 0.001 --out $(CLOCK_FAULTS)/limit.txt; \
+	expect_fail "a line cut short" $(PYTHON) flow/clock_tree.py --corner $(CLOCK_FAULTS)/$(VIEW_SLOW) \
+	  --corner $(CLOCK_FAULTS)/$(VIEW_FAST) --clock clk --clock pclk --limit 1 --out $(CLOCK_FAULTS)/cut.txt; \
+	expect_fail "a clock that no register has" $(CLOCK_TREE_CHECK) --clock sclk --limit 1 --out $(CLOCK_FAULTS)/clock.txt; \
+	if [ -n "$$failed" ]; then echo "clock-tree-faults: FAIL ($${failed#; })"; exit 1; fi; echo "clock-tree-faults: PASS"
