@@ -34,7 +34,7 @@ RULES_ff_n40C_1v95 = $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
 # period (179 ps) that sign-off allows port registers around the mean arrival.
 export CLOCK_SKEW_LIMIT ?= 0.179
 
-.PHONY: finish gds views clock-tree clock-tree-faults
+.PHONY: finish gds views clock-tree clock-tree-faults check-final signoff
 
 finish: $(FINAL)/final.odb
 gds: $(FINAL)/final.gds
@@ -128,3 +128,39 @@ clock-tree-faults: $(VIEWS)/$(VIEW_SLOW)/done $(VIEWS)/$(VIEW_FAST)/done
 	  --corner $(CLOCK_FAULTS)/$(VIEW_FAST) --clock clk --clock pclk --limit 1 --out $(CLOCK_FAULTS)/cut.txt; \
 	expect_fail "a clock that no register has" $(CLOCK_TREE_CHECK) --clock sclk --limit 1 --out $(CLOCK_FAULTS)/clock.txt; \
 	if [ -n "$$failed" ]; then echo "clock-tree-faults: FAIL ($${failed#; })"; exit 1; fi; echo "clock-tree-faults: PASS"
+
+# Floorplan and scan check of the final layout
+# The check reads the layout as routed, before the fill, which it would count as logic.
+check-final: $(FINAL)/final.odb $(BUILD)/report/done
+	$(PYTHON) flow/check_floorplan.py --def $(FINAL)/routed.def --netlist $(FINAL)/final.v --settings flow/settings.mk \
+	  --plan $(BUILD)/floorplan/plan.json --chains $(SCAN_CHAIN_FILE) --figures $(BUILD)/report/figures.txt \
+	  $(CHECK_FIXED) --pending signoff/pending
+
+# Sign-off configuration for another build folder
+SIGNOFF_CONFIG = $(if $(filter build/txbf,$(BUILD)),signoff/txbf.toml,$(BUILD)/txbf.toml)
+
+$(BUILD)/txbf.toml: signoff/txbf.toml FORCE
+	mkdir -p $(@D)
+	sed 's|"build/txbf/|"$(BUILD)/|' $< > $@
+	grep -q '"$(BUILD)/final/final.gds"' $@
+
+# Sign-off from the sources
+# Every step runs, those on the layout only once it is built, and the run fails at the end if any step failed.
+signoff:
+	@start=$$(date +%s); failed=""; \
+	step() { label=$$1; shift; echo "signoff: $$label"; if "$$@"; then ok=1; else ok=""; failed="$$failed; $$label"; fi; }; \
+	needs() { built=$$1 label=$$2 input=$$3; shift 3; \
+	  if [ -n "$$built" ]; then step "$$label" "$$@"; else echo "signoff: $$label left out, $$input failed"; failed="$$failed; $$label"; fi; }; \
+	judge() { $(if $(filter signoff/txbf.toml,$(SIGNOFF_CONFIG)),,$(MAKE) --no-print-directory $(SIGNOFF_CONFIG) &&) \
+	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff | tee $(BUILD)/signoff.log && \
+	  tail -1 $(BUILD)/signoff.log | grep -qx "SIGNOFF PASS"; }; \
+	step "layout to GDS" $(MAKE) --no-print-directory gds; layout=$$ok; \
+	needs "$$layout" "hand-off views" "the layout" $(MAKE) --no-print-directory views; views=$$ok; \
+	step "sign-off run" judge; \
+	needs "$$layout" "equivalence of the final netlist" "the layout" $(MAKE) --no-print-directory equiv-final FINAL_NETLIST=$(FINAL)/final.v; \
+	needs "$$layout" "scan shift through every chain" "the layout" $(MAKE) --no-print-directory scan-sim SIM_NETLIST=$(FINAL)/final.v; \
+	needs "$$layout" "four-state run after reset" "the layout" $(MAKE) --no-print-directory xcheck SIM_NETLIST=$(FINAL)/final.v; \
+	needs "$$layout" "floorplan and scan check of the final layout" "the layout" $(MAKE) --no-print-directory check-final; \
+	needs "$$views" "clock tree" "the views" $(MAKE) --no-print-directory clock-tree; \
+	echo "signoff: $$(( $$(date +%s) - start )) s"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL ($${failed#; })"; exit 1; fi; echo "signoff: PASS"
