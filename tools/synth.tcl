@@ -31,7 +31,8 @@ set_register_policy keep
 set_keep_registers
 set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_1
 
-read_rtl -top txbf {*}$sources
+# Size the design by its lane count
+read_rtl -top txbf -parameter LANES=$::env(LANES) {*}$sources
 read_sdc -read_dir /opt/signoff constraints/txbf_func.sdc
 
 # Tighten clk for synthesis only

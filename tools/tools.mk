@@ -29,7 +29,7 @@ synth: $(SYNTH_DIR)/synth.v
 # A stage reruns when the hash of its inputs changes, so a fresh checkout over an old build folder rebuilds nothing.
 $(SYNTH_DIR)/inputs.sha256: tools-force
 	@mkdir -p $(@D)
-	@{ $(SYNTHESIS) --version; echo "threads $(THREADS)"; sha256sum $(SYNTH_INPUTS) $(CELL_LIB) $(SRAM_LIB); } | sha256sum > $@.new
+	@{ $(SYNTHESIS) --version; echo "threads $(THREADS) lanes $(LANES)"; sha256sum $(SYNTH_INPUTS) $(CELL_LIB) $(SRAM_LIB); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis inputs changed"; fi
 
 # Synthesize and list the clock gates
