@@ -1,0 +1,189 @@
+Proustite-TXBF layout flow
+==========================
+
+The layout of ``txbf`` is built by make in stages. Each stage is a session of
+the router that reads the database of the stage before it and writes its own
+into a folder of the same name under ``build/txbf``. A stage runs again only
+when the hash of its inputs, its script or a layout setting changes. Every
+stage leaves its log and its run time in seconds (``seconds``) in its folder.
+The tools that run each step are named in the tools README (Tools,
+Versions).
+
+From the clock tree to the hand-off
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Stage
+     - Command
+     - Writes
+   * - Clock tree
+     - ``make cts``
+     - ``cts/cts.odb``, with the trees of ``clk`` and ``pclk``, setup and
+       hold repaired at the slow and fast corners, and ``skew.rpt``,
+       ``latency.rpt``, ``setup.rpt`` and ``hold.rpt``
+   * - Global route
+     - ``make global-route``
+     - ``global_route/global_route.odb`` after timing and antenna repair on
+       the routed guides, and ``congestion.rpt``
+   * - Detailed route
+     - ``make route``
+     - ``detail_route/detail_route.odb`` on met1 to met4, and
+       ``route_drc.rpt`` with the router's remaining violations
+   * - Fill
+     - ``make finish``
+     - ``final/final.odb`` and ``final.def`` with every gap of the rows
+       filled, ``final.v`` and ``routed.def`` written before the fill
+   * - GDS
+     - ``make gds``
+     - ``final/final.gds`` and ``gds.log``
+   * - Hand-off views
+     - ``make views``
+     - the files of ``views/`` listed below
+
+To run one stage again without a change to its inputs, delete its stamp and
+call its command, for example ``rm build/txbf/final/stamp`` and then
+``make finish``. The GDS has its own stamp (``final/gds_stamp``) and each
+corner of the views one in its folder (``views/ss_100C_1v60/stamp``). Every
+command builds what its stage needs first, so ``make gds`` on a fresh checkout
+runs synthesis and every layout stage before it. Give ``BUILD=build/NAME`` to
+keep a trial apart from ``build/txbf``.
+
+Fill
+~~~~
+
+The fill stage places decap cells (``sky130_fd_sc_hd__decap_3`` to ``_12``)
+in every gap of three sites or more and ``fill_1`` or ``fill_2`` in the rest,
+then joins their supply pins to the grid and checks the placement. Fill and
+decap cells hold no logic, so the netlist ``final.v``, which the equivalence
+check and the netlist simulations read, is written before they go in. It
+keeps the tap cells, which the equivalence check drops and the cell models
+accept. ``routed.def`` is the routed layout without the fill, for the
+floorplan check.
+
+GDS
+~~~
+
+``flow/gds.py`` merges ``final.def`` with the kit's cell GDS and the SRAM
+GDS in KLayout, with the layer map of the platform's technology file, which it
+reads at run time. It names every LEF file by its full path, because the
+technology file finds its LEF relative to the DEF, and a DEF outside the
+platform folder would then lose its signal vias with warnings only. The merge
+fails when a via of the DEF's nets is missing from the GDS, when a cut layer
+from li1 to met4 holds no signal via, or when a cell has no layout. The log
+gives the vias by cut layer and the number of placed instances.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+Each corner is written in a router session of its own with only that
+corner's Liberty loaded, because with several corners loaded the fast model
+would get the slow corner's clock-to-output. The timing model is written from
+a copy of the functional constraints without ``set_driving_cell``, which the
+model would otherwise count into every arc. The session then reads the full
+constraints again for the clock report. The models keep the 5% derates of the
+constraints and the 10% derate of the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File in ``build/txbf/views``
+     - Contents
+   * - ``txbf.gds``
+     - The layout, as ``final/final.gds``
+   * - ``txbf.lef``
+     - The abstract, with every used layer blocked over the die
+   * - ``txbf_ss_100C_1v60.lib``, ``txbf_tt_025C_1v80.lib``,
+       ``txbf_ff_n40C_1v95.lib``
+     - Timing models of the functional mode, one for each corner
+   * - ``txbf_ss_100C_1v60.spef``, ``txbf_tt_025C_1v80.spef``,
+       ``txbf_ff_n40C_1v95.spef``
+     - Parasitics extracted with the kit's maximum, nominal and minimum rules
+   * - ``txbf.v``
+     - The final netlist, as ``final/final.v``
+   * - ``txbf_func.sdc``, ``txbf_shift.sdc``, ``txbf_common.sdc``
+     - The constraints of both modes and the part they share
+   * - ``ss_100C_1v60/`` and the other corner folders
+     - The session's log, ``skew.rpt``, ``latency.rpt`` and
+       ``arrivals.tsv`` with the clock arrival at every register
+
+Clock tree check
+~~~~~~~~~~~~~~~~
+
+``make clock-tree`` reads ``arrivals.tsv`` of the slow and the fast corner
+and writes ``final/clock_tree.txt``. The latency of a register is its clock
+arrival midway between the early and the late arrival, after extraction and
+with the clocks propagated. The flip-flops of the rising edge of a clock are
+its registers, while clock gates and the SRAM clock pins are left out, as
+sign-off leaves them out of the mean arrival. The insertion delay is given as
+the least, mean and largest latency, and the skew is the largest latency
+less the least.
+
+The specification (Proustite-TXBF specification, Clocks and timing budgets)
+sets no skew limit, so the check holds the skew of ``clk`` and ``pclk`` to
+2% of the ``clk`` period, 179 ps, the window that sign-off allows the port
+registers around the mean arrival. It fails when a skew is over the limit,
+and when a report is missing, has a line that it cannot read or has no
+register of a clock. ``make clock-tree-faults`` shows that a limit of 1 ps, a
+cut line and an unknown clock each make it fail.
+
+Sign-off
+--------
+
+``make signoff`` builds the design from its sources to the GDS and the
+hand-off views and then runs every check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - Passes when
+   * - ``signoff run signoff/txbf.toml``, output in ``build/txbf/signoff``
+     - its last line is ``SIGNOFF PASS`` (``SIGNOFF OPEN`` fails here)
+   * - ``make equiv-final`` on ``final/final.v``
+     - the final netlist is proved equal to the RTL
+   * - ``make scan-sim`` and ``make xcheck`` on ``final/final.v``
+     - the shift through every chain and the four-state run pass
+   * - ``make check-final``
+     - the floorplan and scan check passes on ``routed.def``, with the rows
+       of ``signoff/pending`` allowed
+   * - ``make clock-tree``
+     - the skew of both clocks is within 179 ps at both corners
+
+Every step runs even when one before it failed, except that the steps on the
+layout are left out, and counted as failed, when the layout did not build.
+The run ends with ``signoff: PASS`` or with ``signoff: FAIL`` and the steps
+that failed. With another ``BUILD``, the sign-off configuration is copied to
+``$(BUILD)/txbf.toml`` with its files pointed into that folder. A whole
+sign-off run takes much of the machine's memory, so start one at a time.
+
+Settings
+--------
+
+These settings of the last stages are in ``flow/finish.mk``, each of them
+``export NAME ?= value`` so that the command line can override it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Setting
+     - Value
+   * - ``FILL_CELLS``
+     - decap cells of 12, 8, 6, 4 and 3 sites, then ``fill_2`` and ``fill_1``
+   * - ``CELL_GDS``, ``SRAM_GDS``
+     - the kit's GDS of the cells and of the SRAM macro
+   * - ``LAYER_TECH``
+     - the platform's KLayout technology file, for its layer map
+   * - ``KLAYOUT_PYTHON``
+     - a Python with the ``klayout`` module, by default ``$PYTHON_EXE``
+   * - ``TYPICAL_LIB``
+     - the kit's typical Liberty (tt, 25 C, 1.80 V)
+   * - ``RCX_DIR``
+     - the folder of the kit's extraction rules
+   * - ``CLOCK_SKEW_LIMIT``
+     - 0.179 ns
