@@ -352,14 +352,20 @@ module txbf_output
   end
 
   // Operands from the lane of the operation
-  logic [RESULT_W-1:0] issue_data;
+  // Each lane's element is picked from its own result first, so that one complex element per
+  // lane, not the whole result, travels from the lanes to the CORDIC.
+  word_t       lane_x [4];
+  word_t       lane_y [4];
   logic [15:0] minus_angle [4];
 
-  assign issue_data = lane_result[operation_lane];
+  for (genvar lane = 0; lane < 4; lane++) begin : g_element
+    assign lane_x[lane] = lane_result[lane][WORD_W*(4 + 2*operation_entry) +: WORD_W];
+    assign lane_y[lane] = lane_result[lane][WORD_W*(5 + 2*operation_entry) +: WORD_W];
+  end
 
   assign cordic_valid = operation_valid;
-  assign cordic_x = issue_data[WORD_W*(4 + 2*operation_entry) +: WORD_W];
-  assign cordic_y = issue_data[WORD_W*(5 + 2*operation_entry) +: WORD_W];
+  assign cordic_x = lane_x[operation_lane];
+  assign cordic_y = lane_y[operation_lane];
   assign cordic_z = operation_vectoring ? 16'd0 : minus_angle[operation_position];
   assign cordic_tag = {operation_vectoring, operation_position, operation_row, operation_last};
 
