@@ -54,11 +54,13 @@ keep a trial apart from ``build/txbf``.
 Fill
 ~~~~
 
-The fill stage places decap cells (``sky130_fd_sc_hd__decap_3`` to ``_12``)
-in every gap of three sites or more and ``fill_1`` or ``fill_2`` in the rest,
-then joins their supply pins to the grid and checks the placement. Fill and
-decap cells hold no logic, so the netlist ``final.v``, which the equivalence
-check and the netlist simulations read, is written before they go in. It
+The fill stage closes every gap in the rows with the kit's fill cells
+(``sky130_fd_sc_hd__fill_8``, ``_4``, ``_2`` and ``_1``), then joins their
+supply pins to the grid and checks the placement. It places no decap cells,
+because a decap cell beside ``and2_0`` breaks rule npc.2 of the kit's DRC
+deck. Fill cells hold no logic, so the netlist ``final.v``, which the
+equivalence check and the netlist simulations read, is written before they go
+in. It
 keeps the tap cells, which the equivalence check drops and the cell models
 accept. ``routed.def`` is the routed layout without the fill, for the
 floorplan check.
@@ -174,7 +176,7 @@ These settings of the last stages are in ``flow/finish.mk``, each of them
    * - Setting
      - Value
    * - ``FILL_CELLS``
-     - decap cells of 12, 8, 6, 4 and 3 sites, then ``fill_2`` and ``fill_1``
+     - ``fill_8``, ``fill_4``, ``fill_2`` and ``fill_1``
    * - ``CELL_GDS``, ``SRAM_GDS``
      - the kit's GDS of the cells and of the SRAM macro
    * - ``LAYER_TECH``

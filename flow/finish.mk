@@ -4,9 +4,8 @@ FINAL = $(BUILD)/final
 VIEWS = $(BUILD)/views
 
 # Fill
-# Decap cells take every gap of three sites or more, plain fill the narrower ones.
-export FILL_CELLS ?= sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
-  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+# Plain fill only. Decap cells beside and2_0 break rule npc.2 of the kit's DRC deck.
+export FILL_CELLS ?= sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 
 # GDS
 export LAYER_TECH ?= $(PLATFORM_DIR)/sky130hd.lyt

@@ -4,7 +4,7 @@ source [file dirname [info script]]/load.tcl
 set out [file dirname $::env(STAGE_OUT)]
 
 # Write the routed netlist and layout before the fill goes in
-# Fill and decap cells have no function, and the floorplan check would count them as logic.
+# Fill cells have no function, and the floorplan check would count them as logic.
 write_verilog $out/final.v
 write_def $out/routed.def
 
