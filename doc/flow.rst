@@ -88,6 +88,11 @@ model would otherwise count into every arc. The session then reads the full
 constraints again for the clock report. The models keep the 5% derates of the
 constraints and the 10% derate of the SRAMs.
 
+The extraction stops on a layout with opens or shorts. To look at the clock
+trees and the timing of a layout that is still being routed, give
+``EXTRACT_ARGS=-allow_connection_faults``, and note that views made so are no
+hand-off.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 66
@@ -187,5 +192,7 @@ These settings of the last stages are in ``flow/finish.mk``, each of them
      - the kit's typical Liberty (tt, 25 C, 1.80 V)
    * - ``RCX_DIR``
      - the folder of the kit's extraction rules
+   * - ``EXTRACT_ARGS``
+     - empty, so that opens and shorts stop the extraction
    * - ``CLOCK_SKEW_LIMIT``
      - 0.179 ns

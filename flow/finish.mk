@@ -27,6 +27,8 @@ LIB_ff_n40C_1v95 = $(FAST_LIB)
 RULES_ss_100C_1v60 = $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
 RULES_tt_025C_1v80 = $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
 RULES_ff_n40C_1v95 = $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
+# Give -allow_connection_faults to extract a layout with opens or shorts, whose views are no hand-off
+export EXTRACT_ARGS ?=
 
 # Clock tree
 # The specification sets no skew limit, so the tree is held to the 2% of the clk
@@ -75,6 +77,7 @@ VIEW_DONE = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(corner)/done)
 VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/txbf_$(corner).lib)
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/txbf_$(corner).spef)
 
+$(VIEWS)/%/stamp: private STAMP_VARS += EXTRACT_ARGS
 $(VIEWS)/%/stamp: $(FINAL)/final.odb FORCE
 	@$(call stamp,$(FINAL)/stamp flow/views.tcl constraints/txbf_func.sdc constraints/txbf_common.sdc \
 	  $(SRAM_VIEW) $(LIB_$*) $(RULES_$*))

@@ -17,8 +17,10 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
 # Extract the wires with this corner's rules
+# Opens and shorts stop the extraction, unless the settings keep its result for a
+# look at a layout that is still being routed.
 define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $::env(CORNER_RULES)
+extract_parasitics -ext_model_file $::env(CORNER_RULES) {*}$::env(EXTRACT_ARGS)
 write_spef $out/txbf_$corner.spef
 read_spef $out/txbf_$corner.spef
 
