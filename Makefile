@@ -18,13 +18,17 @@ SCAN_INSERT ?= flow/scan_insert.tcl
 SCAN_STITCH ?= flow/scan_stitch.tcl
 export SCAN_CHAIN_FILE = $(BUILD)/scan_stitch/chains.txt
 export SRAM_VIEW = $(BUILD)/kit/sram.lib
+export SRAM_LEF_VIEW = $(BUILD)/kit/sram.lef
 
-.PHONY: all floorplan pdn place report check check-faults early ci clean-layout doc-picture FORCE
+.PHONY: all floorplan pdn place cts global-route route report check check-faults early ci clean-layout doc-picture FORCE
 all: report
 
 floorplan: $(BUILD)/floorplan/floorplan.odb
 pdn: $(BUILD)/pdn/pdn.odb
 place: $(BUILD)/detail_place/detail_place.odb
+cts: $(BUILD)/cts/cts.odb
+global-route: $(BUILD)/global_route/global_route.odb
+route: $(BUILD)/detail_route/detail_route.odb
 report: $(BUILD)/report/done
 
 # Content stamps
@@ -46,11 +50,19 @@ $(SRAM_VIEW): $(SRAM_LIB_KIT) flow/settings.mk
 	mkdir -p $(@D)
 	sed -e '/max_transition *: *0.04 *;/d' $< > $@
 
+# SRAM abstract with a gate area on every input pin
+# The kit's LEF has no antenna values, so nets into the macros could break the rule
+# in the GDS while the router's own check passes.
+$(SRAM_LEF_VIEW): $(SRAM_LEF) flow/settings.mk
+	mkdir -p $(@D)
+	sed -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+	grep -q ANTENNAGATEAREA $@
+
 # Floorplan: outline, macros, rows, taps, pins, channels and corridor
 $(BUILD)/floorplan/stamp: $(SYNTH_V) FORCE
 	@$(call stamp,$(SYNTH_V) $(SDC) flow/settings.mk flow/load.tcl flow/floorplan.tcl flow/plan_floorplan.py flow/place_pins.py flow/phy_boundary.txt)
 
-$(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/stamp $(SRAM_VIEW)
+$(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/stamp $(SRAM_VIEW) $(SRAM_LEF_VIEW)
 	$(PYTHON) flow/plan_floorplan.py --netlist $(SYNTH_V) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
 	  --tcl $(@D)/plan.tcl --json $(@D)/plan.json | tee $(@D)/plan.log
 	$(PYTHON) flow/place_pins.py --netlist $(SYNTH_V) --plan $(@D)/plan.json \
@@ -94,6 +106,27 @@ $(BUILD)/detail_place/stamp: $(BUILD)/scan_stitch/scan_stitch.odb FORCE
 $(BUILD)/detail_place/detail_place.odb: $(BUILD)/detail_place/stamp
 	@export PLAN_TCL=$(BUILD)/floorplan/plan.tcl; \
 	$(call route,detail_place,$(BUILD)/scan_stitch/scan_stitch.odb,flow/detail_place.tcl)
+
+# Clock tree, with hold repaired at the fast corner
+$(BUILD)/cts/stamp: $(BUILD)/detail_place/detail_place.odb FORCE
+	@$(call stamp,$(BUILD)/detail_place/stamp flow/cts.tcl)
+
+$(BUILD)/cts/cts.odb: $(BUILD)/cts/stamp
+	@export FAST_CORNER=1; $(call route,cts,$(BUILD)/detail_place/detail_place.odb,flow/cts.tcl)
+
+# Global route, timing repair on its wires, antennas
+$(BUILD)/global_route/stamp: $(BUILD)/cts/cts.odb FORCE
+	@$(call stamp,$(BUILD)/cts/stamp flow/global_route.tcl)
+
+$(BUILD)/global_route/global_route.odb: $(BUILD)/global_route/stamp
+	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1; $(call route,global_route,$(BUILD)/cts/cts.odb,flow/global_route.tcl)
+
+# Detailed route
+$(BUILD)/detail_route/stamp: $(BUILD)/global_route/global_route.odb FORCE
+	@$(call stamp,$(BUILD)/global_route/stamp flow/detail_route.tcl)
+
+$(BUILD)/detail_route/detail_route.odb: $(BUILD)/detail_route/stamp
+	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1; $(call route,detail_route,$(BUILD)/global_route/global_route.odb,flow/detail_route.tcl)
 
 # Placed timing, layout picture and figures
 $(BUILD)/report/stamp: $(BUILD)/detail_place/detail_place.odb FORCE
@@ -151,3 +184,4 @@ FORCE:
 clean-layout:
 	rm -rf $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan_insert $(BUILD)/global_place \
 	  $(BUILD)/scan_stitch $(BUILD)/detail_place $(BUILD)/report
+-include flow/finish.mk

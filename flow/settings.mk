@@ -8,6 +8,7 @@ export RC_FILE = $(PLATFORM_DIR)/setRC.tcl
 export SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 export SRAM_LEF = $(SRAM_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 export SLOW_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+export FAST_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAM_LIB_KIT = $(SRAM_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 export SITE = unithd
 export TAP_CELL = sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -35,8 +36,10 @@ export CHANNEL_MIDDLE = 20
 export CHANNEL_READ = 60
 export CHANNEL_WRITE = 40
 export CHANNEL_OUTER = 30
+# The calibration macro stands above the west column, its read registers in a band
+# of rows between the two, and the west strip keeps room for ingest and the ports.
 export CAL_GAP = 40
-export INGEST_BAND = 40
+export WEST_STRIP = 300
 
 # Corridor for the steering output
 # The 83 steering nets with 30% spare need 108 vertical tracks. Met2 (0.46 um
@@ -66,6 +69,27 @@ export PLACE_DENSITY = 0.62
 export PLACE_REGIONS = 0
 export ANCHOR_REGISTERS = 1
 export SIGNAL_LAYERS = met1-met4
+
+# Clock tree
+# Skew is held well under the 2% of the period (179 ps) that the port registers may
+# differ from the mean arrival.
+export CLOCK_LAYERS = met3-met4
+export CLOCK_WIRE_LAYER = met3
+export CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
+export CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_MAX_SKEW = 0.15
+
+# Timing repair after the tree
+export SETUP_MARGIN = 0.05
+export HOLD_MARGIN = 0.05
+
+# Routing
+# Part of each layer is held back from the global route for detailed routing:
+# met1 carries the pins and rails, met4 the straps.
+export ROUTE_ADJUSTMENTS = met1 0.5 met2 0.35 met3 0.2 met4 0.2
+export ANTENNA_MARGIN = 30
+export ROUTE_ALLOW_CONGESTION = 0
+export ROUTE_TIME_LIMIT = 0
 
 # Pictures
 export IMAGE_RESOLUTION = 2.0
