@@ -3,10 +3,11 @@ Proustite-TXBF design review
 
 The plan was reviewed against the requirements before any design work, by
 reading and arithmetic only, in three separate hunts: ordinary operation,
-limits and mode changes, and budgets. A second review of the plan added the
-last two rows. Each row below is a fault shown with a failing case. The plan
-and the specification were changed as the fix column says, and the last column
-names the test or run of this project that covers the case.
+limits and mode changes, and budgets. A second review of the plan added DR-13
+and DR-14, and the first global routes of the layout showed DR-15. Each row
+below is a fault shown with a failing case. The plan and the specification
+were changed as the fix column says, and the last column names the test or run
+of this project that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +33,7 @@ names the test or run of this project that covers the case.
      - serious
      - The calibration macro is turned 90 degrees in the west strip, with met5
        straps over its horizontal ring; the outline comes from a scripted
-       macro plan at 55% of the placeable area.
+       macro plan at 55% of the placeable area. Replaced by DR-15.
      - floorplan and power-grid run with its picture; ``signoff --early`` on
        the placed design; the CI floorplan check (orientation, keep-outs,
        utilization)
@@ -128,3 +129,18 @@ names the test or run of this project that covers the case.
        for mapping, completion and reads; the tone count is latched when a
        request is accepted.
      - bench run ``slots`` (configuration rewritten before a request)
+   * - DR-15
+     - The turned calibration macro leaves 40 um of the west strip beside it,
+       and every wire between the north band and the south half of the strip
+       crosses there. A global route of the placed design puts 27% of the die
+       over capacity (layout run R1). Above the west column the macro cuts the
+       north band off from the strip and lies under the north pins (R6, 18%).
+     - serious
+     - The calibration macro stands upright above the east column, its read
+       port facing a band of rows above the column; the die is as tall as the
+       column and the macro need. The output stage picks each lane's operand
+       element in the lane's own result, so that 36 bits a lane, not 648,
+       travel to its CORDIC.
+     - global route of the placed design (layout run R7, 6% of the die over
+       capacity, down from 27%); the CI floorplan check (orientation and place
+       of the calibration macro)

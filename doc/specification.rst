@@ -582,15 +582,18 @@ cell area. The west edge, which abuts the PHY, is the long one.
   ``clk0`` among them) of both faces the 20 um channel between them, where one
   clock route serves both columns, and a 20 um channel runs along the east
   edge for the port 1 side pins. The channels have no placement rows.
-* The calibration macro is turned 90 degrees (R90) and stands in the west
-  strip near the middle third, with its read port facing the ingest. Turned,
-  its met4 supply ring has horizontal sides, over which the met5 straps of the
-  grid are laid.
-* Ingest lies between the calibration macro and the channel-input pins, the
-  Gram unit on the west side of the macro field at mid height, the output
-  stage and the steering register bank in the south third of the west strip.
-  Request, APB and registers lie near the north pins, and the lanes fill the
-  rest of the west strip and the north band.
+* The calibration macro stands upright (R180) above the east column, with its
+  read port facing south onto a 40 um band of rows above the column, which
+  holds the coefficient registers, and its APB port facing north. The die is
+  as tall as the column and this macro need. Turned and standing in the west
+  strip, the macro cut the strip in two, and above the west column it cut the
+  north band off from the strip and lay under the north pins (layout runs R1
+  to R7 of the Floorplan for routing record).
+* Ingest lies beside the channel-input pins, the Gram unit on the west side
+  of the macro field at mid height, the output stage and the steering
+  register bank in the south third of the west strip. Request, APB and
+  registers lie near the north pins, and the lanes fill the rest of the west
+  strip and the north band.
 * A corridor along the west edge from the south third to the north third is
   kept at low placement density, seeded with spare cells, and covered by a
   routing blockage on met2 and met4. The 83 steering nets with 30% spare need
@@ -599,10 +602,8 @@ cell area. The west edge, which abuts the PHY, is the long one.
   removes the blockage and routes the moved nets through it.
 
 Signals route on met1 to met4. The power grid has met1 rails, met4 straps and
-met5 straps, 1.6 um wide. The met5 pitch of 27.145 um is fitted so that the
-straps land on the turned calibration macro's horizontal ring sides. The met5
-straps are the block's supply pins and cross every store macro's vertical met4
-ring.
+met5 straps, 1.6 um wide at a pitch of 27.2 um. The met5 straps are the
+block's supply pins and cross the vertical met4 ring of every macro.
 
 Pins
 ~~~~

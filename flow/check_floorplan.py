@@ -26,6 +26,7 @@ GRID = 0.005
 EAST_READ_UP, EAST_READ_DOWN = "N", "FS"
 WEST_READ_UP, WEST_READ_DOWN = "FN", "S"
 TURNED = {"W", "E", "FW", "FE"}
+CAL_ORIENT = "S"
 
 
 class CannotRun(Exception):
@@ -218,13 +219,13 @@ def check_outline(checks, design, plan):
 
 def check_macros(checks, design, settings):
     macros = [item for item in design["components"] if item["master"] == SRAM]
-    store = [item for item in macros if item["orient"] not in TURNED]
-    turned = [item for item in macros if item["orient"] in TURNED]
+    cal = [item for item in macros if re.match(r"u_cal_mem\b", item["name"])]
+    store = [item for item in macros if item not in cal]
     core_x0 = min(row[0] for row in design["rows"])
     core_y0 = min(row[1] for row in design["rows"])
     problems = []
-    if len(store) != STORE_MACROS or len(turned) != 1:
-        problems.append(f"{len(store)} upright and {len(turned)} turned macros, expected {STORE_MACROS} and 1")
+    if len(store) != STORE_MACROS or len(cal) != 1:
+        problems.append(f"{len(store)} store and {len(cal)} calibration macros, expected {STORE_MACROS} and 1")
     columns = sorted({item["box"][0] for item in store})
     if len(columns) != 2:
         problems.append(f"store macros stand in {len(columns)} columns, expected 2")
@@ -243,20 +244,19 @@ def check_macros(checks, design, settings):
         x, y = item["box"][0], item["box"][1]
         if not (on_grid(x, 0.46, core_x0) and on_grid(y, 2.72, core_y0) and on_grid(x, GRID) and on_grid(y, GRID)):
             problems.append(f"{item['name']} at {x} {y} is off the site grid")
-    if turned and store:
-        cal = turned[0]["box"]
-        height = design["die"][3] - design["die"][1]
-        if cal[2] > min(columns):
-            problems.append("the calibration macro is not in the west strip")
-        if cal[3] < height / 3 or cal[1] > 2 * height / 3:
-            problems.append("the calibration macro is not near the middle third")
+    if cal and store:
+        box = cal[0]["box"]
+        if cal[0]["orient"] != CAL_ORIENT:
+            problems.append(f"the calibration macro stands {cal[0]['orient']}, expected {CAL_ORIENT} (read port south)")
+        if abs(box[0] - max(columns)) > 0.01 or box[1] < max(item["box"][3] for item in store):
+            problems.append("the calibration macro does not stand above the east column")
     for first in range(len(macros)):
         for second in range(first + 1, len(macros)):
             if overlap(macros[first]["box"], macros[second]["box"]):
                 problems.append(f"{macros[first]['name']} overlaps {macros[second]['name']}")
     detail = "; ".join(problems) if problems else \
-        f"{len(store)} store macros in two mirrored columns with read edges paired, calibration macro turned " \
-        f"({turned[0]['orient']}) in the west strip"
+        f"{len(store)} store macros in two mirrored columns with read edges paired, calibration macro " \
+        f"({cal[0]['orient']}) above the east column"
     checks.result("macros", not problems, detail)
     return macros, columns
 

@@ -124,9 +124,13 @@ def main():
         y = up(y + macro_h + gap, ROW_H)
     column_top = levels[-1] + macro_h + outer_ch
 
-    # Lay out the west strip: corridor, ingest band, turned calibration macro
-    cal_x = up(corridor_w + setting("INGEST_BAND") + halo, SITE_W)
-    field_min_x = up(cal_x + macro_h + setting("CAL_GAP"), SITE_W)
+    # Stand the calibration macro upright above the store field, past a band of rows
+    # for its read registers
+    cal_y = up(column_top + setting("CAL_GAP"), ROW_H)
+    cal_top = cal_y + macro_h + halo
+
+    # Keep the west strip wide enough for the ingest band and the units beside it
+    field_min_x = up(corridor_w + setting("WEST_STRIP"), SITE_W)
     field_w = 2 * macro_w + middle_ch + east_ch
     core_w_min = up(field_min_x + field_w, SITE_W)
 
@@ -136,10 +140,10 @@ def main():
         die_h = up(aspect * die_w, ROW_H)
         core_w = down(die_w - 2 * margin_x, SITE_W)
         core_h = down(die_h - 2 * margin_y, ROW_H)
-        plan = layout(core_w, core_h, levels, macro_w, macro_h, cal_x, halo, corridor_w,
+        plan = layout(core_w, core_h, levels, macro_w, macro_h, cal_y, halo, corridor_w,
                       read_ch, write_ch, outer_ch, middle_ch, east_ch)
         binding = []
-        if core_h < column_top:
+        if core_h < cal_top:
             binding.append("column height")
         share = sized_area / plan["placeable"] / (1 - plan["tap_share"])
         if share > util:
@@ -174,7 +178,7 @@ def main():
     print(f"plan: wrote {args.tcl} and {args.json}")
 
 
-def layout(core_w, core_h, levels, macro_w, macro_h, cal_x, halo, corridor_w,
+def layout(core_w, core_h, levels, macro_w, macro_h, cal_y, halo, corridor_w,
            read_ch, write_ch, outer_ch, middle_ch, east_ch):
     """Places everything in core coordinates for one core size."""
     east_x = down(core_w - east_ch - macro_w, SITE_W)
@@ -198,10 +202,11 @@ def layout(core_w, core_h, levels, macro_w, macro_h, cal_x, halo, corridor_w,
                           "x": x, "y": levels[level], "orient": orient})
     slots.sort(key=lambda slot: slot["index"])
 
-    # Stand the calibration macro just north of mid height, read port facing west, so
-    # that the Gram unit can sit beside the field at mid height below it
-    cal_y = up(core_h / 2 + 2 * halo, ROW_H)
-    cal = {"x": cal_x, "y": cal_y, "orient": "R90", "w": macro_h, "h": macro_w}
+    # Stand it above the east column, read port south to a band of rows above the
+    # column. Turned and standing in the west strip, the macro cut the strip in two,
+    # and above the west column it cut the north band off from the strip and lay
+    # under the north pins.
+    cal = {"x": east_x, "y": cal_y, "orient": "R180", "w": macro_w, "h": macro_h}
 
     field_y0 = levels[0] - outer_ch
     field_y1 = levels[5] + macro_h + outer_ch
@@ -233,20 +238,20 @@ def layout(core_w, core_h, levels, macro_w, macro_h, cal_x, halo, corridor_w,
 
     # Soft regions for the units, from the data flow
     strip_x1 = west_x - halo
-    cal_mid = cal_x + macro_h / 2
+    strip_mid = (corridor_w + strip_x1) / 2
     north_band = levels[5] + macro_h + outer_ch
     regions = [
-        {"unit": "u_ingest", "box": [corridor_w, third, cal_mid, cal_y + macro_w]},
-        {"unit": "u_gram", "box": [cal_mid, third, strip_x1, cal_y]},
+        {"unit": "u_ingest", "box": [corridor_w, third, strip_mid, 2 * third]},
+        {"unit": "u_gram", "box": [strip_mid, third, strip_x1, 2 * third]},
         {"unit": "u_output", "box": [corridor_w, 0.6 * third, strip_x1, third]},
-        {"unit": "u_request", "box": [corridor_w, north_band, west_x + macro_w, core_h]},
-        {"unit": "u_apb", "box": [corridor_w, north_band, cal_mid, core_h]},
-        {"unit": "u_regs", "box": [corridor_w, north_band, west_x + macro_w, core_h]},
+        {"unit": "u_request", "box": [corridor_w, north_band, east_x, core_h]},
+        {"unit": "u_apb", "box": [corridor_w, north_band, east_x, core_h]},
+        {"unit": "u_regs", "box": [corridor_w, north_band, east_x, core_h]},
     ]
     lane_boxes = [
         [corridor_w, 0.0, strip_x1, 0.6 * third],
-        [corridor_w, cal_y + macro_w + halo, west_x + macro_w, core_h],
-        [west_x + macro_w, north_band, core_w, core_h],
+        [corridor_w, 2 * third, strip_x1, north_band],
+        [west_x, north_band, east_x, core_h],
     ]
     lanes = int(os.environ.get("LANES", "3"))
     for lane in range(lanes):
@@ -258,7 +263,7 @@ def layout(core_w, core_h, levels, macro_w, macro_h, cal_x, halo, corridor_w,
     taken = []
     for slot in slots:
         taken.append(clip((slot["x"] - halo, slot["y"] - halo, slot["x"] + macro_w + halo, slot["y"] + macro_h + halo), frame))
-    taken.append(clip((cal_x - halo, cal_y - halo, cal_x + macro_h + halo, cal_y + macro_w + halo), frame))
+    taken.append(clip((east_x - halo, cal_y - halo, east_x + macro_w + halo, cal_y + macro_h + halo), frame))
     for channel in channels:
         taken.append(clip(tuple(channel["box"]), frame))
     taken.append(clip(tuple(corridor), frame))

@@ -80,8 +80,8 @@ def store_orient(files):
     files["def"] = replace_component(files["def"], match, orient=flipped)
 
 
-def cal_upright(files):
-    files["def"] = replace_component(files["def"], component(files["def"], r"u_cal_mem\S*"), orient="N")
+def cal_turned(files):
+    files["def"] = replace_component(files["def"], component(files["def"], r"u_cal_mem\S*"), orient="W")
 
 
 def macro_off_grid(files):
@@ -185,7 +185,7 @@ def settings_gap(files):
 
 
 FAULTS = {function.__name__: function for function in (
-    pin_east, pin_order, pin_third, pin_layer, store_orient, cal_upright, macro_off_grid, cell_in_halo,
+    pin_east, pin_order, pin_third, pin_layer, store_orient, cal_turned, macro_off_grid, cell_in_halo,
     row_in_channel, corridor_open, corridor_filled, square_die, met5_signals, chain_lost, chain_mixed,
     crowded_floorplan, truncated_def, settings_gap, figures_gap, supply_loose, ungated_clock)}
 
