@@ -3,12 +3,15 @@ Runs
 
 Each row is one run of the layout flow at full size. Timing is read at
 placement at ss_100C_1v60 with the functional constraints, estimated wires and
-ideal clocks, so hold is not yet meaningful. No run has been routed, so there is
-no router DRC count. Where a run was followed by a trial global route, the
+ideal clocks, so hold is not yet meaningful there, or after the clock tree
+where the row says so. The DRC column gives the router's violation count
+where a detailed route ran. Where a run was followed by a trial global route, the
 overflow column gives the route's total overflow in tracks and the share of the
 die above 100% of what detailed routing can fill. That trial routes signals on
 met1 to met4 with layer adjustments of 0.5, 0.45, 0.35 and 0.25 and is not part
-of the flow. Area is the die, then the placed standard cells without taps. The
+of the flow. From R1 on, the column gives the sum of the global route's
+congestion report over its crowded gcells, with the flow's own adjustments
+(0.5, 0.35, 0.2 and 0.2), and the share of the die above capacity. Area is the die, then the placed standard cells without taps. The
 SRAM timing rests on a typical-only model, so every slack here is an estimate.
 
 .. list-table::
@@ -240,3 +243,95 @@ SRAM timing rests on a typical-only model, so every slack here is an estimate.
      - not routed
      - 6.843, 1.669
      - Setup repair at placement
+   * - R1
+     - RTL of ``b6a129f``, flow of ``eedb61e`` with the calibration macro
+       turned at mid height; global route with timing repair
+     - global route (overflow)
+     - +0.338 after the tree
+     - 0.0
+     - +0.070 after the tree
+     - 107,960, 27%
+     - not routed
+     - 6.843, not recorded
+     - Floorplan for routing
+   * - R2
+     - as R1, macro turned in the north-west corner; detailed route with
+       congestion accepted
+     - detailed route (gave up)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 110,671, 25%
+     - 715,472
+     - 6.867, not recorded
+     - Floorplan for routing
+   * - R3
+     - as R2, cells started in the soft regions of their units
+     - detailed placement
+     - not recorded
+     - not recorded
+     - not recorded
+     - 334,236, 51%
+     - not routed
+     - 6.867, not recorded
+     - Floorplan for routing
+   * - R4
+     - as R2 with ``ba50870`` (operand element picked in each lane)
+     - detailed placement
+     - not recorded
+     - not recorded
+     - not recorded
+     - 91,663, 18%
+     - not routed
+     - 6.867, not recorded
+     - Floorplan for routing
+   * - R5
+     - as R4, macro upright above the west column, read port north
+     - detailed placement
+     - not recorded
+     - not recorded
+     - not recorded
+     - 90,451, 14%
+     - not routed
+     - 6.867, not recorded
+     - Floorplan for routing
+   * - R6
+     - as R5, read port south onto a band of rows
+     - detailed placement
+     - not recorded
+     - not recorded
+     - not recorded
+     - 95,132, 18%
+     - not routed
+     - 6.867, not recorded
+     - Floorplan for routing
+   * - R7
+     - as R6, macro above the east column
+     - detailed placement
+     - not recorded
+     - not recorded
+     - not recorded
+     - 59,976, 6%
+     - not routed
+     - 6.867, not recorded
+     - Floorplan for routing
+   * - R8
+     - as R7, density capped at 30% in the read channels
+     - detailed placement
+     - not recorded
+     - not recorded
+     - not recorded
+     - 103,111, 14%
+     - not routed
+     - 6.867, not recorded
+     - Floorplan for routing
+   * - R9
+     - flow of ``07dd5c1`` on the netlist of R4, through the CI checks
+     - detailed placement
+     - +0.560
+     - 0.0
+     - +0.234
+     - not run
+     - not routed
+     - 6.867, 1.649
+     - Floorplan for routing
