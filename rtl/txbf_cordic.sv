@@ -2,6 +2,7 @@
 
 module txbf_cordic #(
   parameter int TAG_W = 8,
+  parameter bit VECTORING = 1'b1,
   localparam int LATENCY = 10
 ) (
   input  logic               clk,
@@ -36,14 +37,14 @@ module txbf_cordic #(
     logic [15:0] z;
   } point_t;
 
-  // Step one iteration, i = 0 to 13
+  // Step one iteration, i = 1 to 13
   function automatic point_t iterate(input logic vectoring, input point_t in, input int i);
     point_t out;
     logic up;
     logic down;
     wide_t x_shift;
     wide_t y_shift;
-    up = vectoring ? in.y[WIDE-1] : ~in.z[15];
+    up = (VECTORING && vectoring) ? in.y[WIDE-1] : ~in.z[15];
     down = ~up;
     x_shift = in.y >>> i;
     y_shift = in.x >>> i;
@@ -53,18 +54,13 @@ module txbf_cordic #(
     return out;
   endfunction
 
-  // Add three vectors bit by bit, carry part
-  function automatic wide_t carry_of(input wide_t a, input wide_t b, input wide_t c);
-    return ((a & b) | (a & c) | (b & c)) << 1;
-  endfunction
-
   // Register the operation
-  logic             valid_in;
-  logic             vectoring_in;
-  logic [TAG_W-1:0] tag_in;
+  logic               valid_in;
+  logic               vectoring_in;
+  logic [TAG_W-1:0]   tag_in;
   logic signed [17:0] x_in;
   logic signed [17:0] y_in;
-  logic [15:0]      z_in;
+  logic [15:0]        z_in;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -82,26 +78,39 @@ module txbf_cordic #(
     z_in <= in_z;
   end
 
-  // Turn into the right half plane
-  wide_t  x_start;
-  wide_t  y_start;
-  point_t turned;
-  logic   flip;
+  // Turn into the right half plane and run iteration 0 in one add
+  // With F = -1 for a turned vector and u = +1 for an upward step, x = F (x_in - u y_in) and
+  // y = F (y_in + u x_in), scaled by the guard bits. Each operand is negated by its mask, and the
+  // carries of both negations enter the same add.
+  logic               flip;
+  logic               up_first;
+  logic               x_negate_y;
+  logic               y_negate_x;
+  logic signed [19:0] x_first;
+  logic signed [19:0] y_first;
+  logic [15:0]        z_turned;
+  point_t             first;
 
   always_comb begin
-    flip = vectoring_in ? x_in[17] : (z_in[15] ^ z_in[14]);
-    x_start = wide_t'(x_in) <<< 2;
-    y_start = wide_t'(y_in) <<< 2;
-    turned.x = flip ? -x_start : x_start;
-    turned.y = flip ? -y_start : y_start;
-    turned.z = {z_in[15] ^ flip, z_in[14:0]};
+    flip = (VECTORING && vectoring_in) ? x_in[17] : (z_in[15] ^ z_in[14]);
+    z_turned = {z_in[15] ^ flip, z_in[14:0]};
+    if (VECTORING && vectoring_in) begin
+      up_first = flip ? (!y_in[17] && y_in != '0) : y_in[17];
+    end else begin
+      up_first = !z_turned[15];
+    end
+    x_negate_y = up_first ^ flip;
+    y_negate_x = !(up_first ^ flip);
+    x_first = (20'(x_in) ^ {20{flip}}) + (20'(y_in) ^ {20{x_negate_y}}) + 20'(flip) + 20'(x_negate_y);
+    y_first = (20'(y_in) ^ {20{flip}}) + (20'(x_in) ^ {20{y_negate_x}}) + 20'(flip) + 20'(y_negate_x);
+    first.x = {x_first, 2'b00};
+    first.y = {y_first, 2'b00};
+    first.z = up_first ? z_turned - ATAN[0] : z_turned + ATAN[0];
   end
 
-  // Iterate: stage 0 runs iteration 0, stage k iterations 2k-1 and 2k
-  // The mode is held three times, one copy each for the x, y and z halves of an iteration,
-  // so that no direction signal drives all 60 bits of a stage.
+  // Iterate: stage 0 ran iteration 0, stage k runs iterations 2k-1 and 2k
   logic             valid_pipe [PAIRS+1];
-  logic [2:0]       vectoring_pipe [PAIRS+1];
+  logic             vectoring_pipe [PAIRS+1];
   logic [TAG_W-1:0] tag_pipe [PAIRS+1];
   point_t           point_pipe [PAIRS+1];
 
@@ -114,23 +123,15 @@ module txbf_cordic #(
   end
 
   always_ff @(posedge clk) begin
-    vectoring_pipe[0] <= {3{vectoring_in}};
+    vectoring_pipe[0] <= vectoring_in;
     tag_pipe[0] <= tag_in;
-    point_pipe[0] <= iterate(vectoring_in, turned, 0);
+    point_pipe[0] <= first;
   end
 
   for (genvar k = 1; k <= PAIRS; k++) begin : g_pair
     point_t middle;
-    point_t last_of_pair;
 
-    always_comb begin
-      middle.x = iterate(vectoring_pipe[k-1][0], point_pipe[k-1], 2 * k - 1).x;
-      middle.y = iterate(vectoring_pipe[k-1][1], point_pipe[k-1], 2 * k - 1).y;
-      middle.z = iterate(vectoring_pipe[k-1][2], point_pipe[k-1], 2 * k - 1).z;
-      last_of_pair.x = iterate(vectoring_pipe[k-1][0], middle, 2 * k).x;
-      last_of_pair.y = iterate(vectoring_pipe[k-1][1], middle, 2 * k).y;
-      last_of_pair.z = iterate(vectoring_pipe[k-1][2], middle, 2 * k).z;
-    end
+    assign middle = iterate(vectoring_pipe[k-1], point_pipe[k-1], 2 * k - 1);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -143,84 +144,39 @@ module txbf_cordic #(
     always_ff @(posedge clk) begin
       vectoring_pipe[k] <= vectoring_pipe[k-1];
       tag_pipe[k] <= tag_pipe[k-1];
-      point_pipe[k] <= last_of_pair;
+      point_pipe[k] <= iterate(vectoring_pipe[k-1], middle, 2 * k);
     end
   end
 
-  // Run the last iteration and start the inverse gain in carry-save form
-  // x/K + 2 = x/2 + x/8 + ~(x/64) + ~(x/512) + ~(x/8192) + 5, the 5 taking the three
-  // complements to negations and adding the rounding half of round(x, 2).
-  point_t last;
-  wide_t  x_terms [5];
-  wide_t  y_terms [5];
-  wide_t  x_sum_a;
-  wide_t  x_carry_a;
-  wide_t  x_sum_b;
-  wide_t  x_carry_b;
-  wide_t  y_sum_a;
-  wide_t  y_carry_a;
-  wide_t  y_sum_b;
-  wide_t  y_carry_b;
-  localparam wide_t GAIN_CONSTANT = 22'sd5;
-
-  always_comb begin
-    last.x = iterate(vectoring_pipe[PAIRS][0], point_pipe[PAIRS], 13).x;
-    last.y = iterate(vectoring_pipe[PAIRS][1], point_pipe[PAIRS], 13).y;
-    last.z = iterate(vectoring_pipe[PAIRS][2], point_pipe[PAIRS], 13).z;
-    x_terms[0] = last.x >>> 1;
-    x_terms[1] = last.x >>> 3;
-    x_terms[2] = ~(last.x >>> 6);
-    x_terms[3] = ~(last.x >>> 9);
-    x_terms[4] = ~(last.x >>> 13);
-    y_terms[0] = last.y >>> 1;
-    y_terms[1] = last.y >>> 3;
-    y_terms[2] = ~(last.y >>> 6);
-    y_terms[3] = ~(last.y >>> 9);
-    y_terms[4] = ~(last.y >>> 13);
-    x_sum_a = x_terms[0] ^ x_terms[1] ^ x_terms[2];
-    x_carry_a = carry_of(x_terms[0], x_terms[1], x_terms[2]);
-    x_sum_b = x_terms[3] ^ x_terms[4] ^ GAIN_CONSTANT;
-    x_carry_b = carry_of(x_terms[3], x_terms[4], GAIN_CONSTANT);
-    y_sum_a = y_terms[0] ^ y_terms[1] ^ y_terms[2];
-    y_carry_a = carry_of(y_terms[0], y_terms[1], y_terms[2]);
-    y_sum_b = y_terms[3] ^ y_terms[4] ^ GAIN_CONSTANT;
-    y_carry_b = carry_of(y_terms[3], y_terms[4], GAIN_CONSTANT);
-  end
-
-  logic             valid_gain;
-  logic [TAG_W-1:0] tag_gain;
-  logic [15:0]      z_gain;
-  wide_t            x_part [3];
-  wide_t            y_part [3];
+  // Run the last iteration
+  logic             valid_last;
+  logic [TAG_W-1:0] tag_last;
+  point_t           last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_gain <= 1'b0;
+      valid_last <= 1'b0;
     end else begin
-      valid_gain <= valid_pipe[PAIRS];
+      valid_last <= valid_pipe[PAIRS];
     end
   end
 
   always_ff @(posedge clk) begin
-    tag_gain <= tag_pipe[PAIRS];
-    z_gain <= last.z;
-    x_part[0] <= x_sum_a ^ x_carry_a ^ x_sum_b;
-    x_part[1] <= carry_of(x_sum_a, x_carry_a, x_sum_b);
-    x_part[2] <= x_carry_b;
-    y_part[0] <= y_sum_a ^ y_carry_a ^ y_sum_b;
-    y_part[1] <= carry_of(y_sum_a, y_carry_a, y_sum_b);
-    y_part[2] <= y_carry_b;
+    tag_last <= tag_pipe[PAIRS];
+    last <= iterate(vectoring_pipe[PAIRS], point_pipe[PAIRS], 13);
   end
 
-  // Add up, drop the guard bits and saturate
+  // Take out the gain, drop the guard bits and saturate
+  // x/K + 2 = x/2 + x/8 + ~(x/64) + ~(x/512) + ~(x/8192) + 5, the 5 taking the three
+  // complements to negations and adding the rounding half of round(x, 2).
   wide_t x_total;
   wide_t y_total;
   logic signed [17:0] x_result;
   logic signed [17:0] y_result;
 
   always_comb begin
-    x_total = (x_part[0] ^ x_part[1] ^ x_part[2]) + carry_of(x_part[0], x_part[1], x_part[2]);
-    y_total = (y_part[0] ^ y_part[1] ^ y_part[2]) + carry_of(y_part[0], y_part[1], y_part[2]);
+    x_total = (last.x >>> 1) + (last.x >>> 3) + ~(last.x >>> 6) + ~(last.x >>> 9) + ~(last.x >>> 13) + wide_t'(5);
+    y_total = (last.y >>> 1) + (last.y >>> 3) + ~(last.y >>> 6) + ~(last.y >>> 9) + ~(last.y >>> 13) + wide_t'(5);
     if (x_total[21:19] == {3{x_total[21]}}) begin
       x_result = x_total[19:2];
     end else begin
@@ -237,13 +193,13 @@ module txbf_cordic #(
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= valid_gain;
+      out_valid <= valid_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    out_tag <= tag_gain;
-    out_z <= z_gain;
+    out_tag <= tag_last;
+    out_z <= last.z;
     out_x <= x_result;
     out_y <= y_result;
   end

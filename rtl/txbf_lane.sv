@@ -25,22 +25,39 @@ module txbf_lane
   localparam int HALF = SLOT / 2;
   localparam word_t ONE = word_t'(1 << 16);
 
-  // Place the operations within a slot. With SLOT = 36 and the second stream HALF later, the
-  // two streams never meet on either CORDIC, and every write of a rotation lands
-  // before the next rotation reads it.
+  // Place the operations within a slot
+  // The G chain turns G[q][j] by phi at 11 and 13 and the pairs (G[p][j], G[q][j]) at 21 to 24. V turns
+  // V[r][q] by -phi at 11, 13, 15 and 17 and the pairs (V[r][p], w) at 21 to 28. Each pair takes its second
+  // operand as the CORDIC delivers it, or one cycle later. With SLOT = 36 and the second stream HALF later,
+  // the two streams never meet on either CORDIC, and every write of a rotation lands before the next
+  // rotation reads it.
   localparam int T_VEC1 = 0;
   localparam int T_VEC2 = LATENCY;
   localparam int T_G_PHI = LATENCY + 1;
-  localparam int T_G_REAL = 2 * LATENCY + 2;
+  localparam int T_G_REAL = 2 * LATENCY + 1;
   localparam int T_V_PHI = LATENCY + 1;
   localparam int T_V_REAL = 2 * LATENCY + 1;
   localparam int T_LAST_WRITE = T_V_REAL + 7 + LATENCY - SLOT;
 
-  // Name the G operations (tag bits 2:0)
+  // Name the G operations
   localparam logic [2:0] OP_VEC1 = 3'd0;
   localparam logic [2:0] OP_VEC2 = 3'd1;
   localparam logic [2:0] OP_PHI = 3'd2;
   localparam logic [2:0] OP_REAL = 3'd4;
+
+  // Name the sources of the G CORDIC's y operand and angle
+  localparam logic [1:0] Y_WORD = 2'd0;
+  localparam logic [1:0] Y_MAGNITUDE = 2'd1;
+  localparam logic [1:0] Y_RESULT = 2'd2;
+  localparam logic [1:0] Y_HELD = 2'd3;
+  localparam logic [1:0] Z_ZERO = 2'd0;
+  localparam logic [1:0] Z_PHI = 2'd1;
+  localparam logic [1:0] Z_THETA = 2'd2;
+
+  // Name the G writes
+  localparam logic [1:0] W_CLEAR = 2'd0;
+  localparam logic [1:0] W_DIAGONAL = 2'd1;
+  localparam logic [1:0] W_PAIR = 2'd2;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -103,7 +120,6 @@ module txbf_lane
   logic [1:0]    sweep [2];
   logic [6:0]    stream_tone [2];
   word_t         g_word [2][16];
-  word_t         v_word [2][32];
 
   logic          load_full;
   logic [6:0]    load_tone;
@@ -284,7 +300,7 @@ module txbf_lane
   // Copy the stream state once for each group of words
   // The words of a lane spread from the Gram unit to the output stage, so each group takes a
   // tone and hands one over by its own copies rather than by signals with over 600 loads.
-  // Groups 0 to 3 hold nine result words each, with the V words behind them, and group 4 the G words.
+  // Groups 0 to 3 hold nine result words each, and group 4 the G words.
   localparam int WORD_GROUPS = 5;
   localparam int GROUP_WORDS = 9;
   localparam int G_GROUP = 4;
@@ -389,10 +405,15 @@ module txbf_lane
             g_stream_ahead = 1'(s);
             g_op_ahead = OP_VEC2;
           end
-          T_G_PHI, T_G_PHI + 1: begin
+          T_G_PHI: begin
             g_issue_ahead = 1'b1;
             g_stream_ahead = 1'(s);
-            g_op_ahead = OP_PHI | 3'(int'(stream_time_ahead[s]) - T_G_PHI);
+            g_op_ahead = OP_PHI;
+          end
+          T_G_PHI + 2: begin
+            g_issue_ahead = 1'b1;
+            g_stream_ahead = 1'(s);
+            g_op_ahead = OP_PHI | 3'd1;
           end
           T_G_REAL, T_G_REAL + 1, T_G_REAL + 2, T_G_REAL + 3: begin
             g_issue_ahead = 1'b1;
@@ -430,7 +451,6 @@ module txbf_lane
   // Find the first vectoring of the next cycle
   logic       vec1_issue;
   logic       vec1_stream;
-  logic [3:0] vec1_word;
 
   always_comb begin
     vec1_issue = 1'b0;
@@ -441,51 +461,72 @@ module txbf_lane
         vec1_stream = 1'(s);
       end
     end
-    vec1_word = 4'd4 + {pivot_next[vec1_stream], 1'b0};
   end
 
   // Decode the G operands of the next cycle
+  // PHI turns G[q][j] (y negated where j < q), and REAL turns the pair of parts (G[p][j], G[q][j] turned),
+  // re first. Port a reads the diagonal and the real parts, port b the diagonal and the imaginary parts.
   logic [1:0] g_p;
   logic [1:0] g_q;
   logic [1:0] g_j;
-  logic [3:0] g_read_a;
-  logic [3:0] g_read_b;
-  logic       g_negate_a_next;
+  logic [2:0] g_pivot_read;
+  logic [3:0] g_read_a_next;
+  logic [3:0] g_read_b_next;
+  logic       g_x_from_b_next;
   logic       g_negate_b_next;
+  logic [1:0] g_y_next;
+  logic [1:0] g_z_next;
 
   always_comb begin
-    g_p = pivot_p(g_pivot_next);
-    g_q = pivot_q(g_pivot_next);
-    g_j = pivot_j(g_pivot_next, g_op_next[1]);
-    g_read_a = entry_word(g_p, g_q);
-    g_read_b = entry_word(g_p, g_q) | 4'd1;
-    g_negate_a_next = 1'b0;
+    g_pivot_read = vec1_issue ? pivot_next[vec1_stream] : g_pivot_next;
+    g_p = pivot_p(g_pivot_read);
+    g_q = pivot_q(g_pivot_read);
+    g_j = pivot_j(g_pivot_read, g_op_next[1]);
+    g_read_a_next = entry_word(g_p, g_q);
+    g_read_b_next = entry_word(g_p, g_q) | 4'd1;
+    g_x_from_b_next = 1'b0;
     g_negate_b_next = 1'b0;
-    case (g_op_next)
-      OP_VEC2: begin
-        g_read_a = {2'b00, g_p};
-        g_read_b = {2'b00, g_q};
-      end
-      OP_PHI, OP_PHI | 3'd1: begin
-        g_j = pivot_j(g_pivot_next, g_op_next[0]);
-        g_read_a = entry_word(g_q, g_j);
-        g_read_b = entry_word(g_q, g_j) | 4'd1;
-        g_negate_b_next = (g_q > g_j);
-      end
-      OP_REAL, OP_REAL | 3'd1, OP_REAL | 3'd2, OP_REAL | 3'd3: begin
-        g_read_a = entry_word(g_p, g_j) | {3'b000, g_op_next[0]};
-        g_negate_a_next = g_op_next[0] && (g_p > g_j);
-      end
-      default: begin
-      end
-    endcase
+    g_y_next = Y_WORD;
+    g_z_next = Z_ZERO;
+    if (!vec1_issue) begin
+      case (g_op_next)
+        OP_VEC2: begin
+          g_read_a_next = {2'b00, g_p};
+          g_read_b_next = {2'b00, g_q};
+          g_y_next = Y_MAGNITUDE;
+        end
+        OP_PHI, OP_PHI | 3'd1: begin
+          g_j = pivot_j(g_pivot_read, g_op_next[0]);
+          g_read_a_next = entry_word(g_q, g_j);
+          g_read_b_next = entry_word(g_q, g_j) | 4'd1;
+          g_negate_b_next = (g_q > g_j);
+          g_z_next = Z_PHI;
+        end
+        OP_REAL, OP_REAL | 3'd1, OP_REAL | 3'd2, OP_REAL | 3'd3: begin
+          g_read_a_next = entry_word(g_p, g_j);
+          g_read_b_next = entry_word(g_p, g_j) | 4'd1;
+          g_x_from_b_next = g_op_next[0];
+          g_negate_b_next = g_op_next[0] && (g_p > g_j);
+          g_y_next = g_op_next[0] ? Y_HELD : Y_RESULT;
+          g_z_next = Z_THETA;
+        end
+        default: begin
+        end
+      endcase
+    end
   end
 
-  // Register the G operation, its one-hot operand selects and its sources
+  // Register the G operation and its operand selects
   logic       g_issue;
   logic       g_stream;
-  logic [2:0] g_op;
-  logic [2:0] g_pivot;
+  logic [3:0] g_read_a;
+  logic [3:0] g_read_b;
+  logic       g_x_from_b;
+  logic       g_negate_b;
+  logic       g_difference;
+  logic       g_vectoring;
+  logic [1:0] g_y_source;
+  logic [1:0] g_z_source;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -495,107 +536,74 @@ module txbf_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    g_stream <= vec1_issue ? vec1_stream : g_stream_next;
-    g_op <= vec1_issue ? OP_VEC1 : g_op_next;
-    g_pivot <= vec1_issue ? pivot_next[vec1_stream] : g_pivot_next;
-  end
-
-  logic [15:0] g_select_a [2];
-  logic [15:0] g_select_b [2];
-  logic        g_negate_a;
-  logic        g_negate_b;
-  logic        g_difference;
-  logic        g_vectoring;
-  logic        g_y_from_b;
-  logic        g_y_from_cordic;
-  logic [3:0]  g_y_turned;
-  logic        g_z_phi;
-  logic        g_z_theta;
-
   always_ff @(posedge gated_clk) begin
-    for (int s = 0; s < 2; s++) begin
-      for (int n = 0; n < 16; n++) begin
-        g_select_a[s][n] <= (vec1_issue && vec1_stream == 1'(s) && vec1_word == 4'(n))
-                            || (g_issue_next && g_stream_next == 1'(s) && g_read_a == 4'(n));
-        g_select_b[s][n] <= (vec1_issue && vec1_stream == 1'(s) && (vec1_word | 4'd1) == 4'(n))
-                            || (g_issue_next && g_stream_next == 1'(s) && g_read_b == 4'(n));
-      end
-    end
-    g_negate_a <= g_issue_next && g_negate_a_next;
-    g_negate_b <= g_issue_next && g_negate_b_next;
-    g_difference <= g_issue_next && (g_op_next == OP_VEC2);
-    g_vectoring <= vec1_issue || (g_issue_next && g_op_next == OP_VEC2);
-    g_y_from_b <= vec1_issue || (g_issue_next && g_op_next[2:1] == OP_PHI[2:1]);
-    g_y_from_cordic <= g_issue_next && (g_op_next == OP_VEC2);
-    for (int n = 0; n < 4; n++) begin
-      g_y_turned[n] <= g_issue_next && g_op_next[2] && (g_op_next[1:0] == 2'(n));
-    end
-    g_z_phi <= g_issue_next && (g_op_next[2:1] == OP_PHI[2:1]);
-    g_z_theta <= g_issue_next && g_op_next[2];
+    g_stream <= vec1_issue ? vec1_stream : g_stream_next;
+    g_read_a <= g_read_a_next;
+    g_read_b <= g_read_b_next;
+    g_x_from_b <= g_x_from_b_next;
+    g_negate_b <= g_negate_b_next;
+    g_difference <= !vec1_issue && g_op_next == OP_VEC2;
+    g_vectoring <= vec1_issue || g_op_next == OP_VEC2;
+    g_y_source <= g_y_next;
+    g_z_source <= g_z_next;
   end
 
   // Select the G operands
   angle_t     phi;
   angle_t     minus_phi;
   angle_t     minus_theta;
-  // Hold -theta twice, once beside each CORDIC, because the two may be placed far apart
-  angle_t     v_minus_theta;
-  word_t      diag_p;
-  word_t      diag_q;
+  word_t      g_held_y;
   logic signed [WORD_W:0] diag_sum;
-  word_t      phi_turned [2][2];
 
   word_t      g_a;
   word_t      g_b;
   word_t      g_b_signed;
 
-  logic       g_in_vectoring;
   word_t      g_in_x;
   word_t      g_in_y;
   angle_t     g_in_z;
 
-  logic       g_out_valid;
   word_t      g_out_x;
   word_t      g_out_y;
   angle_t     g_out_z;
-  logic [6:0] g_out_tag;
 
   always_comb begin
-    g_a = '0;
-    g_b = '0;
-    for (int s = 0; s < 2; s++) begin
-      for (int n = 0; n < 16; n++) begin
-        g_a = g_a | (g_word[s][n] & {WORD_W{g_select_a[s][n]}});
-        g_b = g_b | (g_word[s][n] & {WORD_W{g_select_b[s][n]}});
-      end
-    end
-
-    g_in_vectoring = g_vectoring;
+    g_a = g_word[g_stream][g_read_a];
+    g_b = g_word[g_stream][g_read_b];
+    g_b_signed = g_negate_b ? -g_b : g_b;
     if (g_difference) begin
       g_in_x = g_a - g_b;
-    end else if (g_negate_a) begin
-      g_in_x = -g_a;
+    end else if (g_x_from_b) begin
+      g_in_x = g_b_signed;
     end else begin
       g_in_x = g_a;
     end
-    g_b_signed = g_negate_b ? -g_b : g_b;
-    g_in_y = (g_b_signed & {WORD_W{g_y_from_b}}) | ((g_out_x <<< 1) & {WORD_W{g_y_from_cordic}});
-    for (int n = 0; n < 4; n++) begin
-      g_in_y = g_in_y | (phi_turned[n / 2][n % 2] & {WORD_W{g_y_turned[n]}});
-    end
-    g_in_z = (phi & {ANGLE_W{g_z_phi}}) | (minus_theta & {ANGLE_W{g_z_theta}});
+    case (g_y_source)
+      Y_MAGNITUDE: g_in_y = g_out_x <<< 1;
+      Y_RESULT: g_in_y = g_out_x;
+      Y_HELD: g_in_y = g_held_y;
+      default: g_in_y = g_b_signed;
+    endcase
+    case (g_z_source)
+      Z_PHI: g_in_z = phi;
+      Z_THETA: g_in_z = minus_theta;
+      default: g_in_z = '0;
+    endcase
   end
 
-  txbf_cordic #(.TAG_W(7)) u_cordic_g (
+  // Drop the tags and the valid bit at the output, because the schedule knows what each result is
+  logic       g_out_valid;
+  logic [0:0] g_out_tag;
+
+  txbf_cordic #(.TAG_W(1)) u_cordic_g (
     .clk          (gated_clk),
     .rst_n        (rst_n),
     .in_valid     (g_issue),
-    .in_vectoring (g_in_vectoring),
+    .in_vectoring (g_vectoring),
     .in_x         (g_in_x),
     .in_y         (g_in_y),
     .in_z         (g_in_z),
-    .in_tag       ({g_stream, g_pivot, g_op}),
+    .in_tag       (1'b0),
     .out_valid    (g_out_valid),
     .out_x        (g_out_x),
     .out_y        (g_out_y),
@@ -603,107 +611,183 @@ module txbf_lane
     .out_tag      (g_out_tag)
   );
 
-  // Write G results through two ports
-  logic       gw_stream;
-  logic [2:0] gw_op;
-  logic [2:0] gw_pivot;
-  logic [1:0] gw_p;
-  logic [1:0] gw_q;
-  logic [1:0] gw_j;
-  logic       gw_enable;
-  logic [3:0] gw_x_index;
-  logic [3:0] gw_y_index;
-  word_t      gw_x_data;
-  word_t      gw_y_data;
-  logic signed [WORD_W+1:0] diag_high;
-  logic signed [WORD_W+1:0] diag_low;
+  // Find the G result of the next cycle
+  // Every G result returns within the slot of its rotation, so the stream's state and pivot of the next
+  // cycle tell what it is: the magnitude and phi at 10, after which G[p][q] is cleared, the new diagonal
+  // at 20, the turned G[q][j] at 21 and 23, and the turned pairs at 31 to 34.
+  logic       gw_enable_next;
+  logic       gw_hold_next;
+  logic       gw_stream_next;
+  logic [1:0] gw_kind_next;
+  logic [3:0] gw_x_index_next;
+  logic [3:0] gw_y_index_next;
+  logic       gw_negate_x_next;
+  logic       gw_negate_y_next;
 
   always_comb begin
-    gw_stream = g_out_tag[6];
-    gw_pivot = g_out_tag[5:3];
-    gw_op = g_out_tag[2:0];
-    gw_p = pivot_p(gw_pivot);
-    gw_q = pivot_q(gw_pivot);
-    gw_j = pivot_j(gw_pivot, gw_op[1]);
-    diag_high = diag_sum + g_out_x;
-    diag_low = diag_sum - g_out_x;
-    gw_enable = g_out_valid && (gw_op != OP_PHI) && (gw_op != (OP_PHI | 3'd1));
-    gw_x_index = entry_word(gw_p, gw_j) | {3'b000, gw_op[0]};
-    gw_y_index = entry_word(gw_q, gw_j) | {3'b000, gw_op[0]};
-    gw_x_data = g_out_x;
-    gw_y_data = g_out_y;
-    case (gw_op)
-      OP_VEC1: begin
-        gw_x_index = entry_word(gw_p, gw_q);
-        gw_y_index = entry_word(gw_p, gw_q) | 4'd1;
-        gw_x_data = '0;
-        gw_y_data = '0;
+    logic [1:0] p;
+    logic [1:0] q;
+    logic [1:0] j;
+    logic [1:0] n;
+    gw_enable_next = 1'b0;
+    gw_hold_next = 1'b0;
+    gw_stream_next = 1'b0;
+    gw_kind_next = W_PAIR;
+    n = '0;
+    for (int s = 0; s < 2; s++) begin
+      if (state_next[s] == RUN) begin
+        case (int'(stream_time_next[s]))
+          T_VEC1 + LATENCY: begin
+            gw_enable_next = 1'b1;
+            gw_stream_next = 1'(s);
+            gw_kind_next = W_CLEAR;
+          end
+          T_VEC2 + LATENCY: begin
+            gw_enable_next = 1'b1;
+            gw_stream_next = 1'(s);
+            gw_kind_next = W_DIAGONAL;
+          end
+          T_G_PHI + LATENCY, T_G_PHI + LATENCY + 2: begin
+            gw_hold_next = 1'b1;
+          end
+          T_G_REAL + LATENCY, T_G_REAL + LATENCY + 1, T_G_REAL + LATENCY + 2, T_G_REAL + LATENCY + 3: begin
+            gw_enable_next = 1'b1;
+            gw_stream_next = 1'(s);
+            gw_kind_next = W_PAIR;
+            n = 2'(int'(stream_time_next[s]) - T_G_REAL - LATENCY);
+          end
+          default: begin
+          end
+        endcase
       end
-      OP_VEC2: begin
-        gw_x_index = {2'b00, gw_p};
-        gw_y_index = {2'b00, gw_q};
-        gw_x_data = diag_high[WORD_W:1];
-        gw_y_data = diag_low[WORD_W:1];
+    end
+    p = pivot_p(pivot_next[gw_stream_next]);
+    q = pivot_q(pivot_next[gw_stream_next]);
+    j = pivot_j(pivot_next[gw_stream_next], n[1]);
+    gw_negate_x_next = 1'b0;
+    gw_negate_y_next = 1'b0;
+    case (gw_kind_next)
+      W_CLEAR: begin
+        gw_x_index_next = entry_word(p, q);
+        gw_y_index_next = entry_word(p, q) | 4'd1;
+      end
+      W_DIAGONAL: begin
+        gw_x_index_next = {2'b00, p};
+        gw_y_index_next = {2'b00, q};
       end
       default: begin
-        if (gw_op[0] && gw_p > gw_j) begin
-          gw_x_data = -g_out_x;
-        end
-        if (gw_op[0] && gw_q > gw_j) begin
-          gw_y_data = -g_out_y;
-        end
+        gw_x_index_next = entry_word(p, j) | {3'b000, n[0]};
+        gw_y_index_next = entry_word(q, j) | {3'b000, n[0]};
+        gw_negate_x_next = n[0] && (p > j);
+        gw_negate_y_next = n[0] && (q > j);
       end
     endcase
   end
 
-  // Keep the angles and turned entries of a rotation. The streams share these registers,
-  // because one stream's lifetimes end before the other's begin.
-  word_t w_turned [4][2];
+  // Register the G write
+  logic       gw_enable;
+  logic       gw_hold;
+  logic       gw_stream;
+  logic [1:0] gw_kind;
+  logic [3:0] gw_x_index;
+  logic [3:0] gw_y_index;
+  logic       gw_negate_x;
+  logic       gw_negate_y;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gw_enable <= 1'b0;
+      gw_hold <= 1'b0;
+    end else begin
+      gw_enable <= gw_enable_next;
+      gw_hold <= gw_hold_next;
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
+    gw_stream <= gw_stream_next;
+    gw_kind <= gw_kind_next;
+    gw_x_index <= gw_x_index_next;
+    gw_y_index <= gw_y_index_next;
+    gw_negate_x <= gw_negate_x_next;
+    gw_negate_y <= gw_negate_y_next;
+  end
+
+  // Form the two G write words
+  logic signed [WORD_W+1:0] diag_high;
+  logic signed [WORD_W+1:0] diag_low;
+  word_t      gw_x_data;
+  word_t      gw_y_data;
+
+  always_comb begin
+    diag_high = diag_sum + g_out_x;
+    diag_low = diag_sum - g_out_x;
+    case (gw_kind)
+      W_CLEAR: begin
+        gw_x_data = '0;
+        gw_y_data = '0;
+      end
+      W_DIAGONAL: begin
+        gw_x_data = diag_high[WORD_W:1];
+        gw_y_data = diag_low[WORD_W:1];
+      end
+      default: begin
+        gw_x_data = gw_negate_x ? -g_out_x : g_out_x;
+        gw_y_data = gw_negate_y ? -g_out_y : g_out_y;
+      end
+    endcase
+  end
+
+  // Keep the angles, the diagonal sum and the turned y of a rotation. The streams share these registers,
+  // because one stream's lifetimes end before the other's begin.
+  always_ff @(posedge gated_clk) begin
     if (g_issue && g_difference) begin
-      diag_p <= g_a;
-      diag_q <= g_b;
+      diag_sum <= g_a + g_b;
     end
-    // Add the diagonal in every cycle: the operands stand still from the second vectoring until
-    // its result returns, and the other stream takes them only half a slot later.
-    diag_sum <= diag_p + diag_q;
-    if (g_out_valid && g_out_tag[2:0] == OP_VEC1) begin
+    if (gw_enable && gw_kind == W_CLEAR) begin
       phi <= g_out_z;
       minus_phi <= -g_out_z;
     end
-    if (g_out_valid && g_out_tag[2:0] == OP_VEC2) begin
+    if (gw_enable && gw_kind == W_DIAGONAL) begin
       minus_theta <= -{g_out_z[15], g_out_z[15:1]};
-      v_minus_theta <= -{g_out_z[15], g_out_z[15:1]};
     end
-    if (g_out_valid && g_out_tag[2:1] == OP_PHI[2:1]) begin
-      phi_turned[g_out_tag[0]][0] <= g_out_x;
-      phi_turned[g_out_tag[0]][1] <= g_out_y;
+    if (gw_hold) begin
+      g_held_y <= g_out_y;
     end
   end
 
   // Find the stream and V operation two cycles ahead
   logic       v_issue_ahead;
   logic       v_stream_ahead;
-  logic [3:0] v_op_ahead;
+  logic       v_phi_ahead;
+  logic       v_part_ahead;
   logic [2:0] v_pivot_ahead;
 
   always_comb begin
     v_issue_ahead = 1'b0;
     v_stream_ahead = 1'b0;
-    v_op_ahead = '0;
+    v_phi_ahead = 1'b0;
+    v_part_ahead = 1'b0;
     for (int s = 0; s < 2; s++) begin
       if (state[s] == RUN) begin
-        if (int'(stream_time_ahead[s]) >= T_V_PHI && int'(stream_time_ahead[s]) < T_V_PHI + 4) begin
-          v_issue_ahead = 1'b1;
-          v_stream_ahead = 1'(s);
-          v_op_ahead = 4'(int'(stream_time_ahead[s]) - T_V_PHI);
-        end
-        if (int'(stream_time_ahead[s]) >= T_V_REAL && int'(stream_time_ahead[s]) < T_V_REAL + 8) begin
-          v_issue_ahead = 1'b1;
-          v_stream_ahead = 1'(s);
-          v_op_ahead = 4'b1000 | 4'(int'(stream_time_ahead[s]) - T_V_REAL);
-        end
+        case (int'(stream_time_ahead[s]))
+          T_V_PHI, T_V_PHI + 2, T_V_PHI + 4, T_V_PHI + 6: begin
+            v_issue_ahead = 1'b1;
+            v_stream_ahead = 1'(s);
+            v_phi_ahead = 1'b1;
+          end
+          T_V_REAL, T_V_REAL + 2, T_V_REAL + 4, T_V_REAL + 6: begin
+            v_issue_ahead = 1'b1;
+            v_stream_ahead = 1'(s);
+          end
+          T_V_REAL + 1, T_V_REAL + 3, T_V_REAL + 5, T_V_REAL + 7: begin
+            v_issue_ahead = 1'b1;
+            v_stream_ahead = 1'(s);
+            v_part_ahead = 1'b1;
+          end
+          default: begin
+          end
+        endcase
       end
     end
     v_pivot_ahead = pivot[v_stream_ahead];
@@ -711,7 +795,8 @@ module txbf_lane
 
   logic       v_issue_next;
   logic       v_stream_next;
-  logic [3:0] v_op_next;
+  logic       v_phi_next;
+  logic       v_part_next;
   logic [2:0] v_pivot_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -724,32 +809,18 @@ module txbf_lane
 
   always_ff @(posedge clk) begin
     v_stream_next <= v_stream_ahead;
-    v_op_next <= v_op_ahead;
+    v_phi_next <= v_phi_ahead;
+    v_part_next <= v_part_ahead;
     v_pivot_next <= v_pivot_ahead;
   end
 
-  // Decode the V operands of the next cycle: V[r][q] turned by -phi, then (V[r][p], w) turned by -theta
-  logic [1:0] v_p;
-  logic [1:0] v_q;
-  logic [1:0] v_row;
-  logic       v_part;
-  logic [4:0] v_read_a;
-  logic [4:0] v_read_b;
-
-  always_comb begin
-    v_p = pivot_p(v_pivot_next);
-    v_q = pivot_q(v_pivot_next);
-    v_row = v_op_next[3] ? v_op_next[2:1] : v_op_next[1:0];
-    v_part = v_op_next[3] && v_op_next[0];
-    v_read_a = v_op_next[3] ? {v_p, v_row, v_part} : {v_q, v_row, 1'b0};
-    v_read_b = {v_q, v_row, 1'b1};
-  end
-
-  // Register the V operation, its one-hot operand selects and its sources
+  // Register the V operation: V[r][q] turned by -phi, then (V[r][p], w) turned by -theta, re first
   logic       v_issue;
   logic       v_stream;
-  logic [3:0] v_op;
-  logic [2:0] v_pivot;
+  logic       v_phi;
+  logic       v_part;
+  logic [1:0] v_column;
+  logic [2:0] v_pivot [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -759,34 +830,23 @@ module txbf_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    v_stream <= v_stream_next;
-    v_op <= v_op_next;
-    v_pivot <= v_pivot_next;
-  end
-
-  logic [31:0] v_select_a [2];
-  logic [31:0] v_select_b [2];
-  logic        v_y_from_cordic;
-  logic [7:0]  v_y_turned;
-  logic        v_z_phi;
-
   always_ff @(posedge gated_clk) begin
-    for (int s = 0; s < 2; s++) begin
-      for (int n = 0; n < 32; n++) begin
-        v_select_a[s][n] <= v_issue_next && (v_stream_next == 1'(s)) && (v_read_a == 5'(n));
-        v_select_b[s][n] <= v_issue_next && (v_stream_next == 1'(s)) && (v_read_b == 5'(n)) && !v_op_next[3];
-      end
+    v_stream <= v_stream_next;
+    v_phi <= v_phi_next;
+    v_part <= v_part_next;
+    v_column <= v_phi_next ? pivot_q(v_pivot_next) : pivot_p(v_pivot_next);
+    if (v_issue_next) begin
+      v_pivot[v_stream_next] <= v_pivot_next;
     end
-    // Take w of row 0 straight from the CORDIC, which delivers it in the cycle of its use
-    v_y_from_cordic <= (v_op_next == 4'b1000);
-    for (int n = 0; n < 8; n++) begin
-      v_y_turned[n] <= v_op_next[3] && (v_op_next[2:0] != 3'd0) && ({v_row, v_part} == 3'(n));
-    end
-    v_z_phi <= !v_op_next[3];
   end
+
+  // Hold V as one shift chain for each part of each column, row 0 at the head
+  // A rotation reads the rows of a column in order from the head and shifts its results in at the tail,
+  // so no V word is selected by an index.
+  word_t      v_chain [2][4][2][4];
 
   // Select the V operands
+  word_t      v_held_w;
   word_t      v_in_x;
   word_t      v_in_y;
   angle_t     v_in_z;
@@ -795,25 +855,21 @@ module txbf_lane
   word_t      v_out_x;
   word_t      v_out_y;
   angle_t     v_out_z;
-  logic [8:0] v_out_tag;
+  logic [0:0] v_out_tag;
 
   always_comb begin
-    v_in_x = '0;
-    v_in_y = v_out_x & {WORD_W{v_y_from_cordic}};
-    for (int s = 0; s < 2; s++) begin
-      for (int n = 0; n < 32; n++) begin
-        v_in_x = v_in_x | (v_word[s][n] & {WORD_W{v_select_a[s][n]}});
-        v_in_y = v_in_y | (v_word[s][n] & {WORD_W{v_select_b[s][n]}});
-      end
+    v_in_x = v_chain[v_stream][v_column][v_phi ? 1'b0 : v_part][0];
+    if (v_phi) begin
+      v_in_y = v_chain[v_stream][v_column][1][0];
+    end else if (v_part) begin
+      v_in_y = v_held_w;
+    end else begin
+      v_in_y = v_out_x;
     end
-    for (int n = 0; n < 8; n++) begin
-      v_in_y = v_in_y | (w_turned[n / 2][n % 2] & {WORD_W{v_y_turned[n]}});
-    end
-    v_in_z = v_z_phi ? minus_phi : v_minus_theta;
+    v_in_z = v_phi ? minus_phi : minus_theta;
   end
 
-  // Carry p and q rather than the pivot, so that the write needs no decode
-  txbf_cordic #(.TAG_W(9)) u_cordic_v (
+  txbf_cordic #(.TAG_W(1), .VECTORING(1'b0)) u_cordic_v (
     .clk          (gated_clk),
     .rst_n        (rst_n),
     .in_valid     (v_issue),
@@ -821,7 +877,7 @@ module txbf_lane
     .in_x         (v_in_x),
     .in_y         (v_in_y),
     .in_z         (v_in_z),
-    .in_tag       ({v_stream, pivot_p(v_pivot), pivot_q(v_pivot), v_op}),
+    .in_tag       (1'b0),
     .out_valid    (v_out_valid),
     .out_x        (v_out_x),
     .out_y        (v_out_y),
@@ -829,23 +885,125 @@ module txbf_lane
     .out_tag      (v_out_tag)
   );
 
-  // Write V results
-  logic       vw_stream;
-  logic       vw_enable;
-  logic [4:0] vw_x_index;
-  logic [4:0] vw_y_index;
+  // Find the V result of the next cycle: w at 21, 23, 25 and 27, the turned pairs at 31 to 38
+  logic vw_hold_next;
+  logic vw_write_next;
+  logic vw_stream_next;
+  logic vw_part_next;
 
   always_comb begin
-    vw_stream = v_out_tag[8];
-    vw_enable = v_out_valid && v_out_tag[3];
-    vw_x_index = {v_out_tag[7:6], v_out_tag[2:1], v_out_tag[0]};
-    vw_y_index = {v_out_tag[5:4], v_out_tag[2:1], v_out_tag[0]};
+    vw_hold_next = 1'b0;
+    vw_write_next = 1'b0;
+    vw_stream_next = 1'b0;
+    vw_part_next = 1'b0;
+    for (int s = 0; s < 2; s++) begin
+      case (int'(stream_time_next[s]))
+        T_V_PHI + LATENCY, T_V_PHI + LATENCY + 2, T_V_PHI + LATENCY + 4, T_V_PHI + LATENCY + 6: begin
+          vw_hold_next = 1'b1;
+        end
+        T_V_REAL + LATENCY, T_V_REAL + LATENCY + 2, T_V_REAL + LATENCY + 4, T_V_REAL + LATENCY + 6 - SLOT: begin
+          vw_write_next = 1'b1;
+          vw_stream_next = 1'(s);
+        end
+        T_V_REAL + LATENCY + 1, T_V_REAL + LATENCY + 3, T_V_REAL + LATENCY + 5 - SLOT, T_V_REAL + LATENCY + 7 - SLOT: begin
+          vw_write_next = 1'b1;
+          vw_stream_next = 1'(s);
+          vw_part_next = 1'b1;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  logic       vw_hold;
+  logic       vw_write;
+  logic       vw_stream;
+  logic       vw_part;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vw_hold <= 1'b0;
+      vw_write <= 1'b0;
+    end else begin
+      vw_hold <= vw_hold_next;
+      vw_write <= vw_write_next;
+    end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (v_out_valid && !v_out_tag[3]) begin
-      w_turned[v_out_tag[1:0]][0] <= v_out_x;
-      w_turned[v_out_tag[1:0]][1] <= v_out_y;
+    vw_stream <= vw_stream_next;
+    vw_part <= vw_part_next;
+  end
+
+  // Keep w's imaginary part for the cycle after its real part
+  always_ff @(posedge gated_clk) begin
+    if (vw_hold && v_out_valid) begin
+      v_held_w <= v_out_y;
+    end
+  end
+
+  // Fill a stream's V with the identity by four shifts after it takes a tone
+  logic [1:0] v_fill_row [2];
+  logic       v_fill [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 2; s++) begin
+        v_fill[s] <= 1'b0;
+        v_fill_row[s] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (group_take[G_GROUP][s]) begin
+          v_fill[s] <= 1'b1;
+          v_fill_row[s] <= '0;
+        end else if (v_fill[s]) begin
+          v_fill[s] <= (v_fill_row[s] != 2'd3);
+          v_fill_row[s] <= v_fill_row[s] + 2'd1;
+        end
+      end
+    end
+  end
+
+  // Shift the V chains
+  logic [1:0] vw_p;
+  logic [1:0] vw_q;
+
+  assign vw_p = pivot_p(v_pivot[vw_stream]);
+  assign vw_q = pivot_q(v_pivot[vw_stream]);
+
+  for (genvar s = 0; s < 2; s++) begin : stream_v
+    for (genvar c = 0; c < 4; c++) begin : column
+      for (genvar part = 0; part < 2; part++) begin : chain
+        logic  read;
+        logic  write;
+        word_t tail;
+
+        assign read = v_issue && v_stream == 1'(s) && v_column == 2'(c) && (v_phi || v_part == 1'(part));
+        assign write = vw_write && v_out_valid && vw_stream == 1'(s) && vw_part == 1'(part)
+                       && (vw_p == 2'(c) || vw_q == 2'(c));
+
+        // Column 0 is always p and column 3 always q
+        always_comb begin
+          if (v_fill[s]) begin
+            tail = (part == 0 && v_fill_row[s] == 2'(c)) ? ONE : '0;
+          end else if (c == 0 || (c != 3 && vw_p == 2'(c))) begin
+            tail = v_out_x;
+          end else begin
+            tail = v_out_y;
+          end
+        end
+
+        always_ff @(posedge gated_clk) begin
+          if (read || write || v_fill[s]) begin
+            for (int r = 0; r < 3; r++) begin
+              v_chain[s][c][part][r] <= v_chain[s][c][part][r + 1];
+            end
+            v_chain[s][c][part][3] <= tail;
+          end
+        end
+      end
     end
   end
 
@@ -859,8 +1017,8 @@ module txbf_lane
     end
   end
 
-  // Load G and V of a stream, then update them from the CORDICs
-  for (genvar s = 0; s < 2; s++) begin : stream_matrix
+  // Load G of a stream, then update it from the G CORDIC
+  for (genvar s = 0; s < 2; s++) begin : stream_g
     always_ff @(posedge gated_clk) begin
       if (group_take[G_GROUP][s]) begin
         stream_tone[s] <= load_tone;
@@ -872,15 +1030,6 @@ module txbf_lane
           g_word[s][n] <= gw_x_data;
         end else if (gw_enable && gw_stream == 1'(s) && gw_y_index == 4'(n)) begin
           g_word[s][n] <= gw_y_data;
-        end
-      end
-      for (int n = 0; n < 32; n++) begin
-        if (group_take[(n + 4) / GROUP_WORDS][s]) begin
-          v_word[s][n] <= ((n % 2 == 0) && (n / 8 == (n / 2) % 4)) ? ONE : '0;
-        end else if (vw_enable && vw_stream == 1'(s) && vw_x_index == 5'(n)) begin
-          v_word[s][n] <= v_out_x;
-        end else if (vw_enable && vw_stream == 1'(s) && vw_y_index == 5'(n)) begin
-          v_word[s][n] <= v_out_y;
         end
       end
     end
@@ -895,7 +1044,7 @@ module txbf_lane
         result_word[s][n] = g_word[s][n];
       end
       for (int n = 0; n < 32; n++) begin
-        result_word[s][n + 4] = v_word[s][n];
+        result_word[s][n + 4] = v_chain[s][n / 8][n % 2][(n / 2) % 4];
       end
     end
   end
