@@ -20,7 +20,7 @@ export SCAN_CHAIN_FILE = $(BUILD)/scan_stitch/chains.txt
 export SRAM_VIEW = $(BUILD)/kit/sram.lib
 export SRAM_LEF_VIEW = $(BUILD)/kit/sram.lef
 
-.PHONY: all floorplan pdn place cts global-route route report check check-faults early ci clean-layout doc-picture FORCE
+.PHONY: all floorplan pdn place cts global-route route route-report check-route check-route-faults report check check-faults early ci clean-layout doc-picture FORCE
 all: report
 
 floorplan: $(BUILD)/floorplan/floorplan.odb
@@ -29,6 +29,7 @@ place: $(BUILD)/detail_place/detail_place.odb
 cts: $(BUILD)/cts/cts.odb
 global-route: $(BUILD)/global_route/global_route.odb
 route: $(BUILD)/detail_route/detail_route.odb
+route-report: $(BUILD)/route_report/figures.txt
 report: $(BUILD)/report/done
 
 # Content stamps
@@ -128,6 +129,26 @@ $(BUILD)/detail_route/stamp: $(BUILD)/global_route/global_route.odb FORCE
 $(BUILD)/detail_route/detail_route.odb: $(BUILD)/detail_route/stamp
 	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1; $(call route,detail_route,$(BUILD)/global_route/global_route.odb,flow/detail_route.tcl)
 
+# Routed timing and figures
+$(BUILD)/route_report/stamp: $(BUILD)/detail_route/detail_route.odb FORCE
+	@$(call stamp,$(BUILD)/detail_route/stamp flow/route_report.tcl)
+
+$(BUILD)/route_report/figures.txt: $(BUILD)/route_report/stamp
+	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1 ROUTE_DRC_REPORT=$(BUILD)/detail_route/route_drc.rpt; \
+	$(call route,route_report,$(BUILD)/detail_route/detail_route.odb,flow/route_report.tcl)
+	@grep "^route_report:" $(@D)/route_report.log
+
+# Hold the routed design to the routing targets, with the misses that the pending list gives
+check-route: $(BUILD)/route_report/figures.txt
+	$(PYTHON) flow/check_route.py --figures $< --pending signoff/pending
+
+# Show that the route check refuses a miss that is not listed
+check-route-faults:
+	@: > $(BUILD)/no_pending.txt
+	@if $(PYTHON) flow/check_route.py --figures tests/cases/route_figures_missed.txt --pending $(BUILD)/no_pending.txt; then \
+	  echo "check-route-faults: the check passed a route with unlisted misses"; exit 1; \
+	else test $$? -eq 1 && echo "check-route-faults: PASS, the unlisted misses were refused"; fi
+
 # Placed timing, layout picture and figures
 $(BUILD)/report/stamp: $(BUILD)/detail_place/detail_place.odb FORCE
 	@$(call stamp,$(BUILD)/detail_place/stamp flow/report.tcl flow/picture.tcl)
@@ -159,6 +180,7 @@ early: $(BUILD)/report/done
 
 # Continuous integration
 SIGNOFF_GROUPS ?= lock,design,bench,mutants
+ROUTED_NETLIST = $(BUILD)/route_report/routed.v
 # Every step runs, and the run fails at the end if any step failed
 ci:
 	@start=$$(date +%s); failed=""; \
@@ -168,9 +190,12 @@ ci:
 	step "early sign-off of the placed design" $(MAKE) --no-print-directory early; \
 	step "floorplan and scan check" $(MAKE) --no-print-directory check; \
 	step "faults the check must find" $(MAKE) --no-print-directory check-faults; \
-	step "equivalence of the placed netlist" $(MAKE) --no-print-directory equiv-final FINAL_NETLIST=$(BUILD)/report/placed.v; \
-	step "scan shift through every chain" $(MAKE) --no-print-directory scan-sim; \
-	step "four-state run after reset" $(MAKE) --no-print-directory xcheck; \
+	step "layout through detailed routing" $(MAKE) --no-print-directory route-report; \
+	step "routing targets and pending misses" $(MAKE) --no-print-directory check-route; \
+	step "a miss the route check must refuse" $(MAKE) --no-print-directory check-route-faults; \
+	step "equivalence of the routed netlist" $(MAKE) --no-print-directory equiv-final FINAL_NETLIST=$(ROUTED_NETLIST); \
+	step "scan shift through every chain" $(MAKE) --no-print-directory scan-sim SIM_NETLIST=$(ROUTED_NETLIST); \
+	step "four-state run after reset" $(MAKE) --no-print-directory xcheck SIM_NETLIST=$(ROUTED_NETLIST); \
 	echo "ci: $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "ci: FAIL ($${failed#; })"; exit 1; fi; echo "ci: PASS"
 

@@ -90,6 +90,7 @@ export ROUTE_ADJUSTMENTS = met1 0.5 met2 0.35 met3 0.2 met4 0.2
 export ANTENNA_MARGIN = 30
 export ROUTE_ALLOW_CONGESTION = 0
 export ROUTE_TIME_LIMIT = 0
+export ROUTE_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 
 # Pictures
 export IMAGE_RESOLUTION = 2.0
