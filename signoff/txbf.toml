@@ -60,3 +60,8 @@ reason = "the output stage turns every column so that element 3 is real, so its 
 [[retimed]]
 registers = ["*.u_cordic*.valid_pipe*", "*.u_cordic*.valid_gain"]
 reason = "synthesis numbers the stages of this unpacked one-bit array in the opposite order to the RTL reader, so the check by name pairs each stage with another; the equivalence checker proves the netlist equal to the RTL"
+
+[[coverage.exclude]]
+module = "txbf_apb"
+text = ["default: begin"]
+reason = "the APB state has five named codes in three bits, the reset loads WAKE and every arm assigns a named code, so no input reaches the default arm"
