@@ -1016,6 +1016,9 @@ module txbf_tb;
     end
   endtask
 
+  // About as many calibration writes as fit in the 456 cycles of a 40 MHz sounding
+  localparam int SPARE_WRITES = 20;
+
   task automatic test_registers();
     logic [31:0] snapshot [REGISTER_COUNT];
     logic [31:0] data;
@@ -1172,6 +1175,20 @@ module txbf_tb;
     write_age_limit(16'h1234);
     pulse_presetn(5);
     apb_expect(ADDR_AGE_LIMIT, 32'h1234, '1, "AGE_LIMIT after presetn");
+
+    // Write calibration words while a sounding reads coefficients of every antenna
+    // Words 456 to 511 are not read by the ingest, so each write can only be held back and land late.
+    $display("registers: calibration writes beside a sounding");
+    clk_fall();
+    fork
+      send_random_rows(0, 0, 114, 0);
+      for (int address = 456; address < 456 + SPARE_WRITES; address++) write_cal(address, ~cal_pattern(address));
+    join
+    for (int address = 456; address < 456 + SPARE_WRITES; address++) begin
+      apb_expect(ADDR_CAL + 12'(4 * address), ~cal_pattern(address), '1,
+                 $sformatf("CAL[%0d] written beside a sounding", address));
+    end
+    apb_expect(ADDR_SLOT_STATE, 32'd456 | 32'h400, 32'h0000_ffff, "SLOT_STATE[0] after the sounding beside the writes");
   endtask
 
   function automatic bit near(longint value, longint target, longint tolerance);
