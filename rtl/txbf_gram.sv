@@ -21,11 +21,11 @@ module txbf_gram
   localparam int PAIRS = 6;
   localparam int PRODUCT_W = 2 * SAMPLE_W;
   localparam int SQUARE_W = 2 * SAMPLE_W;
+  localparam int DIAGONAL_W = 26;
   localparam int SUM_W = 27;
   localparam int TRACE_W = 28;
-  localparam int WINDOW_W = WORD_W + 1;
-  localparam int PART_W = WINDOW_W + 3;
-  localparam int EXTENDED_W = 4 * ((TRACE_W - 1) / 4) + PART_W;
+  localparam int WINDOW_W = 17;
+  localparam int EXTENDED_W = TRACE_W + 16;
 
   // Rows and columns of G behind each pair of lane words above the diagonal
   localparam int PAIR_ROW [PAIRS] = '{0, 0, 0, 1, 1, 2};
@@ -95,97 +95,92 @@ module txbf_gram
     end
   end
 
-  // Take the antenna rows of a tone
-  // The rows hold still for the four columns, and each multiplier group picks its column with a select
-  // of its own.
+  // Shift the rows down one column per cycle
+  // The top column loads on every edge, because it moves down on the edge after the sample.
   logic [95:0] rows [4];
 
   always_ff @(posedge gated_clk) begin
-    if (h_valid) begin
-      for (int a = 0; a < 4; a++) begin
-        rows[a] <= h_data[96*a +: 96];
+    for (int a = 0; a < 4; a++) begin
+      rows[a][95:72] <= h_data[96*a+72 +: 24];
+      rows[a][71:0] <= h_valid ? h_data[96*a +: 72] : rows[a][95:24];
+    end
+  end
+
+  // Register each row's element with its sum and difference
+  logic signed [SAMPLE_W-1:0] operand_i [4];
+  logic signed [SAMPLE_W-1:0] operand_q [4];
+  logic signed [SAMPLE_W:0]   difference [4];
+  logic signed [SAMPLE_W:0]   total [1:3];
+
+  for (genvar a = 0; a < 4; a++) begin : g_row
+    logic signed [SAMPLE_W-1:0] element_i;
+    logic signed [SAMPLE_W-1:0] element_q;
+
+    assign element_i = rows[a][23:12];
+    assign element_q = rows[a][11:0];
+
+    always_ff @(posedge gated_clk) begin
+      operand_i[a] <= element_i;
+      operand_q[a] <= element_q;
+      difference[a] <= (SAMPLE_W + 1)'(element_i) - (SAMPLE_W + 1)'(element_q);
+    end
+
+    // Leave out row 0, which is never the right-hand factor
+    if (a > 0) begin : g_total
+      always_ff @(posedge gated_clk) begin
+        total[a] <= (SAMPLE_W + 1)'(element_i) + (SAMPLE_W + 1)'(element_q);
       end
     end
   end
 
-  // Pick column k of a row in the cycle k + 1 after the sample, by a one-hot select
-  function automatic logic [23:0] pick(input logic [95:0] row, input logic [3:0] select);
-    logic [23:0] element;
-    element = '0;
-    for (int k = 0; k < 4; k++) begin
-      element = element | (row[24*k +: 24] & {24{select[k]}});
-    end
-    return element;
-  endfunction
-
   // Products of one column and their sums over the four columns
-  // Each diagonal entry and each pair above the diagonal picks and registers its own operands, with a
-  // select of its own, so that the long wires from the shared rows end at a register and not in a multiplier.
-  logic signed [SUM_W-1:0] sums [ENTRIES];
+  logic signed [SUM_W-1:0] sums [4:ENTRIES-1];
+  logic [DIAGONAL_W-1:0] diagonal [4];
   logic [SQUARE_W-1:0] square_sums [4];
 
   for (genvar n = 0; n < 4; n++) begin : g_diagonal
-    logic [3:0] select;
-    logic signed [SAMPLE_W-1:0] operand_i;
-    logic signed [SAMPLE_W-1:0] operand_q;
-    logic signed [SUM_W-1:0] base;
-
-    always_ff @(posedge gated_clk) begin
-      select <= {stage[3:1], h_valid};
-      {operand_i, operand_q} <= pick(rows[n], select);
-    end
+    logic [DIAGONAL_W-1:0] base;
 
     // Sum the two squares of one element
     always_ff @(posedge gated_clk) begin
-      square_sums[n] <= SQUARE_W'(operand_i * operand_i + operand_q * operand_q);
+      square_sums[n] <= SQUARE_W'(operand_i[n] * operand_i[n] + operand_q[n] * operand_q[n]);
     end
 
     // Start afresh on column 0
-    assign base = first_column[n] ? '0 : sums[n];
+    assign base = first_column[n] ? '0 : diagonal[n];
 
     always_ff @(posedge gated_clk) begin
-      sums[n] <= base + SUM_W'(square_sums[n]);
+      diagonal[n] <= base + DIAGONAL_W'(square_sums[n]);
     end
   end
 
+  // Form conj(a) b from three products
+  // With d = i - q and s = i + q of each row, re = b.i d(a) + a.q s(b) and im = b.i d(a) - a.i d(b). The
+  // product a.q s(b) reaches 2^23 when both factors are at their negative limit, so it is one bit wider.
   for (genvar p = 0; p < PAIRS; p++) begin : g_pair
     localparam int ROW = PAIR_ROW[p];
     localparam int COLUMN = PAIR_COLUMN[p];
     localparam int REAL = 4 + 2 * p;
     localparam int IMAGINARY = 5 + 2 * p;
 
-    logic [3:0] select;
-    logic signed [SAMPLE_W-1:0] row_i;
-    logic signed [SAMPLE_W-1:0] row_q;
-    logic signed [SAMPLE_W-1:0] column_i;
-    logic signed [SAMPLE_W-1:0] column_q;
-    logic signed [PRODUCT_W-1:0] real_first;
-    logic signed [PRODUCT_W-1:0] real_second;
-    logic signed [PRODUCT_W-1:0] imaginary_first;
-    logic signed [PRODUCT_W-1:0] imaginary_second;
-    logic signed [SUM_W-1:0] real_base;
-    logic signed [SUM_W-1:0] imaginary_base;
+    logic signed [PRODUCT_W-1:0] shared;
+    logic signed [PRODUCT_W-1:0] imaginary_part;
+    logic signed [PRODUCT_W:0]   real_part;
+    logic signed [SUM_W-1:0]     real_base;
+    logic signed [SUM_W-1:0]     imaginary_base;
 
     always_ff @(posedge gated_clk) begin
-      select <= {stage[3:1], h_valid};
-      {row_i, row_q} <= pick(rows[ROW], select);
-      {column_i, column_q} <= pick(rows[COLUMN], select);
-    end
-
-    // Form conj(a) b as re = ai bi + aq bq, im = ai bq - aq bi
-    always_ff @(posedge gated_clk) begin
-      real_first <= row_i * column_i;
-      real_second <= row_q * column_q;
-      imaginary_first <= row_i * column_q;
-      imaginary_second <= row_q * column_i;
+      shared <= PRODUCT_W'(operand_i[COLUMN] * difference[ROW]);
+      imaginary_part <= PRODUCT_W'(operand_i[ROW] * difference[COLUMN]);
+      real_part <= (PRODUCT_W + 1)'(operand_q[ROW] * total[COLUMN]);
     end
 
     assign real_base = first_column[REAL] ? '0 : sums[REAL];
     assign imaginary_base = first_column[IMAGINARY] ? '0 : sums[IMAGINARY];
 
     always_ff @(posedge gated_clk) begin
-      sums[REAL] <= real_base + SUM_W'(real_first) + SUM_W'(real_second);
-      sums[IMAGINARY] <= imaginary_base + SUM_W'(imaginary_first) - SUM_W'(imaginary_second);
+      sums[REAL] <= real_base + SUM_W'(shared) + SUM_W'(real_part);
+      sums[IMAGINARY] <= imaginary_base + SUM_W'(shared) - SUM_W'(imaginary_part);
     end
   end
 
@@ -205,8 +200,6 @@ module txbf_gram
 
   // Find the leading one of the trace, which is bitlength(T) - 1
   logic [4:0] leading;
-  logic [2:0] group;
-  logic [1:0] place;
 
   always_comb begin
     leading = '0;
@@ -217,32 +210,35 @@ module txbf_gram
     end
   end
 
-  assign group = leading[4:2];
-  assign place = leading[1:0];
-
   // Scale every entry by round(x, s) or x << -s, with s = leading - 15
-  // Shift over two edges, by whole groups of four bits as the sum is taken, then by
-  // the place in the group with the rounding. The trace is ready only with the sums.
+  // No entry exceeds the trace and none above the diagonal exceeds half of it, so x >> (s - 1) fits 17 bits,
+  // unsigned on the diagonal and signed above it. The shift takes one edge and the rounding the next.
+  logic [WINDOW_W-1:0] windows [ENTRIES];
+  logic [WINDOW_W-1:0] scaled [ENTRIES];
+
   for (genvar n = 0; n < ENTRIES; n++) begin : g_scale
     logic [EXTENDED_W-1:0] extended;
-    logic [PART_W-1:0] part;
-    logic [1:0] fine;
-    logic [WINDOW_W-1:0] window;
-    logic [WINDOW_W-1:0] rounded;
+    logic [WINDOW_W:0] rounded;
 
     // Place x at bit 16, so that a right shift by the leading one leaves one bit below the result
-    assign extended = {{(EXTENDED_W - SUM_W - 16){sums[n][SUM_W-1]}}, sums[n], 16'd0};
-
-    always_ff @(posedge gated_clk) begin
-      part <= extended[4*group +: PART_W];
-      fine <= place;
+    if (n < 4) begin : g_unsigned
+      assign extended = {(TRACE_W)'(diagonal[n]), 16'd0};
+      assign rounded = {1'b0, windows[n]} + (WINDOW_W + 1)'(1);
+    end else begin : g_signed
+      assign extended = {(TRACE_W)'(sums[n]), 16'd0};
+      assign rounded = {windows[n][WINDOW_W-1], windows[n]} + (WINDOW_W + 1)'(1);
     end
 
-    assign window = part[fine +: WINDOW_W];
-    assign rounded = window + WINDOW_W'(1);
-
     always_ff @(posedge gated_clk) begin
-      g_data[WORD_W*n +: WORD_W] <= rounded[WINDOW_W-1:1];
+      windows[n] <= WINDOW_W'(extended >> leading);
+      scaled[n] <= rounded[WINDOW_W:1];
+    end
+
+    // Extend the result to a lane word
+    if (n < 4) begin : g_diagonal_word
+      assign g_data[WORD_W*n +: WORD_W] = {1'b0, scaled[n]};
+    end else begin : g_pair_word
+      assign g_data[WORD_W*n +: WORD_W] = {scaled[n][WINDOW_W-1], scaled[n]};
     end
   end
 
