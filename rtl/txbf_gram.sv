@@ -49,14 +49,18 @@ module txbf_gram
     end
   end
 
-  // Copy the column-0 flag for every entry and the trace, to keep its fan-out small
-  logic [ENTRIES:0] first_column;
+  // Copy the column-0 flags, to keep their fan-out small
+  // The pairs run one cycle behind the diagonal.
+  logic [4:0] first_diagonal;
+  logic [PAIRS*2-1:0] first_pair;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      first_column <= '0;
+      first_diagonal <= '0;
+      first_pair <= '0;
     end else begin
-      first_column <= {(ENTRIES + 1){stage[2]}};
+      first_diagonal <= {5{stage[2]}};
+      first_pair <= {(PAIRS * 2){stage[3]}};
     end
   end
 
@@ -106,30 +110,36 @@ module txbf_gram
     end
   end
 
-  // Register each row's element with its sum and difference
+  // Register the column of each row
   logic signed [SAMPLE_W-1:0] operand_i [4];
   logic signed [SAMPLE_W-1:0] operand_q [4];
+
+  always_ff @(posedge gated_clk) begin
+    for (int a = 0; a < 4; a++) begin
+      operand_i[a] <= rows[a][23:12];
+      operand_q[a] <= rows[a][11:0];
+    end
+  end
+
+  // Register the pair operands a cycle later
+  // The pairs run a cycle behind the diagonal, so that the leading one of the trace is held when their sums
+  // end, and the shift and rounding share one edge. Row 0 is never the right-hand factor and row 3 never the
+  // left-hand one.
+  logic signed [SAMPLE_W-1:0] pair_i [4];
+  logic signed [SAMPLE_W-1:0] pair_q [0:2];
   logic signed [SAMPLE_W:0]   difference [4];
   logic signed [SAMPLE_W:0]   total [1:3];
 
-  for (genvar a = 0; a < 4; a++) begin : g_row
-    logic signed [SAMPLE_W-1:0] element_i;
-    logic signed [SAMPLE_W-1:0] element_q;
-
-    assign element_i = rows[a][23:12];
-    assign element_q = rows[a][11:0];
-
-    always_ff @(posedge gated_clk) begin
-      operand_i[a] <= element_i;
-      operand_q[a] <= element_q;
-      difference[a] <= (SAMPLE_W + 1)'(element_i) - (SAMPLE_W + 1)'(element_q);
+  always_ff @(posedge gated_clk) begin
+    for (int a = 0; a < 4; a++) begin
+      pair_i[a] <= operand_i[a];
+      difference[a] <= (SAMPLE_W + 1)'(operand_i[a]) - (SAMPLE_W + 1)'(operand_q[a]);
     end
-
-    // Leave out row 0, which is never the right-hand factor
-    if (a > 0) begin : g_total
-      always_ff @(posedge gated_clk) begin
-        total[a] <= (SAMPLE_W + 1)'(element_i) + (SAMPLE_W + 1)'(element_q);
-      end
+    for (int a = 0; a < 3; a++) begin
+      pair_q[a] <= operand_q[a];
+    end
+    for (int a = 1; a < 4; a++) begin
+      total[a] <= (SAMPLE_W + 1)'(operand_i[a]) + (SAMPLE_W + 1)'(operand_q[a]);
     end
   end
 
@@ -147,7 +157,7 @@ module txbf_gram
     end
 
     // Start afresh on column 0
-    assign base = first_column[n] ? '0 : diagonal[n];
+    assign base = first_diagonal[n] ? '0 : diagonal[n];
 
     always_ff @(posedge gated_clk) begin
       diagonal[n] <= base + DIAGONAL_W'(square_sums[n]);
@@ -170,13 +180,13 @@ module txbf_gram
     logic signed [SUM_W-1:0]     imaginary_base;
 
     always_ff @(posedge gated_clk) begin
-      shared <= PRODUCT_W'(operand_i[COLUMN] * difference[ROW]);
-      imaginary_part <= PRODUCT_W'(operand_i[ROW] * difference[COLUMN]);
-      real_part <= (PRODUCT_W + 1)'(operand_q[ROW] * total[COLUMN]);
+      shared <= PRODUCT_W'(pair_i[COLUMN] * difference[ROW]);
+      imaginary_part <= PRODUCT_W'(pair_i[ROW] * difference[COLUMN]);
+      real_part <= (PRODUCT_W + 1)'(pair_q[ROW] * total[COLUMN]);
     end
 
-    assign real_base = first_column[REAL] ? '0 : sums[REAL];
-    assign imaginary_base = first_column[IMAGINARY] ? '0 : sums[IMAGINARY];
+    assign real_base = first_pair[2 * p] ? '0 : sums[REAL];
+    assign imaginary_base = first_pair[2 * p + 1] ? '0 : sums[IMAGINARY];
 
     always_ff @(posedge gated_clk) begin
       sums[REAL] <= real_base + SUM_W'(shared) + SUM_W'(real_part);
@@ -188,7 +198,7 @@ module txbf_gram
   logic [TRACE_W-1:0] trace;
   logic [TRACE_W-1:0] trace_base;
 
-  assign trace_base = first_column[ENTRIES] ? '0 : trace;
+  assign trace_base = first_diagonal[4] ? '0 : trace;
 
   always_ff @(posedge gated_clk) begin
     trace <= trace_base
@@ -212,25 +222,38 @@ module txbf_gram
 
   // Scale every entry by round(x, s) or x << -s, with s = leading - 15
   // No entry exceeds the trace and none above the diagonal exceeds half of it, so x >> (s - 1) fits 17 bits,
-  // unsigned on the diagonal and signed above it. The shift takes one edge and the rounding the next.
-  logic [WINDOW_W-1:0] windows [ENTRIES];
+  // unsigned on the diagonal and signed above it. The diagonal is shifted on the edge after its sums and
+  // rounded on the next. The pairs end a cycle later and take both steps on that edge, with the leading one
+  // held from the edge before.
+  logic [4:0] held_leading;
+  logic [WINDOW_W-1:0] windows [4];
   logic [WINDOW_W-1:0] scaled [ENTRIES];
+
+  always_ff @(posedge gated_clk) begin
+    held_leading <= leading;
+  end
 
   for (genvar n = 0; n < ENTRIES; n++) begin : g_scale
     logic [EXTENDED_W-1:0] extended;
+    logic [WINDOW_W-1:0] window;
     logic [WINDOW_W:0] rounded;
 
     // Place x at bit 16, so that a right shift by the leading one leaves one bit below the result
     if (n < 4) begin : g_unsigned
       assign extended = {(TRACE_W)'(diagonal[n]), 16'd0};
-      assign rounded = {1'b0, windows[n]} + (WINDOW_W + 1)'(1);
+      assign window = windows[n];
+      assign rounded = {1'b0, window} + (WINDOW_W + 1)'(1);
+
+      always_ff @(posedge gated_clk) begin
+        windows[n] <= WINDOW_W'(extended >> leading);
+      end
     end else begin : g_signed
       assign extended = {(TRACE_W)'(sums[n]), 16'd0};
-      assign rounded = {windows[n][WINDOW_W-1], windows[n]} + (WINDOW_W + 1)'(1);
+      assign window = WINDOW_W'(extended >> held_leading);
+      assign rounded = {window[WINDOW_W-1], window} + (WINDOW_W + 1)'(1);
     end
 
     always_ff @(posedge gated_clk) begin
-      windows[n] <= WINDOW_W'(extended >> leading);
       scaled[n] <= rounded[WINDOW_W:1];
     end
 
