@@ -2,6 +2,7 @@
 """Gram unit test vectors"""
 
 import argparse
+import math
 import pathlib
 import random
 import sys
@@ -36,6 +37,51 @@ def sparse_tone(rng):
 def rayleigh_tone(rng, sigma):
     return [[(clip(round(rng.gauss(0, sigma))), clip(round(rng.gauss(0, sigma)))) for _ in range(4)]
             for _ in range(4)]
+
+
+def turn(value, quarter):
+    i, q = value
+    return [(i, q), (-q, i), (-i, -q), (q, -i)][quarter]
+
+
+def pair_tone(rng, row, column, quarter):
+    # Give the second row the first turned by a quarter, which puts the pair's entry at half the trace
+    h = constant_tone((0, 0))
+    half = (1 << rng.randrange(1, arith.SAMPLE_W)) - 1
+    for k in range(4):
+        h[row][k] = (rng.randrange(-half, half + 1), rng.randrange(-half, half + 1))
+        h[column][k] = turn(h[row][k], quarter)
+    return h
+
+
+def squares(target, slots):
+    """Integers of at most 2047 whose squares sum to target; the largest are taken first, the last three by search."""
+    parts = []
+    rest = target
+    while len(parts) < slots - 3 and rest > 0:
+        value = min(math.isqrt(rest), LIMIT - 1)
+        parts.append(value)
+        rest -= value * value
+    while True:
+        for first in range(min(math.isqrt(rest), LIMIT - 1), -1, -1):
+            for second in range(min(math.isqrt(rest - first * first), first), -1, -1):
+                third = math.isqrt(rest - first * first - second * second)
+                if first * first + second * second + third * third == rest:
+                    return parts + [first, second, third]
+        # Take one less from the last greedy part when the rest is not a sum of three squares
+        value = parts.pop()
+        rest += value * value - (value - 1) * (value - 1)
+        parts.append(value - 1)
+
+
+def edge_tone(total, row, column, quarter):
+    # Give the row exactly total in squares, which puts the pair's entry at the rounding edge of the scale
+    h = constant_tone((0, 0))
+    parts = squares(total, 8) + [0] * 8
+    for k in range(4):
+        h[row][k] = (parts[2 * k], parts[2 * k + 1])
+        h[column][k] = turn(h[row][k], quarter)
+    return h
 
 
 def constant_tone(value):
@@ -74,6 +120,28 @@ def tones(rng, count):
     for _ in range(16):
         yield "full", [[(rng.choice([-2048, 2047]), rng.choice([-2048, 2047])) for _ in range(4)]
                        for _ in range(4)]
+
+    # One row alone at the rounding edge, so its diagonal entry rounds up to 2^16
+    for bits in [16, 17, 20]:
+        h = constant_tone((0, 0))
+        parts = squares((1 << bits) - 1, 8) + [0] * 8
+        h[bits % 4] = [(parts[2 * k], parts[2 * k + 1]) for k in range(4)]
+        yield "single", h
+
+    # Pairs at the bound of half the trace, in every quarter turn
+    pairs = [(0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3)]
+    for row, column in pairs:
+        for quarter in range(4):
+            full = [(2047, 2047), (2047, -2047), (-2047, 2047), (-2047, -2047)]
+            h = constant_tone((0, 0))
+            for k in range(4):
+                h[row][k] = full[k]
+                h[column][k] = turn(full[k], quarter)
+            yield "pair", h
+            for _ in range(4):
+                yield "pair", pair_tone(rng, row, column, quarter)
+            for bits in [15, 16, 17, 21, 24]:
+                yield "pair", edge_tone((1 << bits) - 1, row, column, quarter)
 
     # Every input scale, then Rayleigh channels
     for n in range(count):
