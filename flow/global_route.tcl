@@ -10,7 +10,7 @@ foreach {layer share} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $share
 }
 
-# Route, then repair timing on the routed wires and route the changes
+# Route
 # A route that still overflows stops here, unless the settings accept it for a run
 # whose violations are listed as open.
 set congestion {}
@@ -18,15 +18,21 @@ if {$::env(ROUTE_ALLOW_CONGESTION)} {
   set congestion -allow_congestion
 }
 global_route -congestion_report_file $out/congestion.rpt {*}$congestion
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
-detailed_placement
-global_connect
-check_placement -verbose
-global_route -congestion_report_file $out/congestion.rpt {*}$congestion
+
+# Repair timing on the routed wires, unless the route may overflow
+# The wires of an overflowing route take detours that detailed routing does not
+# keep, and repair would size and buffer the design for them.
+if {!$::env(ROUTE_ALLOW_CONGESTION)} {
+  estimate_parasitics -global_routing
+  repair_design
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+  detailed_placement
+  global_connect
+  check_placement -verbose
+  global_route -congestion_report_file $out/congestion.rpt
+}
 
 # Repair antennas on the routed guides
 repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)

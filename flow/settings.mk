@@ -88,8 +88,11 @@ export HOLD_MARGIN = 0.05
 # met1 carries the pins and rails, met4 the straps.
 export ROUTE_ADJUSTMENTS = met1 0.5 met2 0.35 met3 0.2 met4 0.2
 export ANTENNA_MARGIN = 30
-export ROUTE_ALLOW_CONGESTION = 0
-export ROUTE_TIME_LIMIT = 0
+# The global route still overflows in the read channels (runs R7 and later), so
+# the flow goes on to a detailed route with its violations listed as open, and
+# that route is bounded at 40 minutes.
+export ROUTE_ALLOW_CONGESTION = 1
+export ROUTE_TIME_LIMIT = 2400
 export ROUTE_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 
 # Pictures
