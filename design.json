@@ -32,7 +32,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=backpressure +seed=1", "+test=backpressure +seed=2", "+test=bw20", "+test=reload",
                  "+test=slots", "+test=collide", "+test=resets", "+test=apb_resets",
-                 "+test=registers", "+test=scan"]
+                 "+test=registers", "+test=scan", "+test=stall"]
   },
   "spec": "doc/specification.rst",
   "model": "model/txbf_model/__init__.py",

@@ -11,6 +11,12 @@ from txbf_model import block, channels, schedule, vectors as vec
 
 COMMAND = "python3 model/gen_cases.py tests/cases"
 SEED = 20261220
+
+# Tone and row count of each block of rows that read_stall sends after its request. A block of 455 rows completes
+# a 114-tone sounding with its start row. With the lanes as they stand, the other counts bring tones 6, 7 and 8 to
+# lanes 0, 1 and 2 twelve cycles after each lane hands over its second tone, and the testbench ends the blocks up
+# to 23 cycles earlier, pass by pass.
+STALL_BLOCKS = [(5, 455), (6, 454), (7, 26), (8, 400)]
 VARIANTS = [(1, schedule.PLANNED), (2, schedule.PLANNED), (4, schedule.PLANNED), (1, schedule.RTL),
             (3, schedule.RTL), (4, schedule.RTL), (3, schedule.PLANNED.with_values(slot=30, gram=12, output=30))]
 
@@ -198,6 +204,22 @@ def case_age_wrap(rng):
     return table, events
 
 
+def case_read_stall(rng):
+    # Rows that rewrite tones 5 to 8 of the slot being read with their own data hold each read back in turn, so
+    # the lanes run dry mid-station. A start row opens each block and lets the read held by the block before it
+    # go. The beats keep their data and the status is OVERWRITTEN.
+    table = channels.random_phase_table(rng)
+    station = random_station(rng, 114)
+    rows = sounding(1, 114, station.get)
+    events = registers() + [vec.cfg(1, bw40=True)]
+    events += rows + [vec.req(1)]
+    for tone, count in STALL_BLOCKS:
+        events.append(rows[0])
+        events += [vec.row(1, tone, n % 4, station[tone][n % 4]) for n in range(count)]
+    events += [vec.sync()]
+    return table, events
+
+
 CASES = [
     ("workload", case_workload),
     ("bandwidth20", case_bandwidth20),
@@ -211,6 +233,7 @@ CASES = [
     ("reset_mid", case_reset_mid),
     ("age", case_age),
     ("age_wrap", case_age_wrap),
+    ("read_stall", case_read_stall),
 ]
 
 

@@ -1652,6 +1652,128 @@ module txbf_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Tone reads held back until the lanes run dry
+
+  // The read_stall case rewrites tones 5 to 8 of the slot being read with their own rows, in four blocks after the
+  // request. Each block holds the read of its tone back until it ends, so the lanes finish their first tones with
+  // nothing to take next. Each pass ends the tone 6 block one cycle later than the pass before, and the reads of
+  // tones 6 to 8 follow it. With the lanes as they stand, the middle pass brings each of these tones to its lane in
+  // the cycle in which the lane hands over its second tone while its first stream is idle.
+  localparam int STALL_PASSES = 24;
+  localparam int STALL_TONES = 9;
+  localparam int STALL_WAIT = 6000;
+
+  task automatic test_read_stall();
+    logic [127:0] setup [$];
+    logic [127:0] sounding [$];
+    logic [127:0] held [$];
+    beat_t beats [$];
+    status_t statuses [$];
+    int starts [$];
+    int third_start;
+    logic [1:0] slot;
+    bit requested = 1'b0;
+    int beats_before;
+    int waited;
+    bit last;
+
+    reset_both();
+    set_ready(1, 0);
+    load_case("read_stall");
+    $display("read stall: loading the calibration table");
+    load_calibration();
+
+    // Sort the case into register writes, the sounding and the rows sent after the request
+    for (int index = 0; index < case_stim_count; index++) begin
+      logic [3:0] code = case_stim[index][127:124];
+      if (code == EVENT_REG || code == EVENT_CFG) setup.push_back(case_stim[index]);
+      if (code == EVENT_ROW && !requested) sounding.push_back(case_stim[index]);
+      if (code == EVENT_ROW && requested) held.push_back(case_stim[index]);
+      if (code == EVENT_REQ) begin
+        slot = case_stim[index][1:0];
+        requested = 1'b1;
+      end
+    end
+    foreach (held[n]) begin
+      if (held[n][117:116] == 2'd0 && held[n][110:104] == 7'd0) starts.push_back(n);
+    end
+    statuses = status_queue;
+    beats = beat_queue;
+    status_queue.delete();
+    beat_queue.delete();
+    if (statuses.size() != 1 || statuses[0].code != OVERWRITTEN || beats.size() != 456 || sounding.size() != 456 ||
+        starts.size() != 4 || starts[2] - starts[1] <= STALL_PASSES) begin
+      fail("case read_stall does not hold a 114-tone sounding, a request and four blocks of rows after it");
+      finish_bench();
+    end
+    third_start = starts[2];
+
+    for (int pass = 0; pass < STALL_PASSES; pass++) begin
+      int dropped = STALL_PASSES - 1 - pass;
+      last = pass == STALL_PASSES - 1;
+      $display("read stall: pass %0d, %0d rows of tone 6 left out", pass, dropped);
+
+      // Sound the slot, request it and hold its reads of tones 5 to 8
+      foreach (setup[n]) run_event(setup[n], n);
+      foreach (sounding[n]) run_event(sounding[n], n);
+      foreach (beats[n]) begin
+        beat_t beat = beats[n];
+        beat.cut = !last && n >= 4 * STALL_TONES;
+        beat_queue.push_back(beat);
+      end
+      if (last) status_queue.push_back(statuses[0]);
+      beats_before = beats_accepted;
+      request(slot);
+      foreach (held[n]) begin
+        if (n < third_start && n >= third_start - dropped) continue;
+        run_event(held[n], n);
+      end
+
+      // Check the first tones and cut the rest, or run the last pass to its status
+      if (last) begin
+        fork
+          sync_statuses("for the last pass");
+          send_late_rows(slot);
+        join
+      end else begin
+        waited = 0;
+        while (beats_accepted - beats_before < 4 * STALL_TONES && waited < STALL_WAIT) begin
+          @(negedge clk);
+          waited++;
+        end
+        if (beats_accepted - beats_before < 4 * STALL_TONES) begin
+          fail($sformatf("pass %0d sent %0d beats in %0d cycles, expected %0d", pass,
+                         beats_accepted - beats_before, waited, 4 * STALL_TONES));
+        end
+        pulse_rst_n(4);
+        beat_queue.delete();
+        settle_after_rst_n("after cutting a pass");
+      end
+    end
+    wait_cycles(DRAIN_CYCLES);
+    if (beat_queue.size() > 0) fail($sformatf("%0d expected beats of the last pass never arrived", beat_queue.size()));
+    beat_queue.delete();
+    case_name = "";
+  endtask
+
+  // Send rows past the tone count for the slot being read until its status, so that rows also meet the last read.
+  // They are dropped and change nothing but the status, which is OVERWRITTEN already.
+  task automatic send_late_rows(logic [1:0] slot);
+    int count = 0;
+    while (requests_open > 0) begin
+      ch_valid = 1'b1;
+      ch_slot = slot;
+      ch_tone = 7'd127;
+      ch_ant = 2'(random_word());
+      ch_row = {random_word(), random_word(), random_word()};
+      @(negedge clk);
+      count++;
+    end
+    drive_idle();
+    $display("read stall: %0d rows past the tone count up to the status", count);
+  endtask
+
+  // ------------------------------------------------------------------
   // Runs
 
   task automatic test_workload();
@@ -1711,6 +1833,7 @@ module txbf_tb;
         test_reset_ports();
         test_short_resets();
       end
+      "stall": test_read_stall();
       "apb_resets": test_apb_resets();
       "registers": test_registers();
       default: fail($sformatf("unknown test %s", test_name));
