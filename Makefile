@@ -35,8 +35,12 @@ report: $(BUILD)/report/done
 # Content stamps
 # A stage reruns when the hash of its inputs, settings and the stage before it
 # changes. The stamp is rewritten only then, so make sees no newer date otherwise.
+# Stages through placement stamp only the settings ahead of the clock tree's, so
+# that a change to a later setting reruns only the later stages.
 SETTINGS = $(shell sed -n 's/^export \([A-Z0-9_]*\) .*/\1/p' flow/settings.mk)
-STAMP_VARS = BUILD SDC LANES ROUTER $(SETTINGS)
+PLACE_SETTINGS = $(shell sed -n '1,/^\# Clock tree/s/^export \([A-Z0-9_]*\) .*/\1/p' flow/settings.mk)
+STAMP_VARS = BUILD SDC LANES ROUTER $(PLACE_SETTINGS)
+ROUTE_STAMP_VARS = BUILD SDC LANES ROUTER $(SETTINGS)
 stamp = mkdir -p $(@D) && { sha256sum $(1); echo "$(foreach v,$(STAMP_VARS),$(v)=$($(v)))"; } \
 	| sha256sum > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@D) has new inputs"; fi
 
@@ -109,6 +113,7 @@ $(BUILD)/detail_place/detail_place.odb: $(BUILD)/detail_place/stamp
 	$(call route,detail_place,$(BUILD)/scan_stitch/scan_stitch.odb,flow/detail_place.tcl)
 
 # Clock tree, with hold repaired at the fast corner
+$(BUILD)/cts/stamp: STAMP_VARS = $(ROUTE_STAMP_VARS)
 $(BUILD)/cts/stamp: $(BUILD)/detail_place/detail_place.odb FORCE
 	@$(call stamp,$(BUILD)/detail_place/stamp flow/cts.tcl)
 
@@ -116,6 +121,7 @@ $(BUILD)/cts/cts.odb: $(BUILD)/cts/stamp
 	@export FAST_CORNER=1; $(call route,cts,$(BUILD)/detail_place/detail_place.odb,flow/cts.tcl)
 
 # Global route, timing repair on its wires, antennas
+$(BUILD)/global_route/stamp: STAMP_VARS = $(ROUTE_STAMP_VARS)
 $(BUILD)/global_route/stamp: $(BUILD)/cts/cts.odb FORCE
 	@$(call stamp,$(BUILD)/cts/stamp flow/global_route.tcl)
 
@@ -123,6 +129,7 @@ $(BUILD)/global_route/global_route.odb: $(BUILD)/global_route/stamp
 	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1; $(call route,global_route,$(BUILD)/cts/cts.odb,flow/global_route.tcl)
 
 # Detailed route
+$(BUILD)/detail_route/stamp: STAMP_VARS = $(ROUTE_STAMP_VARS)
 $(BUILD)/detail_route/stamp: $(BUILD)/global_route/global_route.odb FORCE
 	@$(call stamp,$(BUILD)/global_route/stamp flow/detail_route.tcl)
 
@@ -130,6 +137,7 @@ $(BUILD)/detail_route/detail_route.odb: $(BUILD)/detail_route/stamp
 	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1; $(call route,detail_route,$(BUILD)/global_route/global_route.odb,flow/detail_route.tcl)
 
 # Routed timing and figures
+$(BUILD)/route_report/stamp: STAMP_VARS = $(ROUTE_STAMP_VARS)
 $(BUILD)/route_report/stamp: $(BUILD)/detail_route/detail_route.odb FORCE
 	@$(call stamp,$(BUILD)/detail_route/stamp flow/route_report.tcl)
 

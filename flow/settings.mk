@@ -70,6 +70,9 @@ export PLACE_REGIONS = 0
 export ANCHOR_REGISTERS = 1
 export SIGNAL_LAYERS = met1-met4
 
+# Pictures
+export IMAGE_RESOLUTION = 2.0
+
 # Clock tree
 # Skew is held well under the 2% of the period (179 ps) that the port registers may
 # differ from the mean arrival.
@@ -94,6 +97,3 @@ export ANTENNA_MARGIN = 30
 export ROUTE_ALLOW_CONGESTION = 1
 export ROUTE_TIME_LIMIT = 2400
 export ROUTE_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
-
-# Pictures
-export IMAGE_RESOLUTION = 2.0
