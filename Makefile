@@ -187,7 +187,7 @@ early: $(BUILD)/report/done
 	signoff run signoff/txbf.toml --early $(BUILD)/report/placed.def
 
 # Continuous integration
-SIGNOFF_GROUPS ?= lock,design,bench,mutants
+SIGNOFF_GROUPS ?= lock,design,bench,coverage,mutants
 ROUTED_NETLIST = $(BUILD)/route_report/routed.v
 # Every step runs, and the run fails at the end if any step failed
 ci:
