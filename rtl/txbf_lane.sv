@@ -713,29 +713,37 @@ module txbf_lane
     gw_negate_y <= gw_negate_y_next;
   end
 
-  // Form the two G write words
+  // Form the G write words: the new diagonal, and one word for each group of off-diagonal entries
+  // The entries fall into three groups, {G01, G23}, {G02, G13} and {G03, G12}, such that the two entries
+  // (p, j) and (q, j) of a turned pair are never in one group. Each off-diagonal word then has one source.
+  function automatic logic [1:0] entry_group(input logic [3:0] word);
+    case (word)
+      4'd6, 4'd7, 4'd12, 4'd13: return 2'd1;
+      4'd8, 4'd9, 4'd10, 4'd11: return 2'd2;
+      default: return 2'd0;
+    endcase
+  endfunction
+
   logic signed [WORD_W+1:0] diag_high;
   logic signed [WORD_W+1:0] diag_low;
-  word_t      gw_x_data;
-  word_t      gw_y_data;
+  word_t      gw_x_turned;
+  word_t      gw_y_turned;
+  word_t      gw_group_data [3];
 
   always_comb begin
     diag_high = diag_sum + g_out_x;
     diag_low = diag_sum - g_out_x;
-    case (gw_kind)
-      W_CLEAR: begin
-        gw_x_data = '0;
-        gw_y_data = '0;
+    gw_x_turned = gw_negate_x ? -g_out_x : g_out_x;
+    gw_y_turned = gw_negate_y ? -g_out_y : g_out_y;
+    for (int n = 0; n < 3; n++) begin
+      if (gw_kind == W_CLEAR) begin
+        gw_group_data[n] = '0;
+      end else if (entry_group(gw_x_index) == 2'(n)) begin
+        gw_group_data[n] = gw_x_turned;
+      end else begin
+        gw_group_data[n] = gw_y_turned;
       end
-      W_DIAGONAL: begin
-        gw_x_data = diag_high[WORD_W:1];
-        gw_y_data = diag_low[WORD_W:1];
-      end
-      default: begin
-        gw_x_data = gw_negate_x ? -g_out_x : g_out_x;
-        gw_y_data = gw_negate_y ? -g_out_y : g_out_y;
-      end
-    endcase
+    end
   end
 
   // Keep the angles, the diagonal sum and the turned y of a rotation. The streams share these registers,
@@ -1018,6 +1026,7 @@ module txbf_lane
   end
 
   // Load G of a stream, then update it from the G CORDIC
+  // G[0][0] is only ever p and G[3][3] only q, so these two take the new diagonal from one side alone.
   for (genvar s = 0; s < 2; s++) begin : stream_g
     always_ff @(posedge gated_clk) begin
       if (group_take[G_GROUP][s]) begin
@@ -1026,10 +1035,14 @@ module txbf_lane
       for (int n = 0; n < 16; n++) begin
         if (group_take[G_GROUP][s]) begin
           g_word[s][n] <= load_word[n];
-        end else if (gw_enable && gw_stream == 1'(s) && gw_x_index == 4'(n)) begin
-          g_word[s][n] <= gw_x_data;
-        end else if (gw_enable && gw_stream == 1'(s) && gw_y_index == 4'(n)) begin
-          g_word[s][n] <= gw_y_data;
+        end else if (gw_enable && gw_stream == 1'(s) && (gw_x_index == 4'(n) || gw_y_index == 4'(n))) begin
+          if (n >= 4) begin
+            g_word[s][n] <= gw_group_data[entry_group(4'(n))];
+          end else if (n == 0 || (n != 3 && gw_x_index == 4'(n))) begin
+            g_word[s][n] <= diag_high[WORD_W:1];
+          end else begin
+            g_word[s][n] <= diag_low[WORD_W:1];
+          end
         end
       end
     end
