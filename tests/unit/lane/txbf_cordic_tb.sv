@@ -1,6 +1,8 @@
 // CORDIC unit bench
 
-module txbf_cordic_tb;
+module txbf_cordic_tb #(
+  parameter bit VECTORING = 1'b1
+);
 
   localparam int TAG_W = 16;
   localparam int LATENCY = 10;
@@ -22,7 +24,7 @@ module txbf_cordic_tb;
 
   always #4464ps clk = ~clk;
 
-  txbf_cordic #(.TAG_W(TAG_W)) dut (.*);
+  txbf_cordic #(.TAG_W(TAG_W), .VECTORING(VECTORING)) dut (.*);
 
   // Read the vectors
   logic        op_vectoring [MAX_OPS];
@@ -43,6 +45,8 @@ module txbf_cordic_tb;
     int file;
     int fields;
     int mode;
+    int lines = 0;
+    int skipped = 0;
     if (!$value$plusargs("vectors=%s", path)) begin
       $fatal(1, "no +vectors=FILE given");
     end
@@ -53,11 +57,14 @@ module txbf_cordic_tb;
     while (!$feof(file) && ops < MAX_OPS) begin
       fields = $fscanf(file, "%d %h %h %h %h %h %h\n", mode, op_x[ops], op_y[ops], op_z[ops],
                        want_x[ops], want_y[ops], want_z[ops]);
-      if (fields == 7) begin
+      lines++;
+      if (fields == 7 && mode[0] && !VECTORING) begin
+        skipped++;
+      end else if (fields == 7) begin
         op_vectoring[ops] = mode[0];
         ops++;
       end else if (fields > 0) begin
-        $fatal(1, "unparsed line %0d in %s", ops + 1, path);
+        $fatal(1, "unparsed line %0d in %s", lines, path);
       end else begin
         break;
       end
@@ -66,7 +73,7 @@ module txbf_cordic_tb;
     if (ops == 0) begin
       $fatal(1, "no vectors in %s", path);
     end
-    $display("read %0d operations", ops);
+    $display("read %0d operations, left out %0d vectorings for a build without them", ops, skipped);
   end
 
   // Issue, with random gaps in the second half
