@@ -202,6 +202,38 @@ if {$::env(ANCHOR_REGISTERS)} {
     }
     puts "place: $placed read registers beside [$inst getName]"
   }
+
+  # APB read registers beside the calibration macro's port 0 read pins
+  # The macro gives its read data after the falling edge, so the half cycle to these
+  # registers must hold little more than the wire.
+  set held [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_regs\.bridge_rdata\\?\[(\d+)\\?\]} [$inst getName] -> bit]} {
+      dict set held $bit $inst
+    }
+  }
+  set placed 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![regexp {^u_cal_mem\M} [$inst getName]]} {
+      continue
+    }
+    set macro [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![regexp {^dout0\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit] || ![dict exists $held $bit]} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      if {$py > ([$macro yMin] + [$macro yMax]) / 2} {
+        set box [list [$macro xMin] [$macro yMax] [$macro xMax] [expr {[$macro yMax] + 40 * $dbu}]]
+      } else {
+        set box [list [$macro xMin] [expr {[$macro yMin] - 40 * $dbu}] [$macro xMax] [$macro yMin]]
+      }
+      incr placed [anchor [dict get $held $bit] $px $py $box]
+    }
+  }
+  puts "place: $placed APB read registers beside the calibration macro"
 }
 
 # Place for timing

@@ -19,20 +19,16 @@ if {$::env(ROUTE_ALLOW_CONGESTION)} {
 }
 global_route -congestion_report_file $out/congestion.rpt {*}$congestion
 
-# Repair timing on the routed wires, unless the route may overflow
-# The wires of an overflowing route take detours that detailed routing does not
-# keep, and repair would size and buffer the design for them.
-if {!$::env(ROUTE_ALLOW_CONGESTION)} {
-  estimate_parasitics -global_routing
-  repair_design
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-  set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
-  detailed_placement
-  global_connect
-  check_placement -verbose
-  global_route -congestion_report_file $out/congestion.rpt
-}
+# Repair timing on the routed wires and route the changes
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+detailed_placement
+global_connect
+check_placement -verbose
+global_route -congestion_report_file $out/congestion.rpt {*}$congestion
 
 # Repair antennas on the routed guides
 repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)

@@ -124,10 +124,10 @@ def main():
         y = up(y + macro_h + gap, ROW_H)
     column_top = levels[-1] + macro_h + outer_ch
 
-    # Stand the calibration macro upright above the store field, past a band of rows
-    # for its read registers
+    # Stand the calibration macro upright above the store field, between two bands of
+    # rows: the coefficient registers below it and the APB read registers above it
     cal_y = up(column_top + setting("CAL_GAP"), ROW_H)
-    cal_top = cal_y + macro_h + halo
+    cal_top = cal_y + macro_h + halo + setting("CAL_TOP_BAND")
 
     # Keep the west strip wide enough for the ingest band and the units beside it
     field_min_x = up(corridor_w + setting("WEST_STRIP"), SITE_W)
@@ -219,6 +219,17 @@ def layout(core_w, core_h, levels, macro_w, macro_h, cal_y, halo, corridor_w,
     channels.append({"name": "north_channel", "box": [west_x, levels[5] + macro_h, core_w, field_y1]})
     for low in (1, 3):
         channels.append({"name": f"write_channel_{low}", "box": [west_x, levels[low] + macro_h, core_w, levels[low + 1]]})
+
+    # Keep rows in the read channels only along their middle, for the capture registers
+    # With rows across the whole channel, repair buffers and unit logic filled it, and the
+    # read data of four macros had no room to leave westward.
+    band = setting("READ_ROW_BAND")
+    for low in (0, 2, 4):
+        south = levels[low] + macro_h
+        north = levels[low + 1]
+        edge = down((north - south - band) / 2, 0.01)
+        channels.append({"name": f"read_channel_{low}_south", "box": [west_x, south, core_w, round(south + edge, 3)]})
+        channels.append({"name": f"read_channel_{low}_north", "box": [west_x, round(north - edge, 3), core_w, north]})
 
     # Spread the channel input over its third, and the steering output at the same
     # pitch over the north end of the south third (the north third's south end for

@@ -8,6 +8,8 @@ set out [file dirname $::env(STAGE_OUT)]
 # corner with its own rules. Shorts and opens that the router left are counted
 # below, and do not stop the extraction of the other nets.
 extract_parasitics -ext_model_file $::env(ROUTE_RCX_RULES) -allow_connection_faults
+write_spef $out/routed.spef
+read_spef $out/routed.spef
 
 # Write the worst paths and the timing figures
 report_checks -path_delay max -group_path_count 20 -fields {slew cap input_pins fanout} -digits 3 > $out/setup.rpt

@@ -36,9 +36,12 @@ export CHANNEL_MIDDLE = 20
 export CHANNEL_READ = 60
 export CHANNEL_WRITE = 40
 export CHANNEL_OUTER = 30
-# The calibration macro stands above the west column, its read registers in a band
-# of rows between the two, and the west strip keeps room for ingest and the ports.
+export READ_ROW_BAND = 20
+# The calibration macro stands above the east column, with a band of rows below it
+# for the coefficient path and one above it for the APB read registers, and the
+# west strip keeps room for ingest and the ports.
 export CAL_GAP = 40
+export CAL_TOP_BAND = 20
 export WEST_STRIP = 300
 
 # Corridor for the steering output
@@ -91,9 +94,9 @@ export HOLD_MARGIN = 0.05
 # met1 carries the pins and rails, met4 the straps.
 export ROUTE_ADJUSTMENTS = met1 0.5 met2 0.35 met3 0.2 met4 0.2
 export ANTENNA_MARGIN = 30
-# The global route still overflows in the read channels (runs R7 and later), so
-# the flow goes on to a detailed route with its violations listed as open, and
-# that route is bounded at 40 minutes.
+# The global route's estimate still finds crowded places in the read channels,
+# which detailed routing has cleared (run R10), so the flow goes on past them. The
+# detailed route is bounded at 40 minutes.
 export ROUTE_ALLOW_CONGESTION = 1
 export ROUTE_TIME_LIMIT = 2400
 export ROUTE_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
