@@ -137,10 +137,12 @@ of this project that covers the case.
        north band off from the strip and lies under the north pins (R6, 18%).
      - serious
      - The calibration macro stands upright above the east column, its read
-       port facing a band of rows above the column; the die is as tall as the
-       column and the macro need. The output stage picks each lane's operand
-       element in the lane's own result, so that 36 bits a lane, not 648,
-       travel to its CORDIC.
-     - global route of the placed design (layout run R7, 6% of the die over
-       capacity, down from 27%); the CI floorplan check (orientation and place
-       of the calibration macro)
+       port facing a band of rows above the column and its APB read registers
+       in a band above it; the die is as tall as the column and the macro
+       need. The output stage picks each lane's operand element in the lane's
+       own result, so that 36 bits a lane, not 648, travel to its CORDIC. The
+       read channels keep rows only along their middle, for the capture
+       registers.
+     - global and detailed route in CI (layout run R12: no router violation,
+       no open net); the CI floorplan check (orientation and place of the
+       calibration macro, rows in the channels)

@@ -576,16 +576,19 @@ cell area. The west edge, which abuts the PHY, is the long one.
   ordered by the 32-bit slice that they hold, so that each write channel
   carries one slice of the calibrated row to the four macros that take it.
   Macros are flipped in pairs so that the read edges (``dout1``) of two macros
-  face each other across a read channel of 60 um, which holds their capture
-  registers, and their write edges face each other across write channels of
-  40 um. The columns are mirrored so that the busier port 0 side (ten pins,
+  face each other across a read channel of 60 um, and their write edges face
+  each other across write channels of 40 um. A read channel has placement rows
+  only along its middle 20 um, which hold the capture registers, so that the
+  rest is left to the read data of its four macros on their way west. The columns are mirrored so that the busier port 0 side (ten pins,
   ``clk0`` among them) of both faces the 20 um channel between them, where one
   clock route serves both columns, and a 20 um channel runs along the east
   edge for the port 1 side pins. The channels have no placement rows.
 * The calibration macro stands upright (R180) above the east column, with its
-  read port facing south onto a 40 um band of rows above the column, which
-  holds the coefficient registers, and its APB port facing north. The die is
-  as tall as the column and this macro need. Turned and standing in the west
+  read port facing south onto a 40 um band of rows above the column, and its
+  APB port facing north onto a 20 um band of rows that holds the APB read
+  registers beside the read pins. The macro gives read data after the falling
+  edge, so these registers must be within a short wire of it. The die is as
+  tall as the column and this macro need. Turned and standing in the west
   strip, the macro cut the strip in two, and above the west column it cut the
   north band off from the strip and lay under the north pins (layout runs R1
   to R7 of the Floorplan for routing record).

@@ -335,3 +335,35 @@ SRAM timing rests on a typical-only model, so every slack here is an estimate.
      - not routed
      - 6.867, 1.649
      - Floorplan for routing
+   * - R10
+     - netlist of ``2ef28e7`` (smaller lanes and Gram unit), flow of R7;
+       congestion accepted, no repair on the global route
+     - detailed route
+     - not read from extraction
+     - not read from extraction
+     - not read from extraction
+     - 30,734, 4% (after placement)
+     - 0
+     - 6.867, not recorded
+     - Floorplan for routing
+   * - R11
+     - as R10, read channels with rows only along their middle
+     - detailed route
+     - -1.433
+     - not recorded
+     - +0.068
+     - 2,083, 0% (after placement)
+     - 1
+     - 6.867, not recorded
+     - Floorplan for routing
+   * - R12
+     - as R11, APB read registers anchored above the calibration macro
+       (flow of ``29e075e``)
+     - detailed route
+     - +0.166
+     - 0.0
+     - +0.103
+     - accepted, cleared by the detailed route
+     - 0
+     - 6.946, not recorded
+     - Floorplan for routing

@@ -99,6 +99,62 @@ R9 repeated R7 from the committed flow through the placed report and the CI
 checks: WNS +0.560 ns, TNS 0, 185,071 placed cells, and every floorplan
 check and fault case passes.
 
-Not done here: no run above has timing repair after the tree or a detailed
-route, apart from R2, whose detailed route gave up after three rounds with
-715,472 violations in 639 s. Each run is one seed.
+Smaller lanes and Gram unit
+---------------------------
+
+R10 placed the netlist of ``2ef28e7``, in which the lanes and the Gram unit
+had become smaller (118,761 cells after synthesis against 138,873), on the
+floorplan of R7. The same global route put 4% of the die over capacity
+(30,734), nearly all of it in the read channels. The flow then built the tree
+and routed it in detail with no violation and no net left open, the first
+clean route of the block. Its routed report did not yet read the extracted
+wires (the timer takes them only through SPEF), so its slack is not used.
+
+The read channels were full of cells: of 12,844 instances in their rows,
+5,456 were buffers of timing repair and about 2,400 other logic, beside the
+384 capture registers. R11 keeps rows only along the middle 20 um of each read
+channel. Its global route after placement has no crowded place left (2,083
+in all, no tile above capacity), and the routed design has one short at the
+corridor's edge. Timed on its extracted wires, one path failed by 1.43 ns:
+from the calibration macro's port 0 read data, which comes after the falling
+edge, to ``u_regs.bridge_rdata`` near the north pins. R12 adds a 20 um band of
+rows above the calibration macro and anchors the 32 bits of
+``u_regs.bridge_rdata`` there, beside their read pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Global route (flow)
+     - Router violations
+     - WNS (ns)
+     - Hold (ns)
+     - Die (mm2)
+   * - R10
+     - crowded places left, congestion accepted
+     - 0
+     - not read from extraction
+     - not read from extraction
+     - 6.867
+   * - R11
+     - no crowded place after placement
+     - 1
+     - -1.433
+     - +0.068
+     - 6.867
+   * - R12
+     - overflow accepted, cleared by the detailed route
+     - 0
+     - +0.166
+     - +0.103
+     - 6.946
+
+Timing here is the flow's own reading: extraction with the kit's nominal
+rules at both corners, slow cells for setup and fast cells for hold. The
+sign-off extracts each corner with its own rules. The detailed route of R12
+took 92 s on 4 threads, and the flow from the floorplan to the routed report
+about 6 minutes.
+
+Not done here: R2 to R9 were not routed in detail, apart from R2, whose
+detailed route gave up after three rounds with 715,472 violations in 639 s.
+Each run is one seed.
