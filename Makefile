@@ -20,7 +20,7 @@ export SCAN_CHAIN_FILE = $(BUILD)/scan_stitch/chains.txt
 export SRAM_VIEW = $(BUILD)/kit/sram.lib
 export SRAM_LEF_VIEW = $(BUILD)/kit/sram.lef
 
-.PHONY: all floorplan pdn place cts global-route route route-report check-route check-route-faults report check check-faults early ci clean-layout doc-picture FORCE
+.PHONY: all floorplan pdn place cts global-route route route-eco route-report check-route check-route-faults report check check-faults early ci clean-layout doc-picture FORCE
 all: report
 
 floorplan: $(BUILD)/floorplan/floorplan.odb
@@ -29,6 +29,7 @@ place: $(BUILD)/detail_place/detail_place.odb
 cts: $(BUILD)/cts/cts.odb
 global-route: $(BUILD)/global_route/global_route.odb
 route: $(BUILD)/detail_route/detail_route.odb
+route-eco: $(BUILD)/route_eco/route_eco.odb
 route-report: $(BUILD)/route_report/figures.txt
 report: $(BUILD)/report/done
 
@@ -136,14 +137,23 @@ $(BUILD)/detail_route/stamp: $(BUILD)/global_route/global_route.odb FORCE
 $(BUILD)/detail_route/detail_route.odb: $(BUILD)/detail_route/stamp
 	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1; $(call route,detail_route,$(BUILD)/global_route/global_route.odb,flow/detail_route.tcl)
 
+# Timing repair on the extracted wires, routed again where it changed
+$(BUILD)/route_eco/stamp: STAMP_VARS = $(ROUTE_STAMP_VARS)
+$(BUILD)/route_eco/stamp: $(BUILD)/detail_route/detail_route.odb FORCE
+	@$(call stamp,$(BUILD)/detail_route/stamp flow/route_eco.tcl)
+
+$(BUILD)/route_eco/route_eco.odb: $(BUILD)/route_eco/stamp
+	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1; $(call route,route_eco,$(BUILD)/detail_route/detail_route.odb,flow/route_eco.tcl)
+	@grep "^route_eco:" $(@D)/route_eco.log
+
 # Routed timing and figures
 $(BUILD)/route_report/stamp: STAMP_VARS = $(ROUTE_STAMP_VARS)
-$(BUILD)/route_report/stamp: $(BUILD)/detail_route/detail_route.odb FORCE
-	@$(call stamp,$(BUILD)/detail_route/stamp flow/route_report.tcl)
+$(BUILD)/route_report/stamp: $(BUILD)/route_eco/route_eco.odb FORCE
+	@$(call stamp,$(BUILD)/route_eco/stamp flow/route_report.tcl)
 
 $(BUILD)/route_report/figures.txt: $(BUILD)/route_report/stamp
-	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1 ROUTE_DRC_REPORT=$(BUILD)/detail_route/route_drc.rpt; \
-	$(call route,route_report,$(BUILD)/detail_route/detail_route.odb,flow/route_report.tcl)
+	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1 ROUTE_DRC_REPORT=$(BUILD)/route_eco/route_drc.rpt; \
+	$(call route,route_report,$(BUILD)/route_eco/route_eco.odb,flow/route_report.tcl)
 	@grep "^route_report:" $(@D)/route_report.log
 
 # Hold the routed design to the routing targets, with the misses that the pending list gives

@@ -1,0 +1,26 @@
+# Timing repair on the routed design
+
+source [file dirname [info script]]/load.tcl
+set out [file dirname $::env(STAGE_OUT)]
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# Time the routed wires
+extract_parasitics -ext_model_file $::env(ROUTE_RCX_RULES) -allow_connection_faults
+write_spef $out/routed.spef
+read_spef $out/routed.spef
+puts [format "route_eco: routed WNS %.3f ns, hold %.3f ns" [worst_slack -max] [worst_slack -min]]
+
+# Repair the misses and route only what changed
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+detailed_placement
+global_connect
+check_placement -verbose
+global_route -end_incremental
+lassign [split $::env(SIGNAL_LAYERS) -] bottom top
+detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
+  -or_seed $::env(SEED) -verbose 1
+
+write_db $::env(STAGE_OUT)
