@@ -35,6 +35,9 @@ export EXTRACT_ARGS ?=
 # period (179 ps) that sign-off allows port registers around the mean arrival.
 export CLOCK_SKEW_LIMIT ?= 0.179
 
+# Parallel jobs of the sign-off run, which the layout's thread count does not bind
+SIGNOFF_JOBS ?= $(THREADS)
+
 .PHONY: finish gds views clock-tree clock-tree-faults check-final signoff
 
 finish: $(FINAL)/final.odb
@@ -154,7 +157,7 @@ signoff:
 	needs() { built=$$1 label=$$2 input=$$3; shift 3; \
 	  if [ -n "$$built" ]; then step "$$label" "$$@"; else echo "signoff: $$label left out, $$input failed"; failed="$$failed; $$label"; fi; }; \
 	judge() { $(if $(filter signoff/txbf.toml,$(SIGNOFF_CONFIG)),,$(MAKE) --no-print-directory $(SIGNOFF_CONFIG) &&) \
-	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff | tee $(BUILD)/signoff.log && \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff | tee $(BUILD)/signoff.log && \
 	  tail -1 $(BUILD)/signoff.log | grep -qx "SIGNOFF PASS"; }; \
 	step "layout to GDS" $(MAKE) --no-print-directory gds; layout=$$ok; \
 	needs "$$layout" "hand-off views" "the layout" $(MAKE) --no-print-directory views; views=$$ok; \
