@@ -899,29 +899,31 @@ module txbf_lane
   logic vw_stream_next;
   logic vw_part_next;
 
+  logic [1:0] vw_real_next;
+  logic [1:0] vw_imaginary_next;
+
   always_comb begin
     vw_hold_next = 1'b0;
-    vw_write_next = 1'b0;
-    vw_stream_next = 1'b0;
-    vw_part_next = 1'b0;
+    vw_real_next = 2'b00;
+    vw_imaginary_next = 2'b00;
     for (int s = 0; s < 2; s++) begin
       case (int'(stream_time_next[s]))
         T_V_PHI + LATENCY, T_V_PHI + LATENCY + 2, T_V_PHI + LATENCY + 4, T_V_PHI + LATENCY + 6: begin
           vw_hold_next = 1'b1;
         end
         T_V_REAL + LATENCY, T_V_REAL + LATENCY + 2, T_V_REAL + LATENCY + 4, T_V_REAL + LATENCY + 6 - SLOT: begin
-          vw_write_next = 1'b1;
-          vw_stream_next = 1'(s);
+          vw_real_next[s] = 1'b1;
         end
         T_V_REAL + LATENCY + 1, T_V_REAL + LATENCY + 3, T_V_REAL + LATENCY + 5 - SLOT, T_V_REAL + LATENCY + 7 - SLOT: begin
-          vw_write_next = 1'b1;
-          vw_stream_next = 1'(s);
-          vw_part_next = 1'b1;
+          vw_imaginary_next[s] = 1'b1;
         end
         default: begin
         end
       endcase
     end
+    vw_write_next = (vw_real_next != 2'b00) || (vw_imaginary_next != 2'b00);
+    vw_stream_next = vw_real_next[1] || vw_imaginary_next[1];
+    vw_part_next = (vw_imaginary_next != 2'b00);
   end
 
   logic       vw_hold;
@@ -952,6 +954,7 @@ module txbf_lane
   end
 
   // Fill a stream's V with the identity by four shifts after it takes a tone
+  // The row count needs no reset, because every fill starts it at 0.
   logic [1:0] v_fill_row [2];
   logic       v_fill [2];
 
@@ -959,17 +962,24 @@ module txbf_lane
     if (!rst_n) begin
       for (int s = 0; s < 2; s++) begin
         v_fill[s] <= 1'b0;
-        v_fill_row[s] <= '0;
       end
     end else begin
       for (int s = 0; s < 2; s++) begin
         if (group_take[G_GROUP][s]) begin
           v_fill[s] <= 1'b1;
-          v_fill_row[s] <= '0;
         end else if (v_fill[s]) begin
           v_fill[s] <= (v_fill_row[s] != 2'd3);
-          v_fill_row[s] <= v_fill_row[s] + 2'd1;
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (group_take[G_GROUP][s]) begin
+        v_fill_row[s] <= '0;
+      end else if (v_fill[s]) begin
+        v_fill_row[s] <= v_fill_row[s] + 2'd1;
       end
     end
   end
