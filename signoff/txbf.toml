@@ -8,6 +8,7 @@ gds = "build/txbf/final/final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/txbf/kit/sram.lef"   # the layout's run-time copy, with a gate area on every input pin
 
 [[mode]]
 name = "func"
