@@ -35,6 +35,14 @@ set_input_delay {*}$clk_outside -min 0.0 $clk_in
 set_output_delay {*}$clk_outside -max 10.0 $clk_out
 set_output_delay {*}$clk_outside -min 0.0 $clk_out
 
+# Reset crossing
+# scan_mode takes rst_n straight from its pin to the pclk side's copy of the clk-domain reset state as well.
+# Bound that wire by one shift period (40 ns), measured without clock latency, as the functional mode bounds
+# the crossing by one clk period, and leave its hold unchecked. rst_n keeps its hold and removal checks
+# against clk.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks pclk]
+set_false_path -hold -from [get_ports rst_n] -to [get_clocks pclk]
+
 # pclk domain
 set pclk_in [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[16]}]
 set pclk_out [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[16]}]

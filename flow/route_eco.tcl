@@ -8,11 +8,18 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 extract_parasitics -ext_model_file $::env(ROUTE_RCX_RULES) -allow_connection_faults
 write_spef $out/routed.spef
 read_spef $out/routed.spef
-puts [format "route_eco: routed WNS %.3f ns, hold %.3f ns" [worst_slack -max] [worst_slack -min]]
+puts [format "route_eco: routed with [file tail $::env(SDC)]: WNS %.3f ns, hold %.3f ns" [worst_slack -max] [worst_slack -min]]
 
 # Repair the misses and route only what changed
+# The functional pass repairs slew, capacitance, setup and hold. The scan shift
+# pass reads the shift constraints and repairs hold alone, for the paths that
+# only that mode times: the scan inputs and the resets taken straight from
+# their pins.
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+if {$::env(ECO_SETUP)} {
+  repair_design
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 detailed_placement
