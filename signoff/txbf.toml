@@ -59,7 +59,7 @@ names = ["st_data[60]", "st_data[61]", "st_data[62]", "st_data[63]", "st_data[64
 reason = "the output stage turns every column so that element 3 is real, so its Q part is always 0"
 
 [[retimed]]
-registers = ["*.u_cordic*.valid_pipe*", "*.u_cordic*.valid_gain"]
+registers = ["*.u_cordic*.valid_pipe*"]
 reason = "synthesis numbers the stages of this unpacked one-bit array in the opposite order to the RTL reader, so the check by name pairs each stage with another; the equivalence checker proves the netlist equal to the RTL"
 
 [[coverage.exclude]]
