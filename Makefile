@@ -137,33 +137,36 @@ $(BUILD)/detail_route/stamp: $(BUILD)/global_route/global_route.odb FORCE
 $(BUILD)/detail_route/detail_route.odb: $(BUILD)/detail_route/stamp
 	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1; $(call route,detail_route,$(BUILD)/global_route/global_route.odb,flow/detail_route.tcl)
 
-# Timing repair on the extracted wires, routed again where it changed
-$(BUILD)/route_eco/stamp: STAMP_VARS = $(ROUTE_STAMP_VARS)
-$(BUILD)/route_eco/stamp: $(BUILD)/detail_route/detail_route.odb FORCE
-	@$(call stamp,$(BUILD)/detail_route/stamp flow/route_eco.tcl)
-
-$(BUILD)/route_eco/route_eco.odb: $(BUILD)/route_eco/stamp
-	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1 ECO_SETUP=1; $(call route,route_eco,$(BUILD)/detail_route/detail_route.odb,flow/route_eco.tcl)
-	@grep "^route_eco:" $(@D)/route_eco.log
-
 # Hold repair of the scan shift mode on the routed database
+# It runs ahead of the functional repair, which then has the last word on the
+# functional paths that the shift repair's new cells and wires touch.
 $(BUILD)/route_eco_shift/stamp: STAMP_VARS = $(ROUTE_STAMP_VARS)
-$(BUILD)/route_eco_shift/stamp: $(BUILD)/route_eco/route_eco.odb FORCE
-	@$(call stamp,$(BUILD)/route_eco/stamp flow/route_eco.tcl constraints/txbf_shift.sdc)
+$(BUILD)/route_eco_shift/stamp: $(BUILD)/detail_route/detail_route.odb FORCE
+	@$(call stamp,$(BUILD)/detail_route/stamp flow/route_eco.tcl constraints/txbf_shift.sdc)
 
 $(BUILD)/route_eco_shift/route_eco_shift.odb: $(BUILD)/route_eco_shift/stamp
 	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1 ECO_SETUP=0 SDC=constraints/txbf_shift.sdc; \
-	$(call route,route_eco,$(BUILD)/route_eco/route_eco.odb,flow/route_eco.tcl)
+	$(call route,route_eco,$(BUILD)/detail_route/detail_route.odb,flow/route_eco.tcl)
+	@grep "^route_eco:" $(@D)/route_eco.log
+
+# Timing repair on the extracted wires, routed again where it changed
+$(BUILD)/route_eco/stamp: STAMP_VARS = $(ROUTE_STAMP_VARS)
+$(BUILD)/route_eco/stamp: $(BUILD)/route_eco_shift/route_eco_shift.odb FORCE
+	@$(call stamp,$(BUILD)/route_eco_shift/stamp flow/route_eco.tcl)
+
+$(BUILD)/route_eco/route_eco.odb: $(BUILD)/route_eco/stamp
+	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1 ECO_SETUP=1; \
+	$(call route,route_eco,$(BUILD)/route_eco_shift/route_eco_shift.odb,flow/route_eco.tcl)
 	@grep "^route_eco:" $(@D)/route_eco.log
 
 # Routed timing and figures
 $(BUILD)/route_report/stamp: STAMP_VARS = $(ROUTE_STAMP_VARS)
-$(BUILD)/route_report/stamp: $(BUILD)/route_eco_shift/route_eco_shift.odb FORCE
-	@$(call stamp,$(BUILD)/route_eco_shift/stamp flow/route_report.tcl)
+$(BUILD)/route_report/stamp: $(BUILD)/route_eco/route_eco.odb FORCE
+	@$(call stamp,$(BUILD)/route_eco/stamp flow/route_report.tcl)
 
 $(BUILD)/route_report/figures.txt: $(BUILD)/route_report/stamp
-	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1 ROUTE_DRC_REPORT=$(BUILD)/route_eco_shift/route_drc.rpt; \
-	$(call route,route_report,$(BUILD)/route_eco_shift/route_eco_shift.odb,flow/route_report.tcl)
+	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1 ROUTE_DRC_REPORT=$(BUILD)/route_eco/route_drc.rpt; \
+	$(call route,route_report,$(BUILD)/route_eco/route_eco.odb,flow/route_report.tcl)
 	@grep "^route_report:" $(@D)/route_report.log
 
 # Hold the routed design to the routing targets, with the misses that the pending list gives

@@ -45,11 +45,11 @@ gds: $(FINAL)/final.gds
 
 # Fill, with the netlist and the routed layout written ahead of it
 $(FINAL)/stamp: private STAMP_VARS += FILL_CELLS
-$(FINAL)/stamp: $(BUILD)/route_eco_shift/route_eco_shift.odb FORCE
-	@$(call stamp,$(BUILD)/route_eco_shift/stamp flow/finish.tcl)
+$(FINAL)/stamp: $(BUILD)/route_eco/route_eco.odb FORCE
+	@$(call stamp,$(BUILD)/route_eco/stamp flow/finish.tcl)
 
 $(FINAL)/final.odb: $(FINAL)/stamp | $(SRAM_VIEW)
-	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1; $(call route,finish,$(BUILD)/route_eco_shift/route_eco_shift.odb,flow/finish.tcl)
+	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1; $(call route,finish,$(BUILD)/route_eco/route_eco.odb,flow/finish.tcl)
 	@grep "^finish: " $(@D)/finish.log
 
 $(FINAL)/final.def $(FINAL)/final.v $(FINAL)/routed.def: $(FINAL)/final.odb ;
