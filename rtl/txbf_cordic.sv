@@ -108,63 +108,79 @@ module txbf_cordic #(
     first.z = up_first ? z_turned - ATAN[0] : z_turned + ATAN[0];
   end
 
-  // Iterate: stage 0 ran iteration 0, stage k runs iterations 2k-1 and 2k
-  logic             valid_pipe [PAIRS+1];
-  logic             vectoring_pipe [PAIRS+1];
-  logic [TAG_W-1:0] tag_pipe [PAIRS+1];
-  point_t           point_pipe [PAIRS+1];
+  // Iterate: stage 0 ran iteration 0, stage k runs iterations 2k-1 and 2k, and the last stage iteration 13
+  localparam int STAGES = PAIRS + 2;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid_pipe[0] <= 1'b0;
-    end else begin
-      valid_pipe[0] <= valid_in;
-    end
-  end
+  logic              valid_pipe [STAGES];
+  logic [STAGES-1:0] vectoring_pipe;
+  logic [TAG_W-1:0]  tag_pipe [STAGES];
+  logic              valid_into [STAGES];
+  logic [STAGES-1:0] vectoring_into;
+  logic [TAG_W-1:0]  tag_into [STAGES];
+  point_t            stage_result [STAGES];
+  point_t            point_pipe [STAGES];
 
-  always_ff @(posedge clk) begin
-    vectoring_pipe[0] <= vectoring_in;
-    tag_pipe[0] <= tag_in;
-    point_pipe[0] <= first;
+  assign valid_into[0] = valid_in;
+  assign vectoring_into[0] = vectoring_in;
+  assign tag_into[0] = tag_in;
+  assign stage_result[0] = first;
+
+  for (genvar k = 1; k < STAGES; k++) begin : g_carry
+    assign valid_into[k] = valid_pipe[k-1];
+    assign vectoring_into[k] = vectoring_pipe[k-1];
+    assign tag_into[k] = tag_pipe[k-1];
   end
 
   for (genvar k = 1; k <= PAIRS; k++) begin : g_pair
     point_t middle;
 
     assign middle = iterate(vectoring_pipe[k-1], point_pipe[k-1], 2 * k - 1);
+    assign stage_result[k] = iterate(vectoring_pipe[k-1], middle, 2 * k);
+  end
+
+  assign stage_result[STAGES-1] = iterate(vectoring_pipe[PAIRS], point_pipe[PAIRS], 13);
+
+  // Keep only the angle bits that rotation can still reach
+  // In rotation mode the angle after iteration i stays within about ATAN[i] of 0, as a run of every 16-bit
+  // angle shows: -8192 to 8191 after iteration 0, -2555 to 2554 after 2, and -2 to 1 after 13. A rotation-only
+  // build therefore holds 14, 13, 11, 9, 7, 5, 3 and 2 bits of it in its stages and sign-extends them.
+  localparam int ROTATION_ANGLE_BITS [STAGES] = '{14, 13, 11, 9, 7, 5, 3, 2};
+
+  for (genvar k = 0; k < STAGES; k++) begin : g_stage
+    localparam int ANGLE_BITS = VECTORING ? 16 : ROTATION_ANGLE_BITS[k];
+
+    logic signed [WIDE-1:0] x;
+    logic signed [WIDE-1:0] y;
+    logic [ANGLE_BITS-1:0]  z;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         valid_pipe[k] <= 1'b0;
       end else begin
-        valid_pipe[k] <= valid_pipe[k-1];
+        valid_pipe[k] <= valid_into[k];
       end
     end
 
     always_ff @(posedge clk) begin
-      vectoring_pipe[k] <= vectoring_pipe[k-1];
-      tag_pipe[k] <= tag_pipe[k-1];
-      point_pipe[k] <= iterate(vectoring_pipe[k-1], middle, 2 * k);
+      vectoring_pipe[k] <= vectoring_into[k];
+      tag_pipe[k] <= tag_into[k];
+      x <= stage_result[k].x;
+      y <= stage_result[k].y;
+      z <= stage_result[k].z[ANGLE_BITS-1:0];
     end
+
+    assign point_pipe[k].x = x;
+    assign point_pipe[k].y = y;
+    assign point_pipe[k].z = 16'(signed'(z));
   end
 
-  // Run the last iteration
   logic             valid_last;
   logic [TAG_W-1:0] tag_last;
   point_t           last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid_last <= 1'b0;
-    end else begin
-      valid_last <= valid_pipe[PAIRS];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    tag_last <= tag_pipe[PAIRS];
-    last <= iterate(vectoring_pipe[PAIRS], point_pipe[PAIRS], 13);
-  end
+  assign valid_last = valid_pipe[STAGES-1];
+  assign tag_last = tag_pipe[STAGES-1];
+  assign last = point_pipe[STAGES-1];
 
   // Take out the gain, drop the guard bits and saturate
   // x/K + 2 = x/2 + x/8 + ~(x/64) + ~(x/512) + ~(x/8192) + 5, the 5 taking the three

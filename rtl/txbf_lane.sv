@@ -956,7 +956,7 @@ module txbf_lane
   // Fill a stream's V with the identity by four shifts after it takes a tone
   // The row count needs no reset, because every fill starts it at 0.
   logic [1:0] v_fill_row [2];
-  logic       v_fill [2];
+  logic [1:0] v_fill;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
