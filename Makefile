@@ -145,7 +145,8 @@ $(BUILD)/route_eco_shift/stamp: $(BUILD)/detail_route/detail_route.odb FORCE
 	@$(call stamp,$(BUILD)/detail_route/stamp flow/route_eco.tcl constraints/txbf_shift.sdc)
 
 $(BUILD)/route_eco_shift/route_eco_shift.odb: $(BUILD)/route_eco_shift/stamp
-	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1 ECO_SETUP=0 SDC=constraints/txbf_shift.sdc; \
+	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1 ECO_SETUP=0 SDC=constraints/txbf_shift.sdc \
+	  ROUTE_DRC_IN=$(BUILD)/detail_route/route_drc.rpt; \
 	$(call route,route_eco,$(BUILD)/detail_route/detail_route.odb,flow/route_eco.tcl)
 	@grep "^route_eco:" $(@D)/route_eco.log
 
@@ -155,7 +156,7 @@ $(BUILD)/route_eco/stamp: $(BUILD)/route_eco_shift/route_eco_shift.odb FORCE
 	@$(call stamp,$(BUILD)/route_eco_shift/stamp flow/route_eco.tcl)
 
 $(BUILD)/route_eco/route_eco.odb: $(BUILD)/route_eco/stamp
-	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1 ECO_SETUP=1; \
+	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1 ECO_SETUP=1 ROUTE_DRC_IN=$(BUILD)/route_eco_shift/route_drc.rpt; \
 	$(call route,route_eco,$(BUILD)/route_eco_shift/route_eco_shift.odb,flow/route_eco.tcl)
 	@grep "^route_eco:" $(@D)/route_eco.log
 

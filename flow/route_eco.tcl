@@ -3,31 +3,45 @@
 source [file dirname [info script]]/load.tcl
 set out [file dirname $::env(STAGE_OUT)]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+lassign [split $::env(SIGNAL_LAYERS) -] bottom top
+
+# Carry the router's report forward, for a pass that has nothing to route
+file copy -force $::env(ROUTE_DRC_IN) $out/route_drc.rpt
 
 # Time the routed wires
-extract_parasitics -ext_model_file $::env(ROUTE_RCX_RULES) -allow_connection_faults
-write_spef $out/routed.spef
-read_spef $out/routed.spef
-puts [format "route_eco: routed with [file tail $::env(SDC)]: WNS %.3f ns, hold %.3f ns" [worst_slack -max] [worst_slack -min]]
+proc time_routed_wires {out} {
+  extract_parasitics -ext_model_file $::env(ROUTE_RCX_RULES) -allow_connection_faults
+  write_spef $out/routed.spef
+  read_spef $out/routed.spef
+}
 
-# Repair the misses and route only what changed
+# Repair the misses and route only what changed, round by round
 # The functional pass repairs slew, capacitance, setup and hold. The scan shift
 # pass reads the shift constraints and repairs hold alone, for the paths that
 # only that mode times: the scan inputs and the resets taken straight from
-# their pins.
-global_route -start_incremental
-if {$::env(ECO_SETUP)} {
-  repair_design
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# their pins. A round's new wires can cost a long path again, so the pass is
+# timed anew after each route and repeats while a miss is left.
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  time_routed_wires $out
+  set wns [worst_slack -max]
+  set hold [worst_slack -min]
+  puts [format "route_eco: round %d with [file tail $::env(SDC)]: WNS %.3f ns, hold %.3f ns" $round $wns $hold]
+  if {$hold >= 0 && ($wns >= 0 || !$::env(ECO_SETUP))} {
+    break
+  }
+  global_route -start_incremental
+  if {$::env(ECO_SETUP)} {
+    repair_design
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  }
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+  detailed_placement
+  global_connect
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
+    -or_seed $::env(SEED) -verbose 1
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
-detailed_placement
-global_connect
-check_placement -verbose
-global_route -end_incremental
-lassign [split $::env(SIGNAL_LAYERS) -] bottom top
-detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
-  -or_seed $::env(SEED) -verbose 1
 
 write_db $::env(STAGE_OUT)

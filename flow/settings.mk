@@ -99,4 +99,6 @@ export ANTENNA_MARGIN = 30
 # detailed route is bounded at 40 minutes.
 export ROUTE_ALLOW_CONGESTION = 1
 export ROUTE_TIME_LIMIT = 2400
+# Rounds of repair on the routed wires, each timed anew after its route
+export ECO_ROUNDS = 3
 export ROUTE_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
