@@ -32,6 +32,16 @@ From the clock tree to the hand-off
      - ``make route``
      - ``detail_route/detail_route.odb`` on met1 to met4, and
        ``route_drc.rpt`` with the router's remaining violations
+   * - Routed repair
+     - ``make route-eco``
+     - ``route_eco_shift/route_eco_shift.odb`` with hold repaired in scan
+       shift, then ``route_eco/route_eco.odb`` with timing repaired on the
+       extracted wires, each routed again where it changed
+   * - Routed figures
+     - ``make route-report``
+     - ``route_report/figures.txt`` with the routed slack, router violations
+       and unrouted nets, which ``make check-route`` holds to the routing
+       targets
    * - Fill
      - ``make finish``
      - ``final/final.odb`` and ``final.def`` with every gap of the rows
@@ -54,16 +64,15 @@ keep a trial apart from ``build/txbf``.
 Fill
 ~~~~
 
-The fill stage closes every gap in the rows with the kit's fill cells
-(``sky130_fd_sc_hd__fill_8``, ``_4``, ``_2`` and ``_1``), then joins their
-supply pins to the grid and checks the placement. It places no decap cells,
-because a decap cell beside ``and2_0`` breaks rule npc.2 of the kit's DRC
-deck. Fill cells hold no logic, so the netlist ``final.v``, which the
-equivalence check and the netlist simulations read, is written before they go
-in. It
-keeps the tap cells, which the equivalence check drops and the cell models
-accept. ``routed.def`` is the routed layout without the fill, for the
-floorplan check.
+The fill stage reads ``route_eco.odb`` and closes every gap in the rows with
+the kit's fill cells (``sky130_fd_sc_hd__fill_8``, ``_4``, ``_2`` and ``_1``),
+then joins their supply pins to the grid and checks the placement. It places
+no decap cells, because a decap cell beside ``and2_0`` breaks rule npc.2 of
+the kit's DRC deck. Fill cells hold no logic, so the netlist ``final.v``,
+which the equivalence check and the netlist simulations read, is written
+before they go in. It keeps the tap cells, which the equivalence check drops
+and the cell models accept. ``routed.def`` is the routed layout without the
+fill, for the floorplan check.
 
 GDS
 ~~~
@@ -155,6 +164,9 @@ hand-off views and then runs every check:
      - the final netlist is proved equal to the RTL
    * - ``make scan-sim`` and ``make xcheck`` on ``final/final.v``
      - the shift through every chain and the four-state run pass
+   * - ``make check-route``
+     - the routed figures meet the routing targets, with the rows of
+       ``signoff/pending`` allowed
    * - ``make check-final``
      - the floorplan and scan check passes on ``routed.def``, with the rows
        of ``signoff/pending`` allowed
@@ -196,3 +208,5 @@ These settings of the last stages are in ``flow/finish.mk``, each of them
      - empty, so that opens and shorts stop the extraction
    * - ``CLOCK_SKEW_LIMIT``
      - 0.179 ns
+   * - ``SIGNOFF_JOBS``
+     - the parallel jobs of the sign-off run, by default ``THREADS``

@@ -165,6 +165,7 @@ signoff:
 	needs "$$layout" "equivalence of the final netlist" "the layout" $(MAKE) --no-print-directory equiv-final FINAL_NETLIST=$(FINAL)/final.v; \
 	needs "$$layout" "scan shift through every chain" "the layout" $(MAKE) --no-print-directory scan-sim SIM_NETLIST=$(FINAL)/final.v; \
 	needs "$$layout" "four-state run after reset" "the layout" $(MAKE) --no-print-directory xcheck SIM_NETLIST=$(FINAL)/final.v; \
+	needs "$$layout" "routing targets and pending misses" "the layout" $(MAKE) --no-print-directory check-route; \
 	needs "$$layout" "floorplan and scan check of the final layout" "the layout" $(MAKE) --no-print-directory check-final; \
 	needs "$$views" "clock tree" "the views" $(MAKE) --no-print-directory clock-tree; \
 	echo "signoff: $$(( $$(date +%s) - start )) s"; \
