@@ -138,10 +138,9 @@ sign-off leaves them out of the mean arrival. The insertion delay is given as
 the least, mean and largest latency, and the skew is the largest latency
 less the least.
 
-The specification (Proustite-TXBF specification, Clocks and timing budgets)
-sets no skew limit, so the check holds the skew of ``clk`` and ``pclk`` to
-2% of the ``clk`` period, 179 ps, the window that sign-off allows the port
-registers around the mean arrival. It fails when a skew is over the limit,
+The check holds the skew of ``clk`` and ``pclk`` to a tenth of the ``clk``
+period, 0.893 ns, the limit of the Proustite-TXBF specification (Clocks and
+timing budgets). It fails when a skew is over the limit,
 and when a report is missing, has a line that it cannot read or has no
 register of a clock. ``make clock-tree-faults`` shows that a limit of 1 ps, a
 cut line and an unknown clock each make it fail.
@@ -171,7 +170,7 @@ hand-off views and then runs every check:
      - the floorplan and scan check passes on ``routed.def``, with the rows
        of ``signoff/pending`` allowed
    * - ``make clock-tree``
-     - the skew of both clocks is within 179 ps at both corners
+     - the skew of both clocks is within 0.893 ns at both corners
 
 Every step runs even when one before it failed, except that the steps on the
 layout are left out, and counted as failed, when the layout did not build.

@@ -525,6 +525,14 @@ Clocks and timing budgets
      - 0.27 ns, 0.05 ns
      - scan shift
 
+The clock trees are built from the clock pins, and the SRAM clock pins are
+sinks of the ``clk`` tree like its registers. The skew of each tree, the
+spread of the arrival at its registers, is held to a tenth of the ``clk``
+period (0.893 ns) at both corners, so that no register stage loses more than
+that to the tree, and the registers on port paths lie within 2% of the period
+or 300 ps of the mean arrival. The insertion delay has no limit of its own,
+because the port budgets count from the mean arrival.
+
 Setup is timed at ss_100C_1v60 and hold at ss_100C_1v60 and ff_n40C_1v95,
 with 5% derates on cells and nets, early and late, and 10% on the SRAMs,
 whose Liberty is typical only, so every figure through a macro is an

@@ -22,7 +22,7 @@ report_clock_skew > $out/skew_before_repair.rpt
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
 detailed_placement
 global_connect
 check_placement -verbose

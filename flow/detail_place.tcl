@@ -4,9 +4,9 @@ source [file dirname [info script]]/load.tcl
 source $::env(PLAN_TCL)
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
-# Buffer the ports and legalize, with room beside the tie cells
+# Buffer the ports and legalize, with room beside the cells that break npc.2
 buffer_ports
-set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
 detailed_placement
 
 # Repair slew, capacitance and fanout on the legal places

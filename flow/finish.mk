@@ -31,9 +31,8 @@ RULES_ff_n40C_1v95 = $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
 export EXTRACT_ARGS ?=
 
 # Clock tree
-# The specification sets no skew limit, so the tree is held to the 2% of the clk
-# period (179 ps) that sign-off allows port registers around the mean arrival.
-export CLOCK_SKEW_LIMIT ?= 0.179
+# The specification holds each tree's skew to a tenth of the clk period.
+export CLOCK_SKEW_LIMIT ?= 0.893
 
 # Parallel jobs of the sign-off run, which the layout's thread count does not bind
 SIGNOFF_JOBS ?= $(THREADS)

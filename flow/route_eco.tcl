@@ -35,7 +35,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
   }
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-  set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+  set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
   detailed_placement
   global_connect
   check_placement -verbose

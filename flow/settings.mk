@@ -13,6 +13,9 @@ SRAM_LIB_KIT = $(SRAM_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 export SITE = unithd
 export TAP_CELL = sky130_fd_sc_hd__tapvpwrvgnd_1
 export TIE_CELL = sky130_fd_sc_hd__conb_1
+# A site of room on each side of these cells, because the kit's rule npc.2 fails
+# where a tie cell or and2_0 abuts some other cells (41 markers on run R10)
+export PADDED_CELLS = sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
 export DONT_USE = sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__dlclkp_*
 
 # Router runs
