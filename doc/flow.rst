@@ -206,6 +206,6 @@ These settings of the last stages are in ``flow/finish.mk``, each of them
    * - ``EXTRACT_ARGS``
      - empty, so that opens and shorts stop the extraction
    * - ``CLOCK_SKEW_LIMIT``
-     - 0.179 ns
+     - 0.893 ns
    * - ``SIGNOFF_JOBS``
      - the parallel jobs of the sign-off run, by default ``THREADS``
