@@ -44,4 +44,22 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     -or_seed $::env(SEED) -verbose 1
 }
 
+# Route again where the router left violations, with a new seed for each try
+proc router_violations {path} {
+  set count 0
+  set file [open $path]
+  foreach line [split [read $file] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
+for {set try 1} {$try <= $::env(ECO_ROUNDS) && [router_violations $out/route_drc.rpt] > 0} {incr try} {
+  puts "route_eco: [router_violations $out/route_drc.rpt] router violations left, routing again with seed [expr {$::env(SEED) + $try}]"
+  detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
+    -or_seed [expr {$::env(SEED) + $try}] -verbose 1
+}
+
 write_db $::env(STAGE_OUT)
