@@ -36,6 +36,8 @@ export CLOCK_SKEW_LIMIT ?= 0.893
 
 # Parallel jobs of the sign-off run, which the layout's thread count does not bind
 SIGNOFF_JOBS ?= $(THREADS)
+# Further options of the sign-off run, such as --record to write its figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 .PHONY: finish gds views clock-tree clock-tree-faults check-final signoff
 
@@ -156,7 +158,7 @@ signoff:
 	needs() { built=$$1 label=$$2 input=$$3; shift 3; \
 	  if [ -n "$$built" ]; then step "$$label" "$$@"; else echo "signoff: $$label left out, $$input failed"; failed="$$failed; $$label"; fi; }; \
 	judge() { $(if $(filter signoff/txbf.toml,$(SIGNOFF_CONFIG)),,$(MAKE) --no-print-directory $(SIGNOFF_CONFIG) &&) \
-	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff | tee $(BUILD)/signoff.log && \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff | tee $(BUILD)/signoff.log && \
 	  tail -1 $(BUILD)/signoff.log | grep -qx "SIGNOFF PASS"; }; \
 	step "layout to GDS" $(MAKE) --no-print-directory gds; layout=$$ok; \
 	needs "$$layout" "hand-off views" "the layout" $(MAKE) --no-print-directory views; views=$$ok; \
