@@ -616,7 +616,6 @@ module txbf_lane
   // cycle tell what it is: the magnitude and phi at 10, after which G[p][q] is cleared, the new diagonal
   // at 20, the turned G[q][j] at 21 and 23, and the turned pairs at 31 to 34.
   logic       gw_enable_next;
-  logic       gw_hold_next;
   logic       gw_stream_next;
   logic [1:0] gw_kind_next;
   logic [3:0] gw_x_index_next;
@@ -630,7 +629,6 @@ module txbf_lane
     logic [1:0] j;
     logic [1:0] n;
     gw_enable_next = 1'b0;
-    gw_hold_next = 1'b0;
     gw_stream_next = 1'b0;
     gw_kind_next = W_PAIR;
     n = '0;
@@ -646,9 +644,6 @@ module txbf_lane
             gw_enable_next = 1'b1;
             gw_stream_next = 1'(s);
             gw_kind_next = W_DIAGONAL;
-          end
-          T_G_PHI + LATENCY, T_G_PHI + LATENCY + 2: begin
-            gw_hold_next = 1'b1;
           end
           T_G_REAL + LATENCY, T_G_REAL + LATENCY + 1, T_G_REAL + LATENCY + 2, T_G_REAL + LATENCY + 3: begin
             gw_enable_next = 1'b1;
@@ -686,7 +681,6 @@ module txbf_lane
 
   // Register the G write
   logic       gw_enable;
-  logic       gw_hold;
   logic       gw_stream;
   logic [1:0] gw_kind;
   logic [3:0] gw_x_index;
@@ -697,10 +691,8 @@ module txbf_lane
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gw_enable <= 1'b0;
-      gw_hold <= 1'b0;
     end else begin
       gw_enable <= gw_enable_next;
-      gw_hold <= gw_hold_next;
     end
   end
 
@@ -746,7 +738,7 @@ module txbf_lane
     end
   end
 
-  // Keep the angles, the diagonal sum and the turned y of a rotation. The streams share these registers,
+  // Keep the angles and the diagonal sum of a rotation. The streams share these registers,
   // because one stream's lifetimes end before the other's begin.
   always_ff @(posedge gated_clk) begin
     if (g_issue && g_difference) begin
@@ -759,9 +751,11 @@ module txbf_lane
     if (gw_enable && gw_kind == W_DIAGONAL) begin
       minus_theta <= -{g_out_z[15], g_out_z[15:1]};
     end
-    if (gw_hold) begin
-      g_held_y <= g_out_y;
-    end
+  end
+
+  // Delay y by one cycle for the imaginary part of a turned pair, whose y arrived with the real part
+  always_ff @(posedge gated_clk) begin
+    g_held_y <= g_out_y;
   end
 
   // Find the stream and V operation two cycles ahead
@@ -893,8 +887,7 @@ module txbf_lane
     .out_tag      (v_out_tag)
   );
 
-  // Find the V result of the next cycle: w at 21, 23, 25 and 27, the turned pairs at 31 to 38
-  logic vw_hold_next;
+  // Find the V result of the next cycle: the turned pairs at 31 to 38
   logic vw_write_next;
   logic vw_stream_next;
   logic vw_part_next;
@@ -903,14 +896,10 @@ module txbf_lane
   logic [1:0] vw_imaginary_next;
 
   always_comb begin
-    vw_hold_next = 1'b0;
     vw_real_next = 2'b00;
     vw_imaginary_next = 2'b00;
     for (int s = 0; s < 2; s++) begin
       case (int'(stream_time_next[s]))
-        T_V_PHI + LATENCY, T_V_PHI + LATENCY + 2, T_V_PHI + LATENCY + 4, T_V_PHI + LATENCY + 6: begin
-          vw_hold_next = 1'b1;
-        end
         T_V_REAL + LATENCY, T_V_REAL + LATENCY + 2, T_V_REAL + LATENCY + 4, T_V_REAL + LATENCY + 6 - SLOT: begin
           vw_real_next[s] = 1'b1;
         end
@@ -926,17 +915,14 @@ module txbf_lane
     vw_part_next = (vw_imaginary_next != 2'b00);
   end
 
-  logic       vw_hold;
   logic       vw_write;
   logic       vw_stream;
   logic       vw_part;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      vw_hold <= 1'b0;
       vw_write <= 1'b0;
     end else begin
-      vw_hold <= vw_hold_next;
       vw_write <= vw_write_next;
     end
   end
@@ -946,11 +932,9 @@ module txbf_lane
     vw_part <= vw_part_next;
   end
 
-  // Keep w's imaginary part for the cycle after its real part
+  // Delay w's imaginary part by one cycle, for the operation after its real part
   always_ff @(posedge gated_clk) begin
-    if (vw_hold && v_out_valid) begin
-      v_held_w <= v_out_y;
-    end
+    v_held_w <= v_out_y;
   end
 
   // Fill a stream's V with the identity by four shifts after it takes a tone
