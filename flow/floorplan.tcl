@@ -95,5 +95,10 @@ foreach layer {met2 met4} {
 }
 puts "floorplan: corridor $x0 $y0 $x1 $y1, placement density $::env(CORRIDOR_DENSITY)%, met2 and met4 blocked"
 
+# Keep cells off the corridor's east edge
+# A cell that abuts the met2 blockage has no way west from its pins but met1, and
+# the router left a met1 short there on two of five routes.
+create_blockage -region [list $x1 $y0 [expr {$x1 + $::env(CORRIDOR_EDGE_GAP)}] $y1]
+
 write_db $::env(STAGE_OUT)
 write_def [file rootname $::env(STAGE_OUT)].def

@@ -152,8 +152,8 @@ if {$::env(ANCHOR_REGISTERS)} {
   }
 
   # Port registers of the west edge
-  set bank [list [expr {round([lindex $corridor_box 2] * $dbu)}] 0 \
-    [expr {round(([lindex $corridor_box 2] + 40) * $dbu)}] [[$block getDieArea] yMax]]
+  set bank_x [expr {[lindex $corridor_box 2] + $::env(CORRIDOR_EDGE_GAP)}]
+  set bank [list [expr {round($bank_x * $dbu)}] 0 [expr {round(($bank_x + 40) * $dbu)}] [[$block getDieArea] yMax]]
   set placed 0
   set missing {}
   foreach bterm [$block getBTerms] {

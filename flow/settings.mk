@@ -55,6 +55,7 @@ export WEST_STRIP = 300
 # um. 108 / 2.63 = 41 um, rounded up to 96 sites (44.16 um).
 export CORRIDOR_WIDTH = 44.16
 export CORRIDOR_DENSITY = 20
+export CORRIDOR_EDGE_GAP = 1.38
 export SPARE_CELLS = sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2
 export SPARE_PITCH = 60
 
