@@ -367,3 +367,13 @@ SRAM timing rests on a typical-only model, so every slack here is an estimate.
      - 0
      - 6.946, not recorded
      - Floorplan for routing
+   * - R13
+     - clean clone of ``fde6d84`` (netlist of 116,247 cells), ``make signoff``
+     - GDS and sign-off
+     - +0.071 (sign-off, ss)
+     - 0.0
+     - +0.133 (sign-off, ff); shift hold -0.074
+     - accepted, cleared by the detailed route
+     - 0 (router); 30 npc.2 markers (sign-off DRC)
+     - 6.946, 1.456
+     - First sign-off
