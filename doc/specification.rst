@@ -635,19 +635,20 @@ Sizes and margins
      - Size
    * - 13 macros of 683.1 x 416.54 um
      - 3.70 mm2
-   * - Standard cells after synthesis, with scan twins (layout run P17)
-     - 1.35 mm2
-   * - Placeable area for the cells at 55%
-     - 2.50 mm2
-   * - Channels, halos, corridor and core margin
-     - the rest of the outline
-   * - Outline (layout run P17)
-     - 2.062 x 3.302 mm, 6.81 mm2, 1.60:1, under the 7 mm2 limit
+   * - Standard cells after synthesis (layout run R13, 116,247 cells)
+     - 1.06 mm2
+   * - Standard cells as placed, with scan, port buffers and repair, taps left out (R13)
+     - 1.39 mm2 in 150,889 cells
+   * - Placeable area (outline less macros, halos, channels and corridor)
+     - 2.51 mm2, of which the synthesized cells with their scan twins take 47.7%
+   * - Outline (layout run R13)
+     - 2.083 x 3.335 mm, 6.946 mm2, 1.60:1, under the 7 mm2 limit
 
-The cell area is 1.5 times the plan's 0.9 mm2, because each rotation lane
-takes about 31,000 cells against the 13,000 planned: a lane holds two CORDIC
-pipelines of about 6,500 cells each, and the two streams' G and V with the
-load and result buffers take about 4,500 flip-flops. Three lanes are kept,
-because two would take about 26,100 cycles for a 114-tone station against
-the limit of 18,300 (Station time). The outline still fits the limit, since
-the macros dominate it.
+The outline is set by the height of the store column with the calibration
+macro above it, not by the cells: at 55% of the placeable area the cells
+would fit a smaller die, but the column and the macro need 3.313 mm of core
+height, and the 1.6:1 aspect then gives the width. The cells are 1.2 times
+the plan's 0.9 mm2, because each rotation lane holds two CORDIC pipelines (the
+G chain and the V updates) and the two streams' G and V with the load and
+result buffers. Three lanes are kept, because two would take about 26,100
+cycles for a 114-tone station against the limit of 18,300 (Station time).
