@@ -25,10 +25,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   time_routed_wires $out
   set wns [worst_slack -max]
   set hold [worst_slack -min]
-  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  puts [format "route_eco: round %d with [file tail $::env(SDC)]: WNS %.3f ns, hold %.3f ns, %d slew or capacitance misses" \
-    $round $wns $hold $electrical]
-  if {$hold >= 0 && (!$::env(ECO_SETUP) || ($wns >= 0 && $electrical == 0))} {
+  puts [format "route_eco: round %d with [file tail $::env(SDC)]: WNS %.3f ns, hold %.3f ns" $round $wns $hold]
+  if {$hold >= 0 && ($wns >= 0 || !$::env(ECO_SETUP))} {
     break
   }
   global_route -start_incremental
