@@ -13,6 +13,8 @@ of the flow. From R1 on, the column gives the sum of the global route's
 congestion report over its crowded gcells, with the flow's own adjustments
 (0.5, 0.35, 0.2 and 0.2), and the share of the die above capacity. Area is the die, then the placed standard cells without taps. The
 SRAM timing rests on a typical-only model, so every slack here is an estimate.
+``runs/signoff.csv`` holds the main figures of run R14's sign-off, written by
+``signoff run`` with ``--record``; later runs are compared with it.
 
 .. list-table::
    :header-rows: 1
@@ -376,4 +378,16 @@ SRAM timing rests on a typical-only model, so every slack here is an estimate.
      - accepted, cleared by the detailed route
      - 0 (router); 30 npc.2 markers (sign-off DRC)
      - 6.946, 1.456
+     - First sign-off
+   * - R14
+     - clean clone of ``eb58e81`` (RTL of ``f128f64``, 115,741 cells),
+       ``make signoff`` with ``--record``; CI of the same commit gave the
+       same route
+     - GDS and sign-off
+     - +0.130 (sign-off, ss); +0.199 (flow)
+     - 0.0
+     - +0.141 (sign-off, ff); shift +0.139
+     - accepted, cleared by the detailed route
+     - 0 (router); 1,010 nwell.2a markers (sign-off DRC)
+     - 6.946, 1.358
      - First sign-off

@@ -62,3 +62,44 @@ with insertion delays of 6.70 to 7.47 ns and 2.44 to 2.71 ns. The specification
 now sets a limit of a tenth of the period (0.893 ns). Equivalence of the final
 netlist, the scan shift through all 17 chains, the four-state run and the
 floorplan check of the final layout passed.
+
+Second run
+----------
+
+Run R14 repeated it on a clean clone of ``eb58e81``, whose RTL is that of
+``f128f64`` (115,741 cells after synthesis), with the changes above and the
+run recorded (``make signoff THREADS=4 SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record``).
+The route has no router violation and no open net. A CI run of the same commit
+reproduced the routed figures exactly (WNS +0.199 ns, hold +0.144 ns on the
+flow's extraction).
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 19 items passed
+           fail slew/func/ss_100C_1v60: 273 pins over; worst antbuf101231/A 1.694 ns (at most 0.5), ANTENNA_83/DIODE 1.694 ns (at most 0.5)
+           fail capacitance/func/ss_100C_1v60: 1 pins over; worst load_slew45888/X 361.1 fF (at most 353.4)
+   PASS  slack        48 of 48 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  lvs          10 of 10 items passed
+   FAIL  drc          3 of 4 items passed
+           fail rule/nwell.2a: 1010 of 'nwell.2a : min. nwell spacing (merged if less) : 1.27um' at (54.97, 1667.58) in txbf, ...
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL txbf (not signed off): 26 passed; failed: drc, electrical
+
+Every timing check now passes in both modes at the three corners: functional
+setup +0.130 ns at ss_100C_1v60 and hold +0.141 ns at ff_n40C_1v95, and in
+scan shift hold +0.139 ns at ff_n40C_1v95. The slew misses lie behind the
+antenna repair's buffers and diodes and on a few long nets; the repair on the
+routed wires does not look at them while setup and hold are met. A first try
+that repaired them there (``1c9f336``) left 47 of 149 misses and cost 1.2 ns
+of setup after its route, so it was taken back, and the misses stay open.
+
+The npc.2 markers are gone. Every nwell.2a marker lies at x = 54.97 um, the
+corridor's east edge: the placement blockage of three sites that keeps cells
+off the met2 blockage (``e1428ac``) also kept the fill out, and the nwells on
+either side of the empty gap stand closer than 1.27 um. The fill stage has to
+drop the placement blockages before it fills. Equivalence of the final
+netlist, the scan shift through all 17 chains, the four-state run, the route
+check, the floorplan check of the final layout (56.3% of the rows) and the
+clock-tree check (``clk`` skew 0.576 ns at ss_100C_1v60 and 0.201 ns at
+ff_n40C_1v95, limit 0.893 ns) pass. The whole ``make signoff`` took 3,860 s.
