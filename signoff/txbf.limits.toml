@@ -78,3 +78,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_station_cycles"
 max = 18300
+
+# Outline, fixed at RTL freeze: the placed cells take 55% of the placeable area
+[[goal]]
+figure = "die_area_um2"
+max = 6950000
