@@ -3,6 +3,15 @@
 FINAL = $(BUILD)/final
 VIEWS = $(BUILD)/views
 
+# Revision
+# The base layout is built here from constraints/. The I/O ECO keeps a patched copy of the
+# constraints beside its own layout, which its own rules build, so its final files are only read.
+CONSTRAINTS_DIR ?= constraints
+CONSTRAINTS = $(patsubst %/,%,$(CONSTRAINTS_DIR))
+ECO_BUILD ?= build/txbf_eco
+# The finish stage's stamp stands for the final layout, or the database itself where no stamp is kept
+FINAL_ID = $(firstword $(wildcard $(FINAL)/stamp) $(FINAL)/final.odb)
+
 # Fill
 # Plain fill only. Decap cells beside and2_0 break rule npc.2 of the kit's DRC deck.
 export FILL_CELLS ?= sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
@@ -39,10 +48,12 @@ SIGNOFF_JOBS ?= $(THREADS)
 # Further options of the sign-off run, such as --record to write its figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: finish gds views clock-tree clock-tree-faults check-final signoff
+.PHONY: finish gds views views-base views-eco clock-tree clock-tree-faults check-final signoff
 
 finish: $(FINAL)/final.odb
 gds: $(FINAL)/final.gds
+
+ifeq ($(CONSTRAINTS),constraints)
 
 # Fill, with the netlist and the routed layout written ahead of it
 $(FINAL)/stamp: private STAMP_VARS += FILL_CELLS
@@ -68,26 +79,28 @@ $(FINAL)/final.gds: $(FINAL)/gds_stamp
 	  > $(@D)/gds.log 2>&1 || { grep "^gds: " $(@D)/gds.log | tail -5; echo "flow: gds failed, log in $(@D)/gds.log"; exit 1; }; \
 	grep -E "^gds: (the DEF|via cuts|[0-9]+ instances)" $(@D)/gds.log; \
 	echo $$(( $$(date +%s) - start )) > $(@D)/gds_seconds; echo "flow: gds done in $$(cat $(@D)/gds_seconds) s"
+endif
 
 # Constraints for the timing models, without the drivers of the ports
-$(VIEWS)/model/txbf_func.sdc: constraints/txbf_func.sdc constraints/txbf_common.sdc
+$(VIEWS)/model/txbf_func.sdc: $(CONSTRAINTS)/txbf_func.sdc $(CONSTRAINTS)/txbf_common.sdc
 	mkdir -p $(@D)
-	cp constraints/txbf_func.sdc $@
-	sed '/set_driving_cell/d' constraints/txbf_common.sdc > $(@D)/txbf_common.sdc
+	cp $(CONSTRAINTS)/txbf_func.sdc $@
+	sed '/set_driving_cell/d' $(CONSTRAINTS)/txbf_common.sdc > $(@D)/txbf_common.sdc
 	grep -q "txbf_common.sdc" $@ && ! grep -q set_driving_cell $(@D)/txbf_common.sdc
 
 # Views of one corner: SPEF, timing model and clock arrivals, and the abstract at the slow corner
+VIEW_STAMPS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(corner)/stamp)
 VIEW_DONE = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(corner)/done)
 VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/txbf_$(corner).lib)
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/txbf_$(corner).spef)
 
-$(VIEWS)/%/stamp: private STAMP_VARS += EXTRACT_ARGS
-$(VIEWS)/%/stamp: $(FINAL)/final.odb FORCE
-	@$(call stamp,$(FINAL)/stamp flow/views.tcl constraints/txbf_func.sdc constraints/txbf_common.sdc \
+$(VIEW_STAMPS): private STAMP_VARS += EXTRACT_ARGS
+$(VIEW_STAMPS): $(VIEWS)/%/stamp: $(FINAL)/final.odb FORCE
+	@$(call stamp,$(FINAL_ID) flow/views.tcl $(CONSTRAINTS)/txbf_func.sdc $(CONSTRAINTS)/txbf_common.sdc \
 	  $(SRAM_VIEW) $(LIB_$*) $(RULES_$*))
 
 $(VIEW_DONE): $(VIEWS)/%/done: $(VIEWS)/%/stamp $(VIEWS)/model/txbf_func.sdc | $(SRAM_VIEW)
-	@export VIEW_DIR=$(VIEWS) CORNER=$* CORNER_LIB=$(LIB_$*) CORNER_RULES=$(RULES_$*) \
+	@export VIEW_DIR=$(VIEWS) CORNER=$* CORNER_LIB=$(LIB_$*) CORNER_RULES=$(RULES_$*) SDC=$(CONSTRAINTS)/txbf_func.sdc \
 	  VIEW_SDC=$(VIEWS)/model/txbf_func.sdc $(if $(filter $*,$(VIEW_SLOW)),ABSTRACT=$(VIEWS)/txbf.lef); \
 	echo "flow: views of the $* corner"; $(call route,views,$(FINAL)/final.odb,flow/views.tcl)
 	@grep "^views: " $(@D)/views.log
@@ -99,18 +112,39 @@ $(VIEWS)/txbf.lef: $(VIEWS)/$(VIEW_SLOW)/done ;
 
 # Copies for the hand-off
 $(VIEWS)/txbf.v: $(FINAL)/final.v
-	cp $< $@
-
-$(VIEWS)/txbf.gds: $(FINAL)/final.gds
-	cp $< $@
-
-$(VIEWS)/txbf_%.sdc: constraints/txbf_%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
-views: $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEWS)/txbf.lef $(VIEWS)/txbf.v $(VIEWS)/txbf.gds \
-  $(VIEWS)/txbf_func.sdc $(VIEWS)/txbf_shift.sdc $(VIEWS)/txbf_common.sdc
+$(VIEWS)/txbf.gds: $(FINAL)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/txbf.odb: $(FINAL)/final.odb
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/txbf.def: $(FINAL)/final.def
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/txbf_%.sdc: $(CONSTRAINTS)/txbf_%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEWS)/txbf.lef $(VIEWS)/txbf.v $(VIEWS)/txbf.gds $(VIEWS)/txbf.odb \
+  $(VIEWS)/txbf.def $(VIEWS)/txbf_func.sdc $(VIEWS)/txbf_shift.sdc $(VIEWS)/txbf_common.sdc
 	@ls -l $^
+
+# Views of each revision
+# The ECO's layout is built by its own rules (make eco), and this target only reads it.
+views-base:
+	@$(MAKE) --no-print-directory views BUILD=build/txbf CONSTRAINTS_DIR=constraints
+
+views-eco:
+	@for file in final.odb final.def final.gds final.v; do [ -f $(ECO_BUILD)/final/$$file ] \
+	  || { echo "views-eco: $(ECO_BUILD)/final/$$file not found, make eco builds the ECO's layout"; exit 1; }; done
+	@[ -d $(ECO_BUILD)/constraints ] || { echo "views-eco: $(ECO_BUILD)/constraints not found"; exit 1; }
+	@$(MAKE) --no-print-directory views BUILD=$(ECO_BUILD) CONSTRAINTS_DIR=$(ECO_BUILD)/constraints
 
 # Clock skew and insertion delay at the slow and fast corners
 CLOCK_TREE_CHECK = $(PYTHON) flow/clock_tree.py --corner $(VIEWS)/$(VIEW_SLOW) --corner $(VIEWS)/$(VIEW_FAST) \
