@@ -8,6 +8,7 @@ VIEWS = $(BUILD)/views
 # constraints beside its own layout, which its own rules build, so its final files are only read.
 CONSTRAINTS_DIR ?= constraints
 CONSTRAINTS = $(patsubst %/,%,$(CONSTRAINTS_DIR))
+BASE_BUILD ?= build/txbf
 ECO_BUILD ?= build/txbf_eco
 # The finish stage's stamp stands for the final layout, or the database itself where no stamp is kept
 FINAL_ID = $(firstword $(wildcard $(FINAL)/stamp) $(FINAL)/final.odb)
@@ -127,18 +128,35 @@ $(VIEWS)/txbf.def: $(FINAL)/final.def
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/txbf_%.sdc: $(CONSTRAINTS)/txbf_%.sdc
-	mkdir -p $(@D)
-	cp $< $@
+# Delivered constraints of each mode, written in a session on the final layout
+# The constraints name the sign-off tool's helper for the port budgets, which the chip
+# team does not have, so each mode is read after the clock tree and written out as plain SDC.
+VIEW_MODES = func shift
+SDC_STAMPS = $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(mode)/stamp)
+SDC_DONE = $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(mode)/done)
+DELIVERED_SDC = $(foreach mode,$(VIEW_MODES),$(VIEWS)/txbf_$(mode).sdc)
+
+$(SDC_STAMPS): $(VIEWS)/%/stamp: $(VIEW_DONE) FORCE
+	@$(call stamp,$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(corner)/stamp) flow/write_sdc.tcl \
+	  $(CONSTRAINTS)/txbf_$*.sdc $(CONSTRAINTS)/txbf_common.sdc)
+
+$(SDC_DONE): $(VIEWS)/%/done: $(VIEWS)/%/stamp
+	@export VIEW_DIR=$(VIEWS) MODE=$* MODE_SDC=$(CONSTRAINTS)/txbf_$*.sdc VIEW_SDC_OUT=$(VIEWS)/txbf_$*.sdc \
+	  CORNER_LIBS="$(foreach corner,$(VIEW_CORNERS),$(corner) $(LIB_$(corner)))"; \
+	echo "flow: constraints of the $* mode"; $(call route,write_sdc,$(FINAL)/final.odb,flow/write_sdc.tcl)
+	@grep "^write_sdc: " $(@D)/write_sdc.log
+	@touch $@
+
+$(DELIVERED_SDC): $(VIEWS)/txbf_%.sdc: $(VIEWS)/%/done ;
 
 views: $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEWS)/txbf.lef $(VIEWS)/txbf.v $(VIEWS)/txbf.gds $(VIEWS)/txbf.odb \
-  $(VIEWS)/txbf.def $(VIEWS)/txbf_func.sdc $(VIEWS)/txbf_shift.sdc $(VIEWS)/txbf_common.sdc
+  $(VIEWS)/txbf.def $(DELIVERED_SDC)
 	@ls -l $^
 
 # Views of each revision
 # The ECO's layout is built by its own rules (make eco), and this target only reads it.
 views-base:
-	@$(MAKE) --no-print-directory views BUILD=build/txbf CONSTRAINTS_DIR=constraints
+	@$(MAKE) --no-print-directory views BUILD=$(BASE_BUILD) CONSTRAINTS_DIR=constraints
 
 views-eco:
 	@for file in final.odb final.def final.gds final.v; do [ -f $(ECO_BUILD)/final/$$file ] \
