@@ -49,7 +49,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 # Further options of the sign-off run, such as --record to write its figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: finish gds views views-base views-eco clock-tree clock-tree-faults check-final signoff
+.PHONY: finish gds views views-base views-eco check-views check-views-faults clock-tree clock-tree-faults check-final signoff
 
 finish: $(FINAL)/final.odb
 gds: $(FINAL)/final.gds
@@ -153,16 +153,47 @@ views: $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEWS)/txbf.lef $(VIEWS)/txbf.v $(VIEWS)/txb
   $(VIEWS)/txbf.def $(DELIVERED_SDC)
 	@ls -l $^
 
+# Delivered constraints in a plain timing session
+# Each mode is read at the slow and the fast corner with the kit's Liberty and the netlist
+# alone, as the chip team will read it, and fails on every error or warning of the reading.
+SDC_CHECK_DIR = $(BUILD)/check_views
+SDC_CHECK_LIBS = $(SRAM_LIB_KIT)
+sdc_check = CHECK_SDC=$(1) CHECK_LIBS="$(2) $(SDC_CHECK_LIBS)" CHECK_NETLIST=$(VIEWS)/txbf.v CHECK_LOG=$(3).read \
+	timeout 600 sta -no_init -no_splash -exit flow/check_sdc.tcl > $(3) 2>&1
+
+# Check one mode at one corner, and note it when it fails
+check_mode = log=$(SDC_CHECK_DIR)/$(1)_$(2).log; status=0; \
+	$(call sdc_check,$(VIEWS)/txbf_$(1).sdc,$(LIB_$(2)),$$log) || status=$$?; \
+	grep "^check_sdc: " $$log | grep -v "^check_sdc: reading" || tail -5 $$log; \
+	[ $$status -eq 0 ] && grep -q "^check_sdc: PASS" $$log || failed="$$failed $(1)/$(2)";
+
+check-views: $(DELIVERED_SDC) $(VIEWS)/txbf.v
+	@mkdir -p $(SDC_CHECK_DIR); failed=""; \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_SLOW) $(VIEW_FAST),$(call check_mode,$(mode),$(corner)))) \
+	if [ -n "$$failed" ]; then echo "check-views: FAIL ($${failed# })"; exit 1; fi; echo "check-views: PASS"
+
+# Show that the check refuses an SDC that sources a missing file, or names a missing port
+check-views-faults: $(VIEWS)/txbf.v
+	@mkdir -p $(SDC_CHECK_DIR); failed=""; \
+	expect_fail() { name=$$1 reason=$$2 log=$(SDC_CHECK_DIR)/$$1.log; echo "check-views-faults: $$name"; \
+	  if $(call sdc_check,tests/cases/$$name.sdc,$(SLOW_LIB),$$log); then \
+	    echo "check-views-faults: MISSED, the check passed"; failed="$$failed $$name"; \
+	  elif grep -q "^check_sdc: FAIL" $$log && grep -q "$$reason" $$log; then grep "^check_sdc: " $$log | tail -3; \
+	  else echo "check-views-faults: MISSED, no FAIL with '$$reason'"; tail -5 $$log; failed="$$failed $$name"; fi; }; \
+	expect_fail sdc_source_missing "reading stopped"; \
+	expect_fail sdc_unknown_port "not found"; \
+	if [ -n "$$failed" ]; then echo "check-views-faults: FAIL ($${failed# })"; exit 1; fi; echo "check-views-faults: PASS"
+
 # Views of each revision
 # The ECO's layout is built by its own rules (make eco), and this target only reads it.
 views-base:
-	@$(MAKE) --no-print-directory views BUILD=$(BASE_BUILD) CONSTRAINTS_DIR=constraints
+	@$(MAKE) --no-print-directory views check-views BUILD=$(BASE_BUILD) CONSTRAINTS_DIR=constraints
 
 views-eco:
 	@for file in final.odb final.def final.gds final.v; do [ -f $(ECO_BUILD)/final/$$file ] \
 	  || { echo "views-eco: $(ECO_BUILD)/final/$$file not found, make eco builds the ECO's layout"; exit 1; }; done
 	@[ -d $(ECO_BUILD)/constraints ] || { echo "views-eco: $(ECO_BUILD)/constraints not found"; exit 1; }
-	@$(MAKE) --no-print-directory views BUILD=$(ECO_BUILD) CONSTRAINTS_DIR=$(ECO_BUILD)/constraints
+	@$(MAKE) --no-print-directory views check-views BUILD=$(ECO_BUILD) CONSTRAINTS_DIR=$(ECO_BUILD)/constraints
 
 # Clock skew and insertion delay at the slow and fast corners
 CLOCK_TREE_CHECK = $(PYTHON) flow/clock_tree.py --corner $(VIEWS)/$(VIEW_SLOW) --corner $(VIEWS)/$(VIEW_FAST) \
@@ -221,5 +252,6 @@ signoff:
 	needs "$$layout" "routing targets and pending misses" "the layout" $(MAKE) --no-print-directory check-route; \
 	needs "$$layout" "floorplan and scan check of the final layout" "the layout" $(MAKE) --no-print-directory check-final; \
 	needs "$$views" "clock tree" "the views" $(MAKE) --no-print-directory clock-tree; \
+	needs "$$views" "delivered constraints in a plain timing session" "the views" $(MAKE) --no-print-directory check-views; \
 	echo "signoff: $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL ($${failed#; })"; exit 1; fi; echo "signoff: PASS"
