@@ -96,7 +96,7 @@ VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/txbf_$(corner).lib)
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/txbf_$(corner).spef)
 
 $(VIEW_STAMPS): private STAMP_VARS += EXTRACT_ARGS
-$(VIEW_STAMPS): $(VIEWS)/%/stamp: $(FINAL)/final.odb FORCE
+$(VIEW_STAMPS): $(VIEWS)/%/stamp: $(FINAL)/final.odb FORCE | $(SRAM_VIEW)
 	@$(call stamp,$(FINAL_ID) flow/views.tcl $(CONSTRAINTS)/txbf_func.sdc $(CONSTRAINTS)/txbf_common.sdc \
 	  $(SRAM_VIEW) $(LIB_$*) $(RULES_$*))
 
