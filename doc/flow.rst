@@ -108,6 +108,9 @@ hand-off.
 
    * - File in ``build/txbf/views``
      - Contents
+   * - ``txbf.odb``, ``txbf.def``
+     - The routed and filled database, as ``final/final.odb`` and
+       ``final/final.def``
    * - ``txbf.gds``
      - The layout, as ``final/final.gds``
    * - ``txbf.lef``
@@ -120,11 +123,61 @@ hand-off.
      - Parasitics extracted with the kit's maximum, nominal and minimum rules
    * - ``txbf.v``
      - The final netlist, as ``final/final.v``
-   * - ``txbf_func.sdc``, ``txbf_shift.sdc``, ``txbf_common.sdc``
-     - The constraints of both modes and the part they share
+   * - ``txbf_func.sdc``, ``txbf_shift.sdc``
+     - The constraints of each mode as plain SDC, written after the clock
+       tree (see Delivered constraints)
    * - ``ss_100C_1v60/`` and the other corner folders
      - The session's log, ``skew.rpt``, ``latency.rpt`` and
        ``arrivals.tsv`` with the clock arrival at every register
+   * - ``func/``, ``shift/``
+     - The log of the session that wrote the mode's constraints
+
+Delivered constraints
+~~~~~~~~~~~~~~~~~~~~~
+
+The constraints under ``constraints/`` give the port budgets from the mean
+clock arrival at the registers through a helper of the sign-off tool, which
+they source from its installation. A timing session of the chip team has no
+such file, so the views hold each mode's constraints written out again. A
+router session reads the final database with the three corners and their
+SPEF files, reads the mode's constraints with the clock tree marked as built,
+and writes them with ``write_sdc``. Every port delay then names the clock pin
+of the register that is nearest the mean arrival at all three corners
+(``-reference_pin``), and the file holds plain SDC commands only. The writer
+names the slow library on every ``set_driving_cell`` and repeats the SRAM
+derates for each corner, so those library names and the repeats are left out.
+
+``make check-views`` reads each delivered SDC in a plain timing session
+(``sta`` with the kit's Liberty, the SRAM Liberty and ``txbf.v``, nothing
+else) at the slow and at the fast corner, and writes its logs into
+``check_views/``. It fails when a command of the file is no SDC constraint
+command (``source`` or ``set``, for example), when the reading stops on an
+error, on every warning that the reading gives, since the timer only warns of
+a constraint whose object it cannot find and goes on without it, and when no
+clock is defined. ``make check-views-faults`` shows it refusing the two cases
+``tests/cases/sdc_source_missing.sdc``, which sources a missing file, and
+``tests/cases/sdc_unknown_port.sdc``, which names a port that the block does
+not have.
+
+Revisions
+~~~~~~~~~
+
+The project delivers two revisions of the layout, the base in ``build/txbf``
+and the I/O ECO in ``build/txbf_eco``, which holds the same ``final/`` files
+and a patched copy of the constraints in ``build/txbf_eco/constraints``.
+``make views`` takes the layout from ``BUILD`` and the constraints from
+``CONSTRAINTS_DIR``, so either of these builds the ECO's views:
+
+.. code-block:: text
+
+   make views-eco
+   make views BUILD=build/txbf_eco CONSTRAINTS_DIR=build/txbf_eco/constraints
+
+``make views-base`` and ``make views-eco`` also run ``make check-views`` on
+their revision. The fill and GDS rules belong to the base, whose constraints
+are those of ``constraints/``. With any other ``CONSTRAINTS_DIR`` the final
+files are only read, and ``make eco`` builds them. ``make views-eco`` stops
+with a message when one of them is missing.
 
 Clock tree check
 ~~~~~~~~~~~~~~~~
@@ -171,6 +224,9 @@ hand-off views and then runs every check:
        of ``signoff/pending`` allowed
    * - ``make clock-tree``
      - the skew of both clocks is within 0.893 ns at both corners
+   * - ``make check-views``
+     - both delivered SDC files read without an error or a warning at the
+       slow and the fast corner
 
 Every step runs even when one before it failed, except that the steps on the
 layout are left out, and counted as failed, when the layout did not build.
@@ -207,5 +263,10 @@ These settings of the last stages are in ``flow/finish.mk``, each of them
      - empty, so that opens and shorts stop the extraction
    * - ``CLOCK_SKEW_LIMIT``
      - 0.893 ns
+   * - ``CONSTRAINTS_DIR``
+     - the constraints of the revision, by default ``constraints``
+   * - ``BASE_BUILD``, ``ECO_BUILD``
+     - the folders of the two revisions, ``build/txbf`` and
+       ``build/txbf_eco``
    * - ``SIGNOFF_JOBS``
      - the parallel jobs of the sign-off run, by default ``THREADS``
