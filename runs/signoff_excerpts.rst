@@ -1,26 +1,126 @@
 Sign-off excerpts
 =================
 
-Short excerpts of the sign-off runs behind the README's figures. No whole run
-of ``signoff`` has been made yet, because no routed layout exists.
+Short excerpts of the sign-off runs behind the README's figures. The latest
+whole run is that of layout run R14: ``make signoff THREADS=4 SIGNOFF_JOBS=10
+SIGNOFF_ARGS=--record`` in a clean clone of ``eb58e81``, whose RTL is that of
+``f128f64``. It took 3,860 s in all. Its report is ``build/txbf/signoff/report.json`` of that clone, and
+its main figures are in ``runs/signoff.csv``. The diagnosis of each miss is in
+the record First sign-off.
 
-RTL, bench and mutants
-----------------------
+Verdicts of run R14
+-------------------
 
-``signoff run signoff/txbf.toml --only lock,design,bench,mutants -j 8`` at
-``303ee6f``, 8 min 49 s:
+Every check of ``signoff run signoff/txbf.toml``, in the order of the log,
+with the lines of the items that failed:
 
 .. code-block:: text
 
-   PASS  lock         2 of 2 items passed, 0 s
-   PASS  design       14 of 14 items passed, 3 s
-   PASS  bench        15 of 15 items passed, 124 s
-   PASS  mutants      2 of 2 items passed, 528 s
-   figures: bench_station_cycles=17264
-   SIGNOFF PARTIAL txbf (not signed off): 4 passed; not run: coverage, gatesim, ...
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 58 s
+   PASS  structure    7 of 7 items passed, 165 s
+   PASS  bench        16 of 16 items passed, 174 s
+   PASS  coverage     4 of 4 items passed, 363 s
+   PASS  placement    4 of 4 items passed, 367 s
+   PASS  antenna      1 of 1 items passed, 396 s
+   PASS  equiv        6 of 6 items passed, 463 s
+   PASS  grid         7 of 7 items passed, 588 s
+   PASS  parasitics   3 of 3 items passed, 766 s
+   FAIL  electrical   11 of 19 items passed, 768 s
+           fail slew/func/ss_100C_1v60: 273 pins over; worst antbuf101231/A 1.694 ns (at most 0.5), ANTENNA_83/DIODE 1.694 ns (at most 0.5)
+           fail capacitance/func/ss_100C_1v60: 1 pins over; worst load_slew45888/X 361.1 fF (at most 353.4)
+           fail slew/func/tt_025C_1v80: 35 pins over; worst _161107_/B2 1.135 ns (at most 0.5), _124429_/A1 1.129 ns (at most 0.5)
+           fail slew/func/ff_n40C_1v95: 19 pins over; worst _161107_/B2 0.8033 ns (at most 0.5), _124429_/A1 0.7989 ns (at most 0.5)
+           fail slew/shift/ss_100C_1v60: 273 pins over; worst antbuf101231/A 1.694 ns (at most 0.5), ANTENNA_83/DIODE 1.694 ns (at most 0.5)
+           fail capacitance/shift/ss_100C_1v60: 1 pins over; worst load_slew45888/X 361.1 fF (at most 353.4)
+           fail slew/shift/tt_025C_1v80: 35 pins over; worst _161107_/B2 1.135 ns (at most 0.5), _124429_/A1 1.129 ns (at most 0.5)
+           fail slew/shift/ff_n40C_1v95: 19 pins over; worst _161107_/B2 0.8033 ns (at most 0.5), _124429_/A1 0.7989 ns (at most 0.5)
+   PASS  slack        48 of 48 items passed, 777 s
+   PASS  corners      12 of 12 items passed, 793 s
+   PASS  macros       7 of 7 items passed, 798 s
+   PASS  crossings    6 of 6 items passed, 899 s
+   PASS  gatesim      24 of 24 items passed, 1109 s
+   PASS  mutants      2 of 2 items passed, 1227 s
+   PASS  power        4 of 4 items passed, 1268 s
+   PASS  exceptions   3 of 3 items passed, 1351 s
+   PASS  constrained  19 of 19 items passed, 1352 s
+   PASS  clocks       16 of 16 items passed, 1352 s
+   PASS  sdc          21 of 21 items passed, 1352 s
+   PASS  ir           2 of 2 items passed, 1400 s
+   PASS  routing      5 of 5 items passed, 1594 s
+   PASS  rtl          7 of 7 items passed, 2075 s
+   PASS  lvs          10 of 10 items passed, 2334 s
+   FAIL  drc          3 of 4 items passed, 3610 s
+           fail rule/nwell.2a: 1010 of 'nwell.2a : min. nwell spacing (merged if less) : 1.27um' at (54.97, 1667.58) in txbf, (54.97, 1667.14) in txbf, (54.97, 2352.58) in txbf and 1007 more
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL txbf (not signed off): 26 passed; failed: drc, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-Five survivors are listed in that run; the README gives the reasoning for
-each.
+Both failures stand in ``signoff/pending``. The slew misses lie behind the
+antenna repair's buffers and diodes and on a few long nets, and the one
+capacitance miss is at the output of the buffer ``load_slew45888``. Every nwell.2a marker lies at
+x = 54.97 um, the corridor's east edge, where three sites were left without
+fill.
+
+Items that bound the passes
+---------------------------
+
+The worst item of each timing check at its binding corner, from the report:
+
+.. code-block:: text
+
+   setup/func/ss_100C_1v60: 0.13037 ns (at least 0), st_ready to u_output.main_beat[61]$_DFFE_PP0P_/D
+   hold/func/ff_n40C_1v95: 0.14141 ns (at least 0), lanes[1].u_lane.g_x_from_b$_DFF_P_/Q to lanes[1].u_lane.g_y_source[0]$_DFF_P_/SCD
+   hold/shift/ff_n40C_1v95: 0.13854 ns (at least 0), scan_in[16] to u_apb.bridge_wdata[22]$_DFFE_PP_/SCD
+   removal/shift/ff_n40C_1v95: 0.12965 ns (at least 0), presetn to u_reset_pclk.u_sync.stage2$_DFF_PN0_/RESET_B
+   port_skew/func/ss_100C_1v60/clk: 0.22362 ns (at most 0.5), u_ingest.port_row[41]$_DFFE_PP_/CLK at 6.016, mean 6.24; 0 of 191 port registers over
+   drop/VPWR: 0.060722 % (at most 3), 1.09 mV at u_cal_mem.macro (1710.97, 3088.75)
+   drop/VGND: 0.059167 % (at most 3), 1.06 mV at u_store.mem[1].u_sram.macro (1007.63, 1666.19)
+
+The notes that the run printed with its passes, and which limit what they
+show:
+
+.. code-block:: text
+
+   slack   note: paths that touch sky130_sram_2kbyte_1rw1r_32x512_8 are estimates: the timing views are typical only
+   power   note: the power of sky130_sram_2kbyte_1rw1r_32x512_8 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   ir      note: static, with ideal supplies: VGND over its 122 pin shapes on met5; VPWR over its 122 pin shapes on met5
+   rtl     note: not a full proof: 1340 of 54835 compare points rest on 20000 random cycles (lanes[0].u_lane.u_cordic_g.g_stage[0].x[17], ...)
+   drc     note: density was not checked
+   mutants note: survivor 9 (all): rtl/txbf_clock_gate.sv:10: lanes[0].u_lane.u_gate.test_enable inverted at pin SCE of u_output.u_clock_gate.u_gate
+   mutants note: survivor 12 (all): rtl/txbf.sv:70: scan_en stuck at 0 in 'scan_en | scan_mode', in the logic of lanes[0].u_lane.u_gate.test_enable
+   mutants note: survivor 104 (control): rtl/txbf_request.sv:151: bit 0 of a constant inverted in 'CHECK: begin', in the logic of u_request.overwritten
+
+The setup, hold, power and IR drop figures rest on the SRAMs' typical-only
+Liberty and are estimates.
+
+The project's own checks in the same run
+----------------------------------------
+
+``make signoff`` ran these after the ``signoff`` command, on the same layout:
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+   45 s, exit 0
+   scan: 17 passed, 0 failed
+   xcheck: 13 passed, 0 failed
+   check_route: pass worst setup slack (ns) 0.199
+   check_route: pass worst hold slack (ns) 0.144
+   check_floorplan: PASS
+   clock_tree: pass clk at ss_100C_1v60: 17871 registers, insertion delay 5.783 to 6.359 ns (mean 6.092), skew 0.576 ns against 0.893
+   clock_tree: pass clk at ff_n40C_1v95: 17871 registers, insertion delay 2.101 to 2.301 ns (mean 2.191), skew 0.201 ns against 0.893
+   signoff: 3860 s
+   signoff: FAIL (sign-off run)
+
+The run ended in FAIL because of the ``signoff`` verdict alone. The views of
+R14 still held copies of ``constraints/``, and the check of the delivered
+SDC did not exist yet, so neither was part of this run.
 
 Early sign-off of the placed design
 -----------------------------------
@@ -40,21 +140,9 @@ clone:
    PASS  sdc          21 of 21 items passed, 173 s
    figures: timed_endpoints=87720 exceptions=14 excepted_endpoints=392 max_delays_ns=8.928
 
-Equivalence of the placed netlist
----------------------------------
+Not checked
+-----------
 
-``make equiv-final FINAL_NETLIST=build/txbf/report/placed.v`` on layout run
-L4 (the clean-clone CI run proved the same in 59 s):
-
-.. code-block:: text
-
-   Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0, scan_mode=0;
-   control_rule: off; boxes, compared at their pins alone: 13
-   67 s, exit 0
-
-Not run
--------
-
-Hold, parasitics, clocks, electrical, routing, antennas, power grid and IR
-drop, DRC, LVS, gate-level simulation and coverage need a routed layout and
-were not run.
+The DRC deck's density rules did not run (the note above), so the block's
+density with the chip's fill is not checked here. No sign-off run of the I/O
+ECO revision is recorded here.
