@@ -188,16 +188,20 @@ def read_pending(path):
     return pending
 
 
-def check_timing(checks, path):
+def read_figures(path):
     figures = {}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         fields = line.split()
         if len(fields) != 2:
             raise CannotRun(f"{path}:{number}: cannot read '{line}'")
         figures[fields[0]] = float(fields[1])
-    for key in ("wns_ns", "tns_ns", "hold_ns"):
+    for key in ("wns_ns", "tns_ns", "hold_ns", "cell_area_mm2"):
         if key not in figures:
             raise CannotRun(f"{path} has no {key}")
+    return figures
+
+
+def check_timing(checks, figures):
     checks.result("placed_timing", figures["wns_ns"] >= 0 and figures["hold_ns"] >= 0,
                   f"WNS {figures['wns_ns']:.3f} ns, TNS {figures['tns_ns']:.3f} ns, hold {figures['hold_ns']:.3f} ns "
                   "at placement (ss_100C_1v60, ideal clocks)")
@@ -213,8 +217,20 @@ def check_outline(checks, design, plan):
                   f"(targets {ASPECT[0]} to {ASPECT[1]}:1, under {DIE_AREA_MM2} mm2)")
     share = plan["cell_share"]
     checks.result("floorplan_utilization", share <= CELL_UTIL + 1e-6,
-                  f"cells with scan twins take {100 * share:.1f}% of the placeable area at the floorplan "
-                  f"(target at most {100 * CELL_UTIL:.0f}%)")
+                  f"synthesized cells with scan twins take {100 * share:.1f}% of the placeable area at the "
+                  f"floorplan, which sizes the outline for at most {100 * CELL_UTIL:.0f}%")
+
+
+def check_placed_share(checks, figures, plan):
+    # The target is given to a whole percent, so the share is compared as rounded to one.
+    for key in ("placeable_mm2", "tap_share"):
+        if key not in plan:
+            raise CannotRun(f"the floorplan plan has no {key}")
+    room = plan["placeable_mm2"] * (1 - plan["tap_share"])
+    share = figures["cell_area_mm2"] / room
+    checks.result("placed_share", round(100 * share) <= round(100 * CELL_UTIL),
+                  f"cells as placed ({figures['cell_area_mm2']:.4f} mm2, taps left out) take {100 * share:.1f}% "
+                  f"of the placeable area less the taps ({room:.4f} mm2), target {100 * CELL_UTIL:.0f}%")
 
 
 def check_macros(checks, design, settings):
@@ -319,7 +335,7 @@ def check_keepouts(checks, design, settings, plan, macros):
     utilization = cell_area / row_area
     checks.result("placed_utilization", utilization <= PLACED_UTIL,
                   f"placed cells take {100 * utilization:.1f}% of the rows outside the corridor "
-                  f"(at most {100 * PLACED_UTIL:.0f}%: 55% at the floorplan and up to 10 points of repair)")
+                  f"(at most {100 * PLACED_UTIL:.0f}%: the 55% target and up to 10 points of clock tree and repair)")
 
 
 def check_pins(checks, design, boundary, steering_third):
@@ -470,14 +486,16 @@ def main():
             if key not in settings:
                 raise CannotRun(f"{args.settings} has no {key}")
 
+        figures = read_figures(args.figures)
         check_outline(checks, design, plan)
+        check_placed_share(checks, figures, plan)
         macros, columns = check_macros(checks, design, settings)
         check_keepouts(checks, design, settings, plan, macros)
         check_pins(checks, design, boundary, settings["STEERING_THIRD"])
         check_layers(checks, design, settings)
         check_supplies(checks, design, supplies)
         check_chains(checks, args.chains, design)
-        check_timing(checks, args.figures)
+        check_timing(checks, figures)
 
         # List the clock gates with their test enables
         print(f"check_floorplan: clock gates of {args.netlist}")

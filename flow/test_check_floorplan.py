@@ -164,6 +164,10 @@ def crowded_floorplan(files):
     files["plan"] = json.dumps(plan)
 
 
+def crowded_placement(files):
+    files["figures"] = re.sub(r"^cell_area_mm2 .*$", "cell_area_mm2 1.5000", files["figures"], flags=re.M)
+
+
 def truncated_def(files):
     files["def"] = files["def"].split("COMPONENTS")[0]
 
@@ -187,7 +191,7 @@ def settings_gap(files):
 FAULTS = {function.__name__: function for function in (
     pin_east, pin_order, pin_third, pin_layer, store_orient, cal_turned, macro_off_grid, cell_in_halo,
     row_in_channel, corridor_open, corridor_filled, square_die, met5_signals, chain_lost, chain_mixed,
-    crowded_floorplan, truncated_def, settings_gap, figures_gap, supply_loose, ungated_clock)}
+    crowded_floorplan, crowded_placement, truncated_def, settings_gap, figures_gap, supply_loose, ungated_clock)}
 
 
 def run_check(check, paths, fixed):
