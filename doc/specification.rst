@@ -635,19 +635,38 @@ Sizes and margins
      - Size
    * - 13 macros of 683.1 x 416.54 um
      - 3.70 mm2
-   * - Standard cells after synthesis (layout run R13, 116,247 cells)
-     - 1.06 mm2
-   * - Standard cells as placed, with scan, port buffers and repair, taps left out (R13)
-     - 1.39 mm2 in 150,889 cells
-   * - Placeable area (outline less macros, halos, channels and corridor)
-     - 2.51 mm2, of which the synthesized cells with their scan twins take 47.7%
+   * - Standard cells after synthesis (layout run R14, 115,741 cells)
+     - 1.041 mm2, and 1.154 mm2 with their scan twins
+   * - Standard cells as placed, with scan, port buffers, spare cells and repair, taps left out (R14)
+     - 1.358 mm2 in 151,234 cells
+   * - Placeable area (outline less macros, halos, channels and corridor, R14)
+     - 2.506 mm2, and 2.465 mm2 less the taps
+   * - Utilization of the cells as placed (R14), target 55%
+     - 55.1%
+   * - Utilization at the floorplan, synthesized cells with their scan twins (R14)
+     - 46.8%
    * - Outline (layout run R13)
      - 2.083 x 3.335 mm, 6.946 mm2, 1.60:1, under the 7 mm2 limit
 
+Utilization is the cells' share of the placeable area less the taps, and the
+55% target applies to the cells as placed: the cell area after detailed
+placement, with the port buffers, the spare cells and the placement repair,
+taps left out. The placeable area is derived as the floorplan script derives
+it. From the core (2,062.64 x 3,312.96 um, 6.833 mm2) it takes away the union
+of the 13 macros, each grown by its 5 um halo, the routing channels (the 20 um
+channels between the columns and along the east edge, the 30 um channels at
+the south and north ends of the field, the two write channels, and each read
+channel outside its middle 20 um band of rows) and the 44.16 um corridor along
+the west edge. That leaves 2.506 mm2. The taps take one 0.46 um site in every
+28 um of row (1.64%), so 2.465 mm2 is left for the cells. The target is given
+to a whole percent, and the floorplan check holds the placed share to it at
+that precision.
+
 The outline is set by the height of the store column with the calibration
-macro above it, not by the cells: at 55% of the placeable area the cells
-would fit a smaller die, but the column and the macro need 3.313 mm of core
-height, and the 1.6:1 aspect then gives the width. The cells are 1.2 times
+macro above it. The column and the macro need 3.313 mm of core height, and the
+1.6:1 aspect then gives the width. The floorplan script sizes the outline for
+the synthesized cells with their scan twins, which take 46.8% of the
+placeable area, and placement then brings the cells to 55.1%. The cells are 1.2 times
 the plan's 0.9 mm2, because each rotation lane holds two CORDIC pipelines (the
 G chain and the V updates) and the two streams' G and V with the load and
 result buffers. Three lanes are kept, because two would take about 26,100
