@@ -146,6 +146,10 @@ of the register that is nearest the mean arrival at all three corners
 (``-reference_pin``), and the file holds plain SDC commands only. The writer
 names the slow library on every ``set_driving_cell`` and repeats the SRAM
 derates for each corner, so those library names and the repeats are left out.
+On the layout of run R14, a plain session with the slow corner's SPEF and the
+delivered ``txbf_func.sdc`` gave a worst setup slack of +0.074 ns and a worst
+hold slack of +0.571 ns at ss_100C_1v60, against +0.073 ns and +0.571 ns in
+the views session with ``constraints/txbf_func.sdc``.
 
 ``make check-views`` reads each delivered SDC in a plain timing session
 (``sta`` with the kit's Liberty, the SRAM Liberty and ``txbf.v``, nothing
