@@ -177,6 +177,8 @@ and a patched copy of the constraints in ``build/txbf_eco/constraints``.
    make views-eco
    make views BUILD=build/txbf_eco CONSTRAINTS_DIR=build/txbf_eco/constraints
 
+``CONSTRAINTS_DIR`` is ``build/txbf_eco/constraints`` by default when
+``BUILD`` is the ECO's folder, and ``constraints`` otherwise.
 ``make views-base`` and ``make views-eco`` also run ``make check-views`` on
 their revision. The fill and GDS rules belong to the base, whose constraints
 are those of ``constraints/``. With any other ``CONSTRAINTS_DIR`` the final
@@ -268,7 +270,8 @@ These settings of the last stages are in ``flow/finish.mk``, each of them
    * - ``CLOCK_SKEW_LIMIT``
      - 0.893 ns
    * - ``CONSTRAINTS_DIR``
-     - the constraints of the revision, by default ``constraints``
+     - the constraints of the revision, by default ``constraints``, or
+       ``build/txbf_eco/constraints`` for the ECO's folder
    * - ``BASE_BUILD``, ``ECO_BUILD``
      - the folders of the two revisions, ``build/txbf`` and
        ``build/txbf_eco``

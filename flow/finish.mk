@@ -6,10 +6,10 @@ VIEWS = $(BUILD)/views
 # Revision
 # The base layout is built here from constraints/. The I/O ECO keeps a patched copy of the
 # constraints beside its own layout, which its own rules build, so its final files are only read.
-CONSTRAINTS_DIR ?= constraints
-CONSTRAINTS = $(patsubst %/,%,$(CONSTRAINTS_DIR))
 BASE_BUILD ?= build/txbf
 ECO_BUILD ?= build/txbf_eco
+CONSTRAINTS_DIR ?= $(if $(filter $(ECO_BUILD),$(BUILD)),$(ECO_BUILD)/constraints,constraints)
+CONSTRAINTS = $(patsubst %/,%,$(CONSTRAINTS_DIR))
 # The finish stage's stamp stands for the final layout, or the database itself where no stamp is kept
 FINAL_ID = $(firstword $(wildcard $(FINAL)/stamp) $(FINAL)/final.odb)
 
