@@ -336,7 +336,8 @@ another run. No sign-off run of the I/O ECO is recorded in the project.
      - every command applied, no warning
      - ``make check-views`` on the layout of R14
 
-The block is not signed off. The README lists what is still open.
+The block is not signed off. What is still open is listed in the project's
+overview (Proustite-TXBF, Status).
 
 Estimates and what is not checked
 ---------------------------------
