@@ -42,8 +42,8 @@ boundary retiming flops and moves its transmit mapper.
      - ``build/txbf``
      - ``build/txbf_eco``
 
-Every other pin, budget and figure below holds for both revisions unless its
-row says otherwise.
+Every other pin and budget below holds for both revisions unless its row
+says otherwise. The figures are those of the base.
 
 Hand-off views
 --------------
