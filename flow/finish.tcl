@@ -8,6 +8,13 @@ set out [file dirname $::env(STAGE_OUT)]
 write_verilog $out/final.v
 write_def $out/routed.def
 
+# Drop the placement blockages, so that the fill closes every gap
+# The corridor's east edge keeps three sites free of logic, and left empty they
+# break the nwell spacing rule (nwell.2a) in every row (run R14).
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
 # Fill the gaps in the rows
 filler_placement $::env(FILL_CELLS)
 global_connect
