@@ -52,23 +52,23 @@ route = start=$$(date +%s); echo "flow: $(1) started"; \
 	echo $$(( $$(date +%s) - start )) > $(@D)/seconds; echo "flow: $(1) done in $$(cat $(@D)/seconds) s"
 
 # SRAM view without the pin slew limit that no cell meets
-$(SRAM_VIEW): $(SRAM_LIB_KIT) flow/settings.mk
+$(SRAM_VIEW): $(SRAM_LIB_KIT)
 	mkdir -p $(@D)
 	sed -e '/max_transition *: *0.04 *;/d' $< > $@
 
 # SRAM abstract with a gate area on every input pin
 # The kit's LEF has no antenna values, so nets into the macros could break the rule
 # in the GDS while the router's own check passes.
-$(SRAM_LEF_VIEW): $(SRAM_LEF) flow/settings.mk
+$(SRAM_LEF_VIEW): $(SRAM_LEF)
 	mkdir -p $(@D)
 	sed -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 	grep -q ANTENNAGATEAREA $@
 
 # Floorplan: outline, macros, rows, taps, pins, channels and corridor
-$(BUILD)/floorplan/stamp: $(SYNTH_V) FORCE
-	@$(call stamp,$(SYNTH_V) $(SDC) flow/settings.mk flow/load.tcl flow/floorplan.tcl flow/plan_floorplan.py flow/place_pins.py flow/phy_boundary.txt)
+$(BUILD)/floorplan/stamp: $(SYNTH_V) $(SRAM_VIEW) $(SRAM_LEF_VIEW) FORCE
+	@$(call stamp,$(SYNTH_V) $(SRAM_VIEW) $(SRAM_LEF_VIEW) $(SDC) flow/load.tcl flow/floorplan.tcl flow/plan_floorplan.py flow/place_pins.py flow/phy_boundary.txt)
 
-$(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/stamp $(SRAM_VIEW) $(SRAM_LEF_VIEW)
+$(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/stamp
 	$(PYTHON) flow/plan_floorplan.py --netlist $(SYNTH_V) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
 	  --tcl $(@D)/plan.tcl --json $(@D)/plan.json | tee $(@D)/plan.log
 	$(PYTHON) flow/place_pins.py --netlist $(SYNTH_V) --plan $(@D)/plan.json \
@@ -142,10 +142,10 @@ $(BUILD)/detail_route/detail_route.odb: $(BUILD)/detail_route/stamp
 # functional paths that the shift repair's new cells and wires touch.
 $(BUILD)/route_eco_shift/stamp: STAMP_VARS = $(ROUTE_STAMP_VARS)
 $(BUILD)/route_eco_shift/stamp: $(BUILD)/detail_route/detail_route.odb FORCE
-	@$(call stamp,$(BUILD)/detail_route/stamp flow/route_eco.tcl constraints/txbf_shift.sdc)
+	@$(call stamp,$(BUILD)/detail_route/stamp flow/route_eco.tcl flow/extract.tcl constraints/txbf_shift.sdc)
 
 $(BUILD)/route_eco_shift/route_eco_shift.odb: $(BUILD)/route_eco_shift/stamp
-	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1 ECO_SETUP=0 SDC=constraints/txbf_shift.sdc \
+	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1 ECO_SETUP=0 SDC=constraints/txbf_shift.sdc TEST_MODE_VALUE=1 \
 	  ROUTE_DRC_IN=$(BUILD)/detail_route/route_drc.rpt; \
 	$(call route,route_eco,$(BUILD)/detail_route/detail_route.odb,flow/route_eco.tcl)
 	@grep "^route_eco:" $(@D)/route_eco.log
@@ -153,7 +153,7 @@ $(BUILD)/route_eco_shift/route_eco_shift.odb: $(BUILD)/route_eco_shift/stamp
 # Timing repair on the extracted wires, routed again where it changed
 $(BUILD)/route_eco/stamp: STAMP_VARS = $(ROUTE_STAMP_VARS)
 $(BUILD)/route_eco/stamp: $(BUILD)/route_eco_shift/route_eco_shift.odb FORCE
-	@$(call stamp,$(BUILD)/route_eco_shift/stamp flow/route_eco.tcl)
+	@$(call stamp,$(BUILD)/route_eco_shift/stamp flow/route_eco.tcl flow/extract.tcl)
 
 $(BUILD)/route_eco/route_eco.odb: $(BUILD)/route_eco/stamp
 	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1 ECO_SETUP=1 ROUTE_DRC_IN=$(BUILD)/route_eco_shift/route_drc.rpt; \
@@ -163,7 +163,7 @@ $(BUILD)/route_eco/route_eco.odb: $(BUILD)/route_eco/stamp
 # Routed timing and figures
 $(BUILD)/route_report/stamp: STAMP_VARS = $(ROUTE_STAMP_VARS)
 $(BUILD)/route_report/stamp: $(BUILD)/route_eco/route_eco.odb FORCE
-	@$(call stamp,$(BUILD)/route_eco/stamp flow/route_report.tcl)
+	@$(call stamp,$(BUILD)/route_eco/stamp flow/route_report.tcl flow/extract.tcl)
 
 $(BUILD)/route_report/figures.txt: $(BUILD)/route_report/stamp
 	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1 ROUTE_DRC_REPORT=$(BUILD)/route_eco/route_drc.rpt; \
