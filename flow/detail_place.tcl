@@ -5,7 +5,10 @@ source $::env(PLAN_TCL)
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
 # Buffer the ports and legalize, with room beside the cells that break npc.2
-buffer_ports
+# The output buffers drive the port's load from the die's edge, which the
+# smallest buffer did only at 0.6 ns of slew at the slow corner.
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell $::env(OUTPUT_PORT_BUFFER)
 set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
 detailed_placement
 

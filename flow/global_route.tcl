@@ -4,6 +4,17 @@ source [file dirname [info script]]/load.tcl
 set out [file dirname $::env(STAGE_OUT)]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
+# Give every tied pin a tie cell of its own beside it
+# A shared tie cell drives its far pins through a long weak net, which breaks the
+# slew limit (the SRAMs' tied mask pins, 450 um away, in run R14).
+set tie_cell [lindex [get_lib_cells $::env(TIE_CELL)] 0]
+set tie_lib [get_name [get_property $tie_cell library]]
+foreach port {HI LO} {
+  repair_tie_fanout -separation 1 $tie_lib/$::env(TIE_CELL)/$port
+}
+set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
+detailed_placement
+
 # Hold back part of each layer for detailed routing
 # met1 carries the cells' pins and the rails, and met4 the straps of the grid.
 foreach {layer share} $::env(ROUTE_ADJUSTMENTS) {
@@ -19,25 +30,52 @@ if {$::env(ROUTE_ALLOW_CONGESTION)} {
 }
 global_route -congestion_report_file $out/congestion.rpt {*}$congestion
 
-# Repair timing on the routed wires and route the changes
+# Repair slew and capacitance on the guides, constant nets too
+# The margins cover the step from the guides' estimate to the extracted wires at
+# the slow corner. The repair leaves nets with a constant value alone, so the
+# test inputs' case analysis is lifted meanwhile: the scan enable tree is held to
+# the same limits in every mode.
+proc repair_electrical {} {
+  set test_ports [get_ports {scan_en scan_mode}]
+  unset_case_analysis $test_ports
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  set_case_analysis $::env(TEST_MODE_VALUE) $test_ports
+}
 estimate_parasitics -global_routing
-repair_design
+repair_electrical
+
+# Repair timing, then the hold buffers' own slew
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
+repair_electrical
 detailed_placement
 global_connect
 check_placement -verbose
+
 global_route -congestion_report_file $out/congestion.rpt {*}$congestion
 
 # Repair antennas on the routed guides
 repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
 check_placement -verbose
 
+# Repair what the diodes' load broke
+estimate_parasitics -global_routing
+repair_electrical
+detailed_placement
+global_connect
+check_placement -verbose
+global_route -congestion_report_file $out/congestion.rpt {*}$congestion
+
 # Write the routed estimates
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 10 -digits 3 > $out/setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 3 -corner fast > $out/hold.rpt
-puts [format "global_route: WNS %.3f ns, TNS %.3f ns, hold %.3f ns" [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+unset_case_analysis [get_ports {scan_en scan_mode}]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+set_case_analysis $::env(TEST_MODE_VALUE) [get_ports {scan_en scan_mode}]
+puts [format "global_route: WNS %.3f ns, TNS %.3f ns, hold %.3f ns, %d slew and %d capacitance misses" \
+  [worst_slack -max] [total_negative_slack -max] [worst_slack -min] $slew_misses $cap_misses]
 
 write_db $::env(STAGE_OUT)

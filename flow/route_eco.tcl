@@ -8,15 +8,21 @@ lassign [split $::env(SIGNAL_LAYERS) -] bottom top
 # Carry the router's report forward, for a pass that has nothing to route
 file copy -force $::env(ROUTE_DRC_IN) $out/route_drc.rpt
 
-# Time the routed wires
-proc time_routed_wires {out} {
-  extract_parasitics -ext_model_file $::env(ROUTE_RCX_RULES) -allow_connection_faults
-  write_spef $out/routed.spef
-  read_spef $out/routed.spef
+source [file dirname [info script]]/extract.tcl
+
+# Count the slew and capacitance misses, constant nets too
+proc electrical_misses {} {
+  set test_ports [get_ports {scan_en scan_mode}]
+  unset_case_analysis $test_ports
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set_case_analysis $::env(TEST_MODE_VALUE) $test_ports
+  return $misses
 }
 
 # Repair the misses and route only what changed, round by round
-# The functional pass repairs slew, capacitance, setup and hold. The scan shift
+# The functional pass repairs setup and hold. Slew and capacitance are repaired
+# on the guides only: the repair of routed nets strung buffers along their
+# wires and cost 11 ns of setup in three rounds. The scan shift
 # pass reads the shift constraints and repairs hold alone, for the paths that
 # only that mode times: the scan inputs and the resets taken straight from
 # their pins. A round's new wires can cost a long path again, so the pass is
@@ -25,13 +31,14 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   time_routed_wires $out
   set wns [worst_slack -max]
   set hold [worst_slack -min]
-  puts [format "route_eco: round %d with [file tail $::env(SDC)]: WNS %.3f ns, hold %.3f ns" $round $wns $hold]
+  set misses [expr {$::env(ECO_SETUP) ? [electrical_misses] : 0}]
+  puts [format "route_eco: round %d with [file tail $::env(SDC)]: WNS %.3f ns, hold %.3f ns, %d slew and capacitance misses" \
+    $round $wns $hold $misses]
   if {$hold >= 0 && ($wns >= 0 || !$::env(ECO_SETUP))} {
     break
   }
   global_route -start_incremental
   if {$::env(ECO_SETUP)} {
-    repair_design
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
   }
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

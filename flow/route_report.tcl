@@ -4,17 +4,17 @@ source [file dirname [info script]]/load.tcl
 set out [file dirname $::env(STAGE_OUT)]
 
 # Extract the routed wires
-# One set of nominal rules serves both corners here. The sign-off extracts each
-# corner with its own rules. Shorts and opens that the router left are counted
-# below, and do not stop the extraction of the other nets.
-extract_parasitics -ext_model_file $::env(ROUTE_RCX_RULES) -allow_connection_faults
-write_spef $out/routed.spef
-read_spef $out/routed.spef
+source [file dirname [info script]]/extract.tcl
+time_routed_wires $out
 
 # Write the worst paths and the timing figures
 report_checks -path_delay max -group_path_count 20 -fields {slew cap input_pins fanout} -digits 3 > $out/setup.rpt
 report_checks -path_delay min -group_path_count 20 -digits 3 -corner fast > $out/hold.rpt
+unset_case_analysis [get_ports {scan_en scan_mode}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+set_case_analysis $::env(TEST_MODE_VALUE) [get_ports {scan_en scan_mode}]
 report_clock_skew > $out/skew.rpt
 set wns [worst_slack -max]
 set tns [total_negative_slack -max]
@@ -48,10 +48,10 @@ foreach line [split [read $file] \n] {
 close $file
 
 set figures [open $out/figures.txt w]
-puts $figures [format "wns_ns %.3f\ntns_ns %.3f\nhold_ns %.3f\nrouter_violations %d\nunrouted_nets %d" \
-  $wns $tns $hold $drc [llength $unrouted]]
+puts $figures [format "wns_ns %.3f\ntns_ns %.3f\nhold_ns %.3f\nrouter_violations %d\nunrouted_nets %d\nslew_misses %d\ncapacitance_misses %d" \
+  $wns $tns $hold $drc [llength $unrouted] $slew_misses $cap_misses]
 close $figures
-puts [format "route_report: WNS %.3f ns, TNS %.3f ns, hold %.3f ns, %d router violations, %d nets without wire" \
-  $wns $tns $hold $drc [llength $unrouted]]
+puts [format "route_report: WNS %.3f ns, TNS %.3f ns, hold %.3f ns, %d router violations, %d nets without wire, %d slew and %d capacitance misses" \
+  $wns $tns $hold $drc [llength $unrouted] $slew_misses $cap_misses]
 
 write_verilog $out/routed.v

@@ -72,6 +72,7 @@ export STRAP5_WIDTH = 1.6
 export STRAP5_PITCH = 27.2
 
 # Placement
+export OUTPUT_PORT_BUFFER = sky130_fd_sc_hd__buf_4
 export PLACE_DENSITY = 0.62
 export PLACE_REGIONS = 0
 export ANCHOR_REGISTERS = 1
@@ -98,6 +99,11 @@ export HOLD_MARGIN = 0.05
 # met1 carries the pins and rails, met4 the straps.
 export ROUTE_ADJUSTMENTS = met1 0.5 met2 0.35 met3 0.2 met4 0.2
 export ANTENNA_MARGIN = 30
+# Slew and capacitance are repaired to 80% of their limits on the guides, since
+# the extracted wires of run R14 at the slow corner broke the 0.5 ns slew limit on
+# nets that the guides' estimate had passed.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 # The global route's estimate still finds crowded places in the read channels,
 # which detailed routing has cleared (run R10), so the flow goes on past them. The
 # detailed route is bounded at 40 minutes.
@@ -105,4 +111,11 @@ export ROUTE_ALLOW_CONGESTION = 1
 export ROUTE_TIME_LIMIT = 2400
 # Rounds of repair on the routed wires, each timed anew after its route
 export ECO_ROUNDS = 3
-export ROUTE_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+# Extraction rules of the slow and fast corners, and the kit's resistance of each
+# via cut in ohms
+export RCX_RULES_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export RCX_RULES_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+export VIA_RESISTANCE = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
+# Value of scan_en and scan_mode under the functional constraints, restored after
+# a repair that lifts their case analysis
+export TEST_MODE_VALUE = 0
