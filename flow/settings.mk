@@ -42,9 +42,13 @@ export CHANNEL_OUTER = 30
 export READ_ROW_BAND = 20
 # The calibration macro stands above the east column, with a band of rows below it
 # for the coefficient path and one above it for the APB read registers, and the
-# west strip keeps room for ingest and the ports.
-export CAL_GAP = 40
-export CAL_TOP_BAND = 20
+# west strip keeps room for ingest and the ports. Turned, the macro's port 0 edge
+# (72 pins) faces the upper band and its port 1 edge (35 pins) the lower one,
+# which also has the outer channel of the column under it, so the upper band is
+# the wider. At 20 um it was too narrow for port 0's wires, which went round the
+# macro (run R14: 0.38 pF on 250 um nets, 1.7 ns of slew).
+export CAL_GAP = 20
+export CAL_TOP_BAND = 40
 export WEST_STRIP = 300
 
 # Corridor for the steering output
