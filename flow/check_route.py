@@ -11,8 +11,8 @@ TARGETS = [
     ("unrouted_nets", lambda value: value == 0, "route.unrouted", "nets without wire"),
     ("wns_ns", lambda value: value >= 0, "route.setup", "worst setup slack (ns)"),
     ("hold_ns", lambda value: value >= 0, "route.hold", "worst hold slack (ns)"),
-    ("slew_misses", lambda value: value == 0, "route.electrical", "pins over the slew limit"),
-    ("capacitance_misses", lambda value: value == 0, "route.electrical", "pins over a capacitance limit"),
+    ("slew_misses", lambda value: value == 0, "route.slew", "pins over the slew limit"),
+    ("capacitance_misses", lambda value: value == 0, "route.capacitance", "pins over a capacitance limit"),
 ]
 
 
