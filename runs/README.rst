@@ -391,3 +391,56 @@ SRAM timing rests on a typical-only model, so every slack here is an estimate.
      - 0 (router); 1,010 nwell.2a markers (sign-off DRC)
      - 6.946, 1.358
      - First sign-off
+   * - R15
+     - worktree on ``8274f58``: upper band of 40 um, slew repair on the guides
+       with margins, long nets at twice the width, ``repair_design`` in every
+       round of the routed repair
+     - routed report
+     - -17.167 (flow, max RC)
+     - -217.2
+     - +0.114
+     - accepted
+     - 0 (router)
+     - 6.946
+     - Slew and capacitance repair
+   * - R16
+     - R15 without the wide nets and the routed ``repair_design``, output
+       ports on ``buf_4``, read-band buffers for the store macro pins
+     - global route, stopped
+     - -44.7 (guides, first setup repair)
+     - not read
+     - not read
+     - accepted
+     - not routed
+     - 6.946
+     - Slew and capacitance repair
+   * - R17
+     - R16 without the read-band buffers (``4a554a5``)
+     - routed report
+     - +0.009 (flow, max RC)
+     - 0.0
+     - +0.086 (ff, min RC)
+     - accepted, cleared by the detailed route
+     - 0 (router); 58 slew misses
+     - 6.946
+     - Slew and capacitance repair
+   * - R18
+     - R17 with every signal net over 700 um on met3 and met4
+     - routed repair, stopped
+     - -1.160 (flow, max RC)
+     - not read
+     - +0.083
+     - accepted
+     - 0 (router); 106 slew misses
+     - 6.946
+     - Slew and capacitance repair
+   * - R19
+     - R17 with the nets to two or more macro pins over 700 um on met3 and met4
+     - routed repair, stopped
+     - -0.565 (flow, max RC)
+     - not read
+     - +0.082
+     - accepted
+     - 0 (router); 81 slew misses
+     - 6.946
+     - Slew and capacitance repair
