@@ -595,7 +595,8 @@ cell area. The west edge, which abuts the PHY, is the long one.
   read port facing south onto a 20 um band of rows above the column, and its
   APB port (72 pins) facing north onto a 40 um band of rows that holds the APB
   read registers beside the read pins. With the widths the other way round,
-  the APB port's wires went round the macro (runs R14 and R17). The macro gives read data after the falling
+  the APB port's wires went round the macro and broke the slew limit (run
+  R14). The macro gives read data after the falling
   edge, so these registers must be within a short wire of it. The die is as
   tall as the column and this macro need. Turned and standing in the west
   strip, the macro cut the strip in two, and above the west column it cut the
