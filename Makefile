@@ -245,3 +245,4 @@ clean-layout:
 	rm -rf $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan_insert $(BUILD)/global_place \
 	  $(BUILD)/scan_stitch $(BUILD)/detail_place $(BUILD)/report
 -include flow/finish.mk
+include eco/eco.mk
