@@ -4,7 +4,30 @@ ECO = $(BUILD)_eco
 ECO_SDC = $(ECO)/constraints/txbf_func.sdc
 ECO_SHIFT_SDC = constraints/txbf_shift.sdc
 
+# Buffers of the moved nets
+# Routed wire in the corridor extracts at about 0.17 fF/um with maximum RC. At
+# ss_100C_1v60 a buf_8 drives 700 um (0.12 pF) in 0.43 ns with a 0.31 ns slew,
+# and a buf_16 drives 1,000 um (0.17 pF) in 0.41 ns with a 0.28 ns slew. Plain
+# chains take spare buf_8 cells within reach of a planned buffer. Nets with less
+# than ECO_FAST_SLACK (ns) of setup slack before the move get fast chains of
+# new buf_16 cells.
+export ECO_BUFFER_CELL ?= sky130_fd_sc_hd__buf_8
+export ECO_BUFFER_SPAN ?= 700
+export ECO_FAST_BUFFER_CELL ?= sky130_fd_sc_hd__buf_16
+export ECO_FAST_BUFFER_SPAN ?= 1000
+export ECO_FAST_SLACK ?= 0.5
+export ECO_SPARE_REACH ?= 40
+
+# Corners of the ECO, each extracted with its own rules
+export ECO_RULES_SLOW ?= $(RULES_$(VIEW_SLOW))
+export ECO_RULES_FAST ?= $(RULES_$(VIEW_FAST))
+
+ECO_STAMP_VARS = $(ROUTE_STAMP_VARS) ECO_BUFFER_CELL ECO_BUFFER_SPAN ECO_FAST_BUFFER_CELL ECO_FAST_BUFFER_SPAN \
+  ECO_FAST_SLACK ECO_SPARE_REACH ECO_RULES_SLOW ECO_RULES_FAST
+
 .PHONY: eco
+
+eco: $(ECO)/reroute/reroute.odb
 
 # Constraints: a copy of constraints/ with the ECO's port budgets patched in
 $(ECO_SDC): eco/constraints.patch $(wildcard constraints/*.sdc)
@@ -16,3 +39,13 @@ $(ECO)/pins/pins.tcl: eco/pins.py flow/place_pins.py flow/phy_boundary.txt $(BUI
 	mkdir -p $(@D)
 	$(PYTHON) eco/pins.py --netlist $(SYNTH_V) --plan $(BUILD)/floorplan/plan.json \
 	  --boundary flow/phy_boundary.txt --third north --tcl $@ | tee $(@D)/pins.log
+
+# Move the pins, buffer the moved nets in the corridor and route them
+$(ECO)/reroute/stamp: private STAMP_VARS = $(ECO_STAMP_VARS)
+$(ECO)/reroute/stamp: $(BUILD)/final/final.odb $(ECO)/pins/pins.tcl $(ECO_SDC) FORCE
+	@$(call stamp,$(BUILD)/final/stamp $(ECO)/pins/pins.tcl $(ECO_SDC) eco/reroute.tcl eco/edit.tcl flow/load.tcl)
+
+$(ECO)/reroute/reroute.odb: $(ECO)/reroute/stamp
+	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1 SDC=$(ECO_SDC) PINS_TCL=$(ECO)/pins/pins.tcl; \
+	$(call route,reroute,$(BUILD)/final/final.odb,eco/reroute.tcl)
+	@grep "^eco: [0-9]" $(@D)/reroute.log

@@ -1,0 +1,143 @@
+# ECO edit helpers
+
+# State of one cell: master, place, orientation and the nets on its signal pins
+proc cell_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend nets [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+}
+
+# Signal pins of a cell or a net in one direction, and whether a cell is a buffer
+proc signal_pins {inst direction} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getIoType] eq $direction} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+proc net_pins {net direction} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq $direction ? $iterm : [continue]}}]
+}
+proc is_buffer {inst} {
+  set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+  return [expr {$cell ne "" && [get_property $cell is_buffer]}]
+}
+
+# Record every cell and every port's pin box
+proc snapshot {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [cell_state $inst]
+  }
+  set ports [dict create]
+  foreach bterm [$block getBTerms] {
+    set box [$bterm getBBox]
+    dict set ports [$bterm getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [list $cells $ports]
+}
+
+# Ports whose pins moved since the snapshot
+proc moved_ports {block before} {
+  set ports [lindex $before 1]
+  set moved {}
+  foreach bterm [$block getBTerms] {
+    set box [$bterm getBBox]
+    if {[dict get $ports [$bterm getName]] ne [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+      lappend moved $bterm
+    }
+  }
+  return $moved
+}
+
+# Cells added, removed, resized, moved or rewired since the snapshot, and every net they or a moved port touch
+proc changes {block before} {
+  set cells [lindex $before 0]
+  set seen [dict create]
+  set changed {}
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set seen $name 1
+    set now [cell_state $inst]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq $now} {
+      continue
+    }
+    lappend changed $name
+    foreach {pin net} [lindex $now 3] {
+      dict set nets $net 1
+    }
+    if {[dict exists $cells $name]} {
+      foreach {pin net} [lindex [dict get $cells $name] 3] {
+        dict set nets $net 1
+      }
+    }
+  }
+  dict for {name state} $cells {
+    if {![dict exists $seen $name]} {
+      lappend changed $name
+      foreach {pin net} [lindex $state 3] {
+        dict set nets $net 1
+      }
+    }
+  }
+  foreach bterm [moved_ports $block $before] {
+    dict set nets [[$bterm getNet] getName] 1
+  }
+  return [list $changed [dict keys $nets]]
+}
+
+# Legalize the new, resized and moved cells, with every other cell locked in place
+# The legalizer would otherwise shift base cells to make room, and each of them
+# would count against the ECO's share of disturbed cells.
+proc legalize_changed {block before} {
+  set cells [lindex $before 0]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set name [$inst getName]
+    if {![dict exists $cells $name]} {
+      continue
+    }
+    lassign [dict get $cells $name] master location orient
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $orient eq [$inst getOrient]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Destroy the wires of the named nets, so that the router routes them anew
+proc destroy_wires {block names} {
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
