@@ -27,7 +27,7 @@ ECO_STAMP_VARS = $(ROUTE_STAMP_VARS) ECO_BUFFER_CELL ECO_BUFFER_SPAN ECO_FAST_BU
 
 .PHONY: eco
 
-eco: $(ECO)/reroute/reroute.odb
+eco: $(ECO)/route_eco/route_eco.odb
 
 # Constraints: a copy of constraints/ with the ECO's port budgets patched in
 $(ECO_SDC): eco/constraints.patch $(wildcard constraints/*.sdc)
@@ -49,3 +49,23 @@ $(ECO)/reroute/reroute.odb: $(ECO)/reroute/stamp
 	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1 SDC=$(ECO_SDC) PINS_TCL=$(ECO)/pins/pins.tcl; \
 	$(call route,reroute,$(BUILD)/final/final.odb,eco/reroute.tcl)
 	@grep "^eco: [0-9]" $(@D)/reroute.log
+
+# Hold repair of the scan shift mode at both corners
+$(ECO)/route_eco_shift/stamp: private STAMP_VARS = $(ECO_STAMP_VARS)
+$(ECO)/route_eco_shift/stamp: $(ECO)/reroute/reroute.odb FORCE
+	@$(call stamp,$(ECO)/reroute/stamp $(ECO_SHIFT_SDC) eco/repair.tcl eco/edit.tcl)
+
+$(ECO)/route_eco_shift/route_eco_shift.odb: $(ECO)/route_eco_shift/stamp
+	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1 ECO_SETUP=0 SDC=$(ECO_SHIFT_SDC) ROUTE_DRC_IN=$(ECO)/reroute/route_drc.rpt; \
+	$(call route,repair,$(ECO)/reroute/reroute.odb,eco/repair.tcl)
+	@grep "^eco_repair: result" $(@D)/repair.log
+
+# Functional timing repair at both corners, then the antennas
+$(ECO)/route_eco/stamp: private STAMP_VARS = $(ECO_STAMP_VARS)
+$(ECO)/route_eco/stamp: $(ECO)/route_eco_shift/route_eco_shift.odb FORCE
+	@$(call stamp,$(ECO)/route_eco_shift/stamp $(ECO_SDC) eco/repair.tcl eco/edit.tcl)
+
+$(ECO)/route_eco/route_eco.odb: $(ECO)/route_eco/stamp
+	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1 ECO_SETUP=1 SDC=$(ECO_SDC) ROUTE_DRC_IN=$(ECO)/route_eco_shift/route_drc.rpt; \
+	$(call route,repair,$(ECO)/route_eco_shift/route_eco_shift.odb,eco/repair.tcl)
+	@grep "^eco_repair: result" $(@D)/repair.log

@@ -141,3 +141,69 @@ proc destroy_wires {block names} {
   }
   return $count
 }
+
+# Kind of a cell on a clock net: tree (buffer, inverter, clock gate), diode or sink
+proc clock_cell_kind {master} {
+  set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+  if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter]
+                      || [get_property $cell is_clock_gate])} {
+    return tree
+  }
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+      return sink
+    }
+  }
+  if {$cell eq "" || ![get_property $cell is_sequential]} {
+    return diode
+  }
+  return sink
+}
+
+# Cells, nets, sinks and diodes of the clock trees from the given ports, each with its clock
+proc clock_network {block ports} {
+  set kinds [dict create]
+  set cells {}
+  set nets {}
+  set sinks {}
+  set diodes {}
+  set queue {}
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      error "eco: no clock net at port $port"
+    }
+    lappend queue [list $port [$bterm getNet]]
+  }
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    lassign [lindex $queue $index] clock net
+    lappend nets [list $clock $net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![dict exists $kinds [$master getName]]} {
+        dict set kinds [$master getName] [clock_cell_kind $master]
+      }
+      switch [dict get $kinds [$master getName]] {
+        tree {
+          lappend cells [list $clock $inst]
+          foreach output [$inst getITerms] {
+            if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+              lappend queue [list $clock [$output getNet]]
+            }
+          }
+        }
+        diode {
+          lappend diodes [list $clock $iterm]
+        }
+        default {
+          lappend sinks [list $clock $iterm]
+        }
+      }
+    }
+  }
+  return [dict create cells $cells nets $nets sinks $sinks diodes $diodes]
+}

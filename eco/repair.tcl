@@ -1,0 +1,122 @@
+# Timing repair of the ECO on its extracted wires
+
+source [file dirname [info script]]/../flow/load.tcl
+source [file dirname [info script]]/edit.tcl
+set out [file dirname $::env(STAGE_OUT)]
+set mode [file rootname [file tail $::env(SDC)]]
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+lassign [split $::env(SIGNAL_LAYERS) -] bottom top
+
+# Carry the router's report forward, for a pass that has nothing to route
+file copy -force $::env(ROUTE_DRC_IN) $out/route_drc.rpt
+
+# Keep the clock trees out of reach of the repair
+# Their cells, nets and the registers and macros that they clock are marked
+# dont_touch for this session and released before the database is written.
+set clocks [clock_network $block {clk pclk}]
+set objects [lmap item [concat [dict get $clocks cells] [dict get $clocks nets]] {lindex $item 1}]
+foreach item [dict get $clocks sinks] {
+  lappend objects [[lindex $item 1] getInst]
+}
+set held {}
+foreach object $objects {
+  if {![$object isDoNotTouch]} {
+    $object setDoNotTouch 1
+    lappend held $object
+  }
+}
+puts "eco_repair: [llength [dict get $clocks cells]] clock cells, [llength [dict get $clocks nets]] clock nets and [llength [dict get $clocks sinks]] clock sinks held"
+
+# Time the routed wires, the slow corner with maximum and the fast one with minimum RC
+proc time_routed_wires {out} {
+  foreach corner {slow fast} rules [list $::env(ECO_RULES_SLOW) $::env(ECO_RULES_FAST)] {
+    extract_parasitics -ext_model_file $rules -allow_connection_faults
+    write_spef $out/$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/$corner.spef
+  }
+}
+proc report_slack {label} {
+  set figures {}
+  foreach corner {slow fast} {
+    lappend figures [format "setup %.3f ns, hold %.3f ns at %s" [worst_slack -corner $corner -max] \
+      [worst_slack -corner $corner -min] $corner]
+  }
+  puts "eco_repair: $label: [join $figures {; }]"
+}
+
+# Repair the misses and route only what changed, round by round
+# Neither repair moves cells, and hold repair does not take its last steps,
+# which may change the clock tree. Hold is repaired only where it misses its
+# margin, because the repair would otherwise pad base paths that the ECO never
+# touched. The scan shift pass repairs hold alone.
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  time_routed_wires $out
+  report_slack "round $round in $mode"
+  if {[worst_slack -min] >= 0 && ([worst_slack -max] >= 0 || !$::env(ECO_SETUP))} {
+    break
+  }
+  global_route -start_incremental
+  set before [snapshot $block]
+  if {$::env(ECO_SETUP)} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_cell_moves
+  }
+  if {[worst_slack -min] < $::env(HOLD_MARGIN)} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_last_gasp -skip_cell_moves
+  }
+  legalize_changed $block $before
+  global_connect
+  lassign [changes $block $before] changed nets
+  puts "eco_repair: [llength $changed] cells changed, [destroy_wires $block $nets] of [llength $nets] touched nets lose their wires"
+  global_route -end_incremental
+  detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
+    -or_seed $::env(SEED) -verbose 1
+}
+
+# Route again where the router left violations, with a new seed for each try
+proc router_violations {path} {
+  set count 0
+  set file [open $path]
+  foreach line [split [read $file] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
+for {set try 1} {$try <= $::env(ECO_ROUNDS) && [router_violations $out/route_drc.rpt] > 0} {incr try} {
+  puts "eco_repair: [router_violations $out/route_drc.rpt] router violations left, routing again with seed [expr {$::env(SEED) + $try}]"
+  detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
+    -or_seed [expr {$::env(SEED) + $try}] -verbose 1
+}
+
+# Repair the antennas of the rerouted nets
+for {set try 1} {$try <= $::env(ECO_ROUNDS)} {incr try} {
+  set antennas [check_antennas -report_file $out/antenna.rpt]
+  puts "eco_repair: $antennas antenna violations"
+  if {$antennas == 0} {
+    break
+  }
+  global_route -start_incremental
+  set before [snapshot $block]
+  repair_antennas -ratio_margin $::env(ANTENNA_MARGIN)
+  legalize_changed $block $before
+  global_connect
+  lassign [changes $block $before] changed nets
+  puts "eco_repair: [llength $changed] cells changed, [destroy_wires $block $nets] of [llength $nets] touched nets lose their wires"
+  global_route -end_incremental
+  detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
+    -or_seed $::env(SEED) -verbose 1
+}
+
+# Write the timing of the result
+time_routed_wires $out
+report_slack "result in $mode"
+puts "eco_repair: [router_violations $out/route_drc.rpt] router violations"
+
+foreach object $held {
+  $object setDoNotTouch 0
+}
+write_db $::env(STAGE_OUT)
