@@ -25,9 +25,11 @@ export ECO_RULES_FAST ?= $(RULES_$(VIEW_FAST))
 ECO_STAMP_VARS = $(ROUTE_STAMP_VARS) ECO_BUFFER_CELL ECO_BUFFER_SPAN ECO_FAST_BUFFER_CELL ECO_FAST_BUFFER_SPAN \
   ECO_FAST_SLACK ECO_SPARE_REACH ECO_RULES_SLOW ECO_RULES_FAST
 
-.PHONY: eco
+.PHONY: eco eco-finish eco-gds
 
 eco: $(ECO)/route_eco/route_eco.odb
+eco-finish: $(ECO)/final/final.odb
+eco-gds: $(ECO)/final/final.gds
 
 # Constraints: a copy of constraints/ with the ECO's port budgets patched in
 $(ECO_SDC): eco/constraints.patch $(wildcard constraints/*.sdc)
@@ -69,3 +71,28 @@ $(ECO)/route_eco/route_eco.odb: $(ECO)/route_eco/stamp
 	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1 ECO_SETUP=1 SDC=$(ECO_SDC) ROUTE_DRC_IN=$(ECO)/route_eco_shift/route_drc.rpt; \
 	$(call route,repair,$(ECO)/route_eco_shift/route_eco_shift.odb,eco/repair.tcl)
 	@grep "^eco_repair: result" $(@D)/repair.log
+
+# Fill, with the netlist and the routed layout written ahead of it, as for the base
+$(ECO)/final/stamp: private STAMP_VARS = $(ECO_STAMP_VARS) FILL_CELLS
+$(ECO)/final/stamp: $(ECO)/route_eco/route_eco.odb FORCE
+	@$(call stamp,$(ECO)/route_eco/stamp flow/finish.tcl)
+
+$(ECO)/final/final.odb: $(ECO)/final/stamp
+	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1 SDC=$(ECO_SDC); $(call route,finish,$(ECO)/route_eco/route_eco.odb,flow/finish.tcl)
+	@grep "^finish: " $(@D)/finish.log
+
+$(ECO)/final/final.def $(ECO)/final/final.v $(ECO)/final/routed.def: $(ECO)/final/final.odb ;
+
+# GDS of the ECO
+$(ECO)/final/gds_stamp: private STAMP_VARS = $(ECO_STAMP_VARS) LAYER_TECH CELL_GDS SRAM_GDS
+$(ECO)/final/gds_stamp: $(ECO)/final/final.odb FORCE | $(SRAM_LEF_VIEW)
+	@$(call stamp,$(ECO)/final/stamp flow/gds.py $(LAYER_TECH) $(CELL_GDS) $(SRAM_GDS) $(SRAM_LEF_VIEW))
+
+$(ECO)/final/final.gds: $(ECO)/final/gds_stamp
+	@[ -n "$(KLAYOUT_PYTHON)" ] || { echo "flow: KLAYOUT_PYTHON names no Python with the klayout module"; exit 1; }
+	@start=$$(date +%s); echo "flow: gds of the ECO started"; \
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(ECO)/final/final.def --lyt $(LAYER_TECH) --top txbf --out $@ \
+	  --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF_VIEW) --gds $(CELL_GDS) --gds $(SRAM_GDS) \
+	  > $(@D)/gds.log 2>&1 || { grep "^gds: " $(@D)/gds.log | tail -5; echo "flow: gds failed, log in $(@D)/gds.log"; exit 1; }; \
+	grep -E "^gds: (the DEF|via cuts|[0-9]+ instances)" $(@D)/gds.log; \
+	echo $$(( $$(date +%s) - start )) > $(@D)/gds_seconds; echo "flow: gds of the ECO done in $$(cat $(@D)/gds_seconds) s"
