@@ -25,7 +25,7 @@ export ECO_RULES_FAST ?= $(RULES_$(VIEW_FAST))
 ECO_STAMP_VARS = $(ROUTE_STAMP_VARS) ECO_BUFFER_CELL ECO_BUFFER_SPAN ECO_FAST_BUFFER_CELL ECO_FAST_BUFFER_SPAN \
   ECO_FAST_SLACK ECO_SPARE_REACH ECO_RULES_SLOW ECO_RULES_FAST
 
-.PHONY: eco eco-finish eco-gds
+.PHONY: eco eco-finish eco-gds eco-report eco-report-faults
 
 eco: $(ECO)/route_eco/route_eco.odb
 eco-finish: $(ECO)/final/final.odb
@@ -96,3 +96,58 @@ $(ECO)/final/final.gds: $(ECO)/final/gds_stamp
 	  > $(@D)/gds.log 2>&1 || { grep "^gds: " $(@D)/gds.log | tail -5; echo "flow: gds failed, log in $(@D)/gds.log"; exit 1; }; \
 	grep -E "^gds: (the DEF|via cuts|[0-9]+ instances)" $(@D)/gds.log; \
 	echo $$(( $$(date +%s) - start )) > $(@D)/gds_seconds; echo "flow: gds of the ECO done in $$(cat $(@D)/gds_seconds) s"
+
+# Reports
+# The disturbed share counts every instance but fill that the ECO added,
+# removed, resized or moved, against the base's count. The clock trees are
+# compared cell by cell and sink by sink at the slow and fast corners. A fF of
+# new coupling on a net that a clkbuf_4 drives costs about 3.5 ps at
+# ss_100C_1v60, and as much again in the slower edge at the next cell, so the
+# 20 ps tolerance covers about 3 fF of coupling from new wires along a sink's
+# path. The smallest change of the tree itself, a clkbuf_4 on a 20 fF leaf
+# turned into a clkbuf_8, moves its sinks by 45 ps.
+ECO_DISTURBED_LIMIT = 3.0
+ECO_CLOCK_TOLERANCE = 0.020
+ECO_CLOCKS = $(foreach corner,$(VIEW_SLOW) $(VIEW_FAST),$(ECO)/clock_tree/base_$(corner)/tree.tsv $(ECO)/clock_tree/eco_$(corner)/tree.tsv)
+
+eco-report: $(ECO)/report/disturbed.txt $(ECO)/report/clock_tree.txt
+
+$(ECO)/report/disturbed.txt: $(BUILD)/final/final.def $(ECO)/final/final.def eco/disturbed.py
+	@mkdir -p $(@D)
+	$(PYTHON) eco/disturbed.py --base $(BUILD)/final/final.def --eco $(ECO)/final/final.def \
+	  --fill "$(FILL_CELLS)" --limit $(ECO_DISTURBED_LIMIT) --out $@
+
+$(ECO)/clock_tree/base_%/tree.tsv: $(BUILD)/final/final.odb eco/clock_tree.tcl eco/edit.tcl | $(SRAM_VIEW)
+	@mkdir -p $(@D); export SDC=constraints/txbf_func.sdc CORNER_LIB=$(LIB_$*) CORNER_RULES=$(RULES_$*); \
+	$(call route,clock_tree,$(BUILD)/final/final.odb,eco/clock_tree.tcl)
+	@grep "^clock_tree: " $(@D)/clock_tree.log
+
+$(ECO)/clock_tree/eco_%/tree.tsv: $(ECO)/final/final.odb $(ECO_SDC) eco/clock_tree.tcl eco/edit.tcl | $(SRAM_VIEW)
+	@mkdir -p $(@D); export SDC=$(ECO_SDC) CORNER_LIB=$(LIB_$*) CORNER_RULES=$(RULES_$*); \
+	$(call route,clock_tree,$(ECO)/final/final.odb,eco/clock_tree.tcl)
+	@grep "^clock_tree: " $(@D)/clock_tree.log
+
+$(ECO)/report/clock_tree.txt: $(ECO_CLOCKS) eco/clock_compare.py
+	@mkdir -p $(@D)
+	$(PYTHON) eco/clock_compare.py $(foreach corner,$(VIEW_SLOW) $(VIEW_FAST),--corner $(corner) \
+	  $(ECO)/clock_tree/base_$(corner)/tree.tsv $(ECO)/clock_tree/eco_$(corner)/tree.tsv) \
+	  --clock clk --clock pclk --tolerance $(ECO_CLOCK_TOLERANCE) --out $@
+
+# Show that each report refuses a bad input and passes a good one
+eco-report-faults:
+	@mkdir -p $(ECO)/faults; failed=""; \
+	expect() { want=$$1 label=$$2; shift 2; echo "eco-report-faults: $$label"; \
+	  if "$$@" > $(ECO)/faults/run.log 2>&1; then got=pass; else got=fail; fi; tail -1 $(ECO)/faults/run.log; \
+	  if [ $$got != $$want ]; then echo "eco-report-faults: expected $$want, got $$got"; failed="$$failed; $$label"; fi; }; \
+	disturbed() { $(PYTHON) eco/disturbed.py --base tests/cases/eco_base.def --eco tests/cases/$$1 \
+	  --fill "$(FILL_CELLS)" --limit $(ECO_DISTURBED_LIMIT) --out $(ECO)/faults/disturbed.txt; }; \
+	clocks() { $(PYTHON) eco/clock_compare.py --corner $(VIEW_SLOW) tests/cases/eco_clock_base.tsv tests/cases/$$1 \
+	  --clock clk --clock pclk --tolerance $(ECO_CLOCK_TOLERANCE) --out $(ECO)/faults/clock_tree.txt; }; \
+	expect pass "the base against itself" disturbed eco_base.def; \
+	expect fail "one cell of 20 moved" disturbed eco_moved.def; \
+	expect fail "a layout cut short" disturbed eco_cut.def; \
+	expect pass "clock trees against themselves" clocks eco_clock_base.tsv; \
+	expect fail "a clock buffer moved by a site" clocks eco_clock_moved.tsv; \
+	expect fail "a sink 25 ps later" clocks eco_clock_late.tsv; \
+	expect fail "a line cut short" clocks eco_clock_cut.tsv; \
+	if [ -n "$$failed" ]; then echo "eco-report-faults: FAIL ($${failed#; })"; exit 1; fi; echo "eco-report-faults: PASS"
