@@ -28,6 +28,9 @@ foreach object $objects {
 puts "eco_repair: [llength [dict get $clocks cells]] clock cells, [llength [dict get $clocks nets]] clock nets and [llength [dict get $clocks sinks]] clock sinks held"
 
 # Time the routed wires, the slow corner with maximum and the fast one with minimum RC
+# The constraints are read again on the extracted wires, because the port
+# budgets count from the mean clock arrival, which moves by about 0.3 ns at
+# ss_100C_1v60 from the estimate to the extracted wires.
 proc time_routed_wires {out} {
   foreach corner {slow fast} rules [list $::env(ECO_RULES_SLOW) $::env(ECO_RULES_FAST)] {
     extract_parasitics -ext_model_file $rules -allow_connection_faults
@@ -36,6 +39,8 @@ proc time_routed_wires {out} {
   foreach corner {slow fast} {
     read_spef -corner $corner $out/$corner.spef
   }
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
 }
 proc report_slack {label} {
   set figures {}

@@ -37,6 +37,8 @@ extract_parasitics -ext_model_file $::env(ECO_RULES_SLOW) -allow_connection_faul
 write_spef $out/base_slow.spef
 read_spef -corner slow $out/base_slow.spef
 file delete $out/base_slow.spef
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 # Start an incremental route, so that only the edits below are routed again
 global_route -start_incremental
