@@ -67,12 +67,15 @@ def main():
     eco = read_components(args.eco, fill)
 
     # Sort every instance into one kind, the first that fits
+    # A resized cell that the legalizer also moved counts once, as resized.
     kinds = {"added": [], "removed": [], "resized": [], "moved": []}
+    resized_and_moved = 0
     for name, (master, x, y, orient) in eco.items():
         if name not in base:
             kinds["added"].append((name, master))
         elif base[name][0] != master:
             kinds["resized"].append((name, f"{base[name][0]} to {master}"))
+            resized_and_moved += base[name][1:] != (x, y, orient)
         elif base[name][1:] != (x, y, orient):
             kinds["moved"].append((name, master))
     kinds["removed"] = [(name, cell[0]) for name, cell in base.items() if name not in eco]
@@ -84,6 +87,7 @@ def main():
              f"ECO instances without fill   {len(eco)}"]
     for kind, items in kinds.items():
         lines.append(f"{kind:<29}{len(items)}")
+    lines.append(f"resized_and_moved            {resized_and_moved}")
     lines.append(f"disturbed                    {disturbed}")
     lines.append(f"share_pct                    {share:.3f}")
     lines.append(f"limit_pct                    {args.limit:.3f}")
@@ -96,6 +100,7 @@ def main():
     Path(args.out).write_text("\n".join(lines) + "\n")
     for kind, items in kinds.items():
         print(f"disturbed: {len(items)} {kind}")
+    print(f"disturbed: {resized_and_moved} of the resized also moved, counted once")
     print(f"disturbed: {verdict} {disturbed} of {len(base)} instances ({share:.3f}%) against {args.limit:.1f}%, "
           f"written to {args.out}")
     return 0 if verdict == "PASS" else 1
