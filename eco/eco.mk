@@ -28,7 +28,7 @@ ECO_STAMP_VARS = $(ROUTE_STAMP_VARS) ECO_BUFFER_CELL ECO_BUFFER_SPAN ECO_FAST_BU
 .PHONY: eco eco-finish eco-gds eco-report eco-report-faults
 
 eco: $(ECO)/route_eco/route_eco.odb
-eco-finish: $(ECO)/final/final.odb
+eco-finish: $(ECO)/final/final.odb $(ECO)/synth/synth.v
 eco-gds: $(ECO)/final/final.gds
 
 # Constraints: a copy of constraints/ with the ECO's port budgets patched in
@@ -82,6 +82,11 @@ $(ECO)/final/final.odb: $(ECO)/final/stamp
 	@grep "^finish: " $(@D)/finish.log
 
 $(ECO)/final/final.def $(ECO)/final/final.v $(ECO)/final/routed.def: $(ECO)/final/final.odb ;
+
+# The synthesized netlist, which the ECO leaves as it is, for sign-off's equivalence check
+$(ECO)/synth/synth.v: $(SYNTH_V)
+	mkdir -p $(@D)
+	cp $< $@
 
 # GDS of the ECO
 $(ECO)/final/gds_stamp: private STAMP_VARS = $(ECO_STAMP_VARS) LAYER_TECH CELL_GDS SRAM_GDS
