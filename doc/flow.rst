@@ -209,3 +209,177 @@ These settings of the last stages are in ``flow/finish.mk``, each of them
      - 0.893 ns
    * - ``SIGNOFF_JOBS``
      - the parallel jobs of the sign-off run, by default ``THREADS``
+
+I/O ECO
+-------
+
+The I/O ECO revision (Proustite-TXBF specification, I/O ECO) is built by
+script on the base's final database, so ``make`` still builds the base as
+before. Its stages are in ``eco/eco.mk`` and write into ``build/txbf_eco``
+(``$(BUILD)_eco`` for another ``BUILD``). Each stage stamps its inputs by
+content like the base's, and ``make eco`` builds the base first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - Writes
+   * - ``make eco``
+     - the routed ECO database ``route_eco/route_eco.odb``
+   * - ``make eco-finish``
+     - ``final/final.odb``, ``final.def``, ``final.v`` and ``routed.def``
+       with the base's fill script, and ``synth/synth.v``, a copy of the
+       base's synthesized netlist for sign-off
+   * - ``make eco-gds``
+     - ``final/final.gds`` with the base's GDS merge
+   * - ``make eco-report``
+     - ``report/disturbed.txt`` and ``report/clock_tree.txt``
+   * - ``make eco-report-faults``
+     - shows that each report fails on the bad inputs in ``tests/cases``
+
+The ECO's ``final`` folder has the base's file names, so that the rules of
+the hand-off views can take it with ``BUILD=build/txbf_eco``. The views of
+the ECO have not been built yet.
+
+Stages
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Folder
+     - Contents
+   * - ``constraints``
+     - A copy of ``constraints/`` with ``eco/constraints.patch`` applied:
+       channel input 4.6 ns, steering output and ``st_ready`` 4.5 ns.
+   * - ``pins``
+     - ``pins.tcl`` from ``eco/pins.py``, which runs the base's pin plan with
+       the steering bus in the north third and keeps its 83 pins.
+   * - ``reroute``
+     - ``eco/reroute.tcl``: the base's final database without its fill and
+       without the corridor's met2 and met4 blockage (found as the
+       obstructions on those layers that reach the west edge), the pins
+       moved, each moved net buffered along the corridor, the new cells
+       legalized with every base cell locked, and the nets whose pins changed
+       routed again after their wires were destroyed.
+   * - ``route_eco_shift``
+     - ``eco/repair.tcl`` in scan shift: hold repaired where it misses.
+   * - ``route_eco``
+     - ``eco/repair.tcl`` in the functional mode: setup and hold repaired
+       where they miss, then the antennas.
+   * - ``final``
+     - Fill, netlist, DEF and GDS, as for the base.
+   * - ``clock_tree``, ``report``
+     - The clock trees of both layouts at both corners, and the two reports.
+
+Before a net is buffered, the buffers that stood alone between its port and
+its logic (the port buffer and hold buffers, each with one load) are taken
+out, because the new wire gives the hold margin that they gave. A chain then
+starts beside an output's driver, or at an input's pin, with a buffer every
+700 um (``buf_8``, spare cells within 40 um taken first) or, for a net that
+had less than 0.5 ns of setup slack under the ECO's constraints before the
+move, every 1,000 um (new ``buf_16``). Only ``st_ready`` is such a net. The
+single-load buffers in the logic behind ``st_ready`` are taken out as well,
+because its later budget needs their delay and its wire now gives their hold
+margin.
+
+The repair extracts the wires with the kit's maximum rules for
+ss_100C_1v60 and its minimum rules for ff_n40C_1v95, reads the constraints
+again on them, and repairs only what misses. Every cell, net and sink of the
+clock trees is marked ``dont_touch`` for the session, the repair moves no
+cell, and hold is repaired only where it misses its margin, so that base paths
+that the ECO does not touch keep their cells.
+
+Reports
+~~~~~~~
+
+``report/disturbed.txt`` counts the instances of the ECO's ``final.def`` that
+are new, gone, of another master, or in another place or orientation than in
+the base's, fill left out, and fails above 3% of the base's count.
+
+``report/clock_tree.txt`` follows the trees of ``clk`` and ``pclk`` from
+their ports through buffers, inverters and clock gates in both layouts, with
+each layout extracted and timed alone at ss_100C_1v60 and at ff_n40C_1v95. It
+fails when a clock cell differs in master, place, orientation or driver, when
+a sink or an antenna diode on a clock net is new, gone or on another driver,
+and when a sink's early or late arrival moved by more than 20 ps. A fF of new
+coupling on a net that a ``clkbuf_4`` drives costs about 3.5 ps at
+ss_100C_1v60 and as much again in the slower edge at the next cell, so 20 ps
+covers about 3 fF of coupling from new wires along a sink's path. The
+smallest change of the tree itself, a ``clkbuf_4`` on a 20 fF leaf turned
+into a ``clkbuf_8``, moves its sinks by 45 ps.
+
+Sign-off
+~~~~~~~~
+
+``signoff/txbf_eco.toml`` reads the files of ``build/txbf_eco``, times the
+functional mode with the patched constraints and scan shift with the base's,
+and includes ``signoff/txbf_eco.limits.toml`` with the ECO's port budgets
+ahead of the base's limits, because the first port entry that matches binds.
+Its ``[frozen]`` table starts from the base's ``final/final.def`` and keeps
+the logic, the clock trees, the outline, and met5 and via4, which carry only
+the power grid. Build the ECO's GDS first, then run, for example,
+
+.. code-block:: text
+
+   signoff run signoff/txbf_eco.toml --only frozen,slack,electrical,routing,antenna --out build/so_eco
+
+Results
+~~~~~~~
+
+ECO run E1 (runs record I/O ECO) built the ECO on layout run R14's final
+database in 407 s on four threads, and sign-off ran the frozen, slack,
+electrical, routing and antenna checks on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - E1
+   * - Disturbed share
+     - 349 of 194,410 instances (0.180%): 215 added, 112 removed, 22
+       resized, 0 moved
+   * - Clock trees against the base
+     - unchanged; largest change of insertion 11.2 ps at ss_100C_1v60 and
+       2.4 ps at ff_n40C_1v95
+   * - Setup, functional (sign-off)
+     - -0.561 ns at ss_100C_1v60, +2.503 ns at ff_n40C_1v95
+   * - Hold, functional (sign-off)
+     - +0.567 ns at ss_100C_1v60, +0.141 ns at ff_n40C_1v95
+   * - Setup and hold, scan shift (sign-off)
+     - +5.019 ns and +0.386 ns at ss_100C_1v60, +0.130 ns hold at
+       ff_n40C_1v95
+   * - Router violations
+     - 0 in the flow and in sign-off
+   * - Frozen logic, clock trees, outline, met5 and via4
+     - pass
+
+Every setup miss starts at ``st_ready``, whose 4.5 ns budget the base's
+layout already missed by 0.92 ns in the flow's timing before the move. The
+electrical misses are the base's, less those at the old steering pins. Both
+are listed in ``signoff/pending``.
+
+Settings
+~~~~~~~~
+
+These settings are in ``eco/eco.mk``, each ``export NAME ?= value``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Setting
+     - Value
+   * - ``ECO_BUFFER_CELL``, ``ECO_BUFFER_SPAN``
+     - ``sky130_fd_sc_hd__buf_8`` every 700 um
+   * - ``ECO_FAST_BUFFER_CELL``, ``ECO_FAST_BUFFER_SPAN``
+     - ``sky130_fd_sc_hd__buf_16`` every 1,000 um
+   * - ``ECO_FAST_SLACK``
+     - 0.5 ns
+   * - ``ECO_SPARE_REACH``
+     - 40 um
+   * - ``ECO_RULES_SLOW``, ``ECO_RULES_FAST``
+     - the kit's maximum and minimum extraction rules

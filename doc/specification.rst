@@ -652,3 +652,44 @@ the plan's 0.9 mm2, because each rotation lane holds two CORDIC pipelines (the
 G chain and the V updates) and the two streams' G and V with the load and
 result buffers. Three lanes are kept, because two would take about 26,100
 cycles for a 114-tone station against the limit of 18,300 (Station time).
+
+I/O ECO
+-------
+
+The I/O ECO is the revision for the chip floorplan in which the PHY drops its
+boundary retiming flops and moves its transmit mapper. Both revisions are
+delivered. The ECO has the base's RTL and these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - ECO
+   * - Channel input delay
+     - 3.5 ns
+     - 4.6 ns, which leaves 4.06 ns inside the block
+   * - Steering output delay
+     - 3.5 ns
+     - 4.5 ns, which leaves 4.16 ns inside the block
+   * - ``st_ready`` input delay
+     - 3.5 ns
+     - 4.5 ns
+   * - Steering pins (``st_valid``, ``st_ready``, ``st_data[79:0]``,
+       ``st_last``)
+     - south third of the west edge
+     - north third of the west edge, in the same order
+
+The PHY also drops its retiming flop on ``st_ready``, so ``st_ready`` gets the
+steering output's budget of 4.5 ns. This is the tighter reading of the change
+and the one that the ECO is held to. Note that the path from ``st_ready`` is
+one register deep but not short: in the netlist it reaches the output stage's
+beat registers through about a dozen cells, most of them a fan-out tree.
+
+The clock trees, clock gates, macros and power grid are those of the base. At
+most 3% of the base's instances, fill left out, may be added, resized, moved
+or removed, and a new flop must join an existing clock leaf and scan chain.
+The ECO adds no flop. The moved nets are routed through the corridor on met2
+and met4 once its blockage is removed, with repeaters in the corridor. The
+Proustite-TXBF layout flow (I/O ECO) describes how the ECO is built and
+checked.
