@@ -391,3 +391,15 @@ SRAM timing rests on a typical-only model, so every slack here is an estimate.
      - 0 (router); 1,010 nwell.2a markers (sign-off DRC)
      - 6.946, 1.358
      - First sign-off
+   * - E1
+     - I/O ECO at ``2e3c1f2`` on R14's final database, ``make eco-report
+       eco-gds``
+     - ECO GDS and sign-off of frozen, slack, electrical, routing and
+       antenna
+     - -0.561 (sign-off, ss); -0.460 (flow)
+     - -14.17 (sign-off)
+     - +0.141 (sign-off, ff); shift +0.130
+     - incremental routes accepted, cleared by the detailed route
+     - 0 (router and sign-off)
+     - 6.946, not recorded
+     - I/O ECO
