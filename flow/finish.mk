@@ -3,6 +3,16 @@
 FINAL = $(BUILD)/final
 VIEWS = $(BUILD)/views
 
+# Revision
+# The base layout is built here from constraints/. The I/O ECO keeps a patched copy of the
+# constraints beside its own layout, which its own rules build, so its final files are only read.
+BASE_BUILD ?= build/txbf
+ECO_BUILD ?= build/txbf_eco
+CONSTRAINTS_DIR ?= $(if $(filter $(ECO_BUILD),$(BUILD)),$(ECO_BUILD)/constraints,constraints)
+CONSTRAINTS = $(patsubst %/,%,$(CONSTRAINTS_DIR))
+# The finish stage's stamp stands for the final layout, or the database itself where no stamp is kept
+FINAL_ID = $(firstword $(wildcard $(FINAL)/stamp) $(FINAL)/final.odb)
+
 # Fill
 # Plain fill only. Decap cells beside and2_0 break rule npc.2 of the kit's DRC deck.
 export FILL_CELLS ?= sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
@@ -39,10 +49,12 @@ SIGNOFF_JOBS ?= $(THREADS)
 # Further options of the sign-off run, such as --record to write its figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: finish gds views clock-tree clock-tree-faults check-final signoff
+.PHONY: finish gds views views-base views-eco check-views check-views-faults clock-tree clock-tree-faults check-final signoff
 
 finish: $(FINAL)/final.odb
 gds: $(FINAL)/final.gds
+
+ifeq ($(CONSTRAINTS),constraints)
 
 # Fill, with the netlist and the routed layout written ahead of it
 $(FINAL)/stamp: private STAMP_VARS += FILL_CELLS
@@ -68,26 +80,28 @@ $(FINAL)/final.gds: $(FINAL)/gds_stamp
 	  > $(@D)/gds.log 2>&1 || { grep "^gds: " $(@D)/gds.log | tail -5; echo "flow: gds failed, log in $(@D)/gds.log"; exit 1; }; \
 	grep -E "^gds: (the DEF|via cuts|[0-9]+ instances)" $(@D)/gds.log; \
 	echo $$(( $$(date +%s) - start )) > $(@D)/gds_seconds; echo "flow: gds done in $$(cat $(@D)/gds_seconds) s"
+endif
 
 # Constraints for the timing models, without the drivers of the ports
-$(VIEWS)/model/txbf_func.sdc: constraints/txbf_func.sdc constraints/txbf_common.sdc
+$(VIEWS)/model/txbf_func.sdc: $(CONSTRAINTS)/txbf_func.sdc $(CONSTRAINTS)/txbf_common.sdc
 	mkdir -p $(@D)
-	cp constraints/txbf_func.sdc $@
-	sed '/set_driving_cell/d' constraints/txbf_common.sdc > $(@D)/txbf_common.sdc
+	cp $(CONSTRAINTS)/txbf_func.sdc $@
+	sed '/set_driving_cell/d' $(CONSTRAINTS)/txbf_common.sdc > $(@D)/txbf_common.sdc
 	grep -q "txbf_common.sdc" $@ && ! grep -q set_driving_cell $(@D)/txbf_common.sdc
 
 # Views of one corner: SPEF, timing model and clock arrivals, and the abstract at the slow corner
+VIEW_STAMPS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(corner)/stamp)
 VIEW_DONE = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(corner)/done)
 VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/txbf_$(corner).lib)
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/txbf_$(corner).spef)
 
-$(VIEWS)/%/stamp: private STAMP_VARS += EXTRACT_ARGS
-$(VIEWS)/%/stamp: $(FINAL)/final.odb FORCE
-	@$(call stamp,$(FINAL)/stamp flow/views.tcl constraints/txbf_func.sdc constraints/txbf_common.sdc \
+$(VIEW_STAMPS): private STAMP_VARS += EXTRACT_ARGS
+$(VIEW_STAMPS): $(VIEWS)/%/stamp: $(FINAL)/final.odb FORCE | $(SRAM_VIEW)
+	@$(call stamp,$(FINAL_ID) flow/views.tcl $(CONSTRAINTS)/txbf_func.sdc $(CONSTRAINTS)/txbf_common.sdc \
 	  $(SRAM_VIEW) $(LIB_$*) $(RULES_$*))
 
 $(VIEW_DONE): $(VIEWS)/%/done: $(VIEWS)/%/stamp $(VIEWS)/model/txbf_func.sdc | $(SRAM_VIEW)
-	@export VIEW_DIR=$(VIEWS) CORNER=$* CORNER_LIB=$(LIB_$*) CORNER_RULES=$(RULES_$*) \
+	@export VIEW_DIR=$(VIEWS) CORNER=$* CORNER_LIB=$(LIB_$*) CORNER_RULES=$(RULES_$*) SDC=$(CONSTRAINTS)/txbf_func.sdc \
 	  VIEW_SDC=$(VIEWS)/model/txbf_func.sdc $(if $(filter $*,$(VIEW_SLOW)),ABSTRACT=$(VIEWS)/txbf.lef); \
 	echo "flow: views of the $* corner"; $(call route,views,$(FINAL)/final.odb,flow/views.tcl)
 	@grep "^views: " $(@D)/views.log
@@ -99,18 +113,87 @@ $(VIEWS)/txbf.lef: $(VIEWS)/$(VIEW_SLOW)/done ;
 
 # Copies for the hand-off
 $(VIEWS)/txbf.v: $(FINAL)/final.v
-	cp $< $@
-
-$(VIEWS)/txbf.gds: $(FINAL)/final.gds
-	cp $< $@
-
-$(VIEWS)/txbf_%.sdc: constraints/txbf_%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
-views: $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEWS)/txbf.lef $(VIEWS)/txbf.v $(VIEWS)/txbf.gds \
-  $(VIEWS)/txbf_func.sdc $(VIEWS)/txbf_shift.sdc $(VIEWS)/txbf_common.sdc
+$(VIEWS)/txbf.gds: $(FINAL)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/txbf.odb: $(FINAL)/final.odb
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/txbf.def: $(FINAL)/final.def
+	mkdir -p $(@D)
+	cp $< $@
+
+# Delivered constraints of each mode, written in a session on the final layout
+# The constraints name the sign-off tool's helper for the port budgets, which the chip
+# team does not have, so each mode is read after the clock tree and written out as plain SDC.
+VIEW_MODES = func shift
+SDC_STAMPS = $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(mode)/stamp)
+SDC_DONE = $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(mode)/done)
+DELIVERED_SDC = $(foreach mode,$(VIEW_MODES),$(VIEWS)/txbf_$(mode).sdc)
+
+$(SDC_STAMPS): $(VIEWS)/%/stamp: $(VIEW_DONE) FORCE
+	@$(call stamp,$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(corner)/stamp) flow/write_sdc.tcl \
+	  $(CONSTRAINTS)/txbf_$*.sdc $(CONSTRAINTS)/txbf_common.sdc)
+
+$(SDC_DONE): $(VIEWS)/%/done: $(VIEWS)/%/stamp
+	@export VIEW_DIR=$(VIEWS) MODE=$* MODE_SDC=$(CONSTRAINTS)/txbf_$*.sdc VIEW_SDC_OUT=$(VIEWS)/txbf_$*.sdc \
+	  CORNER_LIBS="$(foreach corner,$(VIEW_CORNERS),$(corner) $(LIB_$(corner)))"; \
+	echo "flow: constraints of the $* mode"; $(call route,write_sdc,$(FINAL)/final.odb,flow/write_sdc.tcl)
+	@grep "^write_sdc: " $(@D)/write_sdc.log
+	@touch $@
+
+$(DELIVERED_SDC): $(VIEWS)/txbf_%.sdc: $(VIEWS)/%/done ;
+
+views: $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEWS)/txbf.lef $(VIEWS)/txbf.v $(VIEWS)/txbf.gds $(VIEWS)/txbf.odb \
+  $(VIEWS)/txbf.def $(DELIVERED_SDC)
 	@ls -l $^
+
+# Delivered constraints in a plain timing session
+# Each mode is read at the slow and the fast corner with the kit's Liberty and the netlist
+# alone, as the chip team will read it, and fails on every error or warning of the reading.
+SDC_CHECK_DIR = $(BUILD)/check_views
+SDC_CHECK_LIBS = $(SRAM_LIB_KIT)
+sdc_check = CHECK_SDC=$(1) CHECK_LIBS="$(2) $(SDC_CHECK_LIBS)" CHECK_NETLIST=$(VIEWS)/txbf.v CHECK_LOG=$(3).read \
+	timeout 600 sta -no_init -no_splash -exit flow/check_sdc.tcl > $(3) 2>&1
+
+# Check one mode at one corner, and note it when it fails
+check_mode = log=$(SDC_CHECK_DIR)/$(1)_$(2).log; status=0; \
+	$(call sdc_check,$(VIEWS)/txbf_$(1).sdc,$(LIB_$(2)),$$log) || status=$$?; \
+	grep "^check_sdc: " $$log | grep -v "^check_sdc: reading" || tail -5 $$log; \
+	[ $$status -eq 0 ] && grep -q "^check_sdc: PASS" $$log || failed="$$failed $(1)/$(2)";
+
+check-views: $(DELIVERED_SDC) $(VIEWS)/txbf.v
+	@mkdir -p $(SDC_CHECK_DIR); failed=""; \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_SLOW) $(VIEW_FAST),$(call check_mode,$(mode),$(corner)))) \
+	if [ -n "$$failed" ]; then echo "check-views: FAIL ($${failed# })"; exit 1; fi; echo "check-views: PASS"
+
+# Show that the check refuses an SDC that sources a missing file, or names a missing port
+check-views-faults: $(VIEWS)/txbf.v
+	@mkdir -p $(SDC_CHECK_DIR); failed=""; \
+	expect_fail() { name=$$1 reason=$$2 log=$(SDC_CHECK_DIR)/$$1.log; echo "check-views-faults: $$name"; \
+	  if $(call sdc_check,tests/cases/$$name.sdc,$(SLOW_LIB),$$log); then \
+	    echo "check-views-faults: MISSED, the check passed"; failed="$$failed $$name"; \
+	  elif grep -q "^check_sdc: FAIL" $$log && grep -q "$$reason" $$log; then grep "^check_sdc: " $$log | tail -3; \
+	  else echo "check-views-faults: MISSED, no FAIL with '$$reason'"; tail -5 $$log; failed="$$failed $$name"; fi; }; \
+	expect_fail sdc_source_missing "reading stopped"; \
+	expect_fail sdc_unknown_port "not found"; \
+	if [ -n "$$failed" ]; then echo "check-views-faults: FAIL ($${failed# })"; exit 1; fi; echo "check-views-faults: PASS"
+
+# Views of each revision
+# The ECO's layout is built by its own rules (make eco), and this target only reads it.
+views-base:
+	@$(MAKE) --no-print-directory views check-views BUILD=$(BASE_BUILD) CONSTRAINTS_DIR=constraints
+
+views-eco:
+	@for file in final.odb final.def final.gds final.v; do [ -f $(ECO_BUILD)/final/$$file ] \
+	  || { echo "views-eco: $(ECO_BUILD)/final/$$file not found, make eco builds the ECO's layout"; exit 1; }; done
+	@[ -d $(ECO_BUILD)/constraints ] || { echo "views-eco: $(ECO_BUILD)/constraints not found"; exit 1; }
+	@$(MAKE) --no-print-directory views check-views BUILD=$(ECO_BUILD) CONSTRAINTS_DIR=$(ECO_BUILD)/constraints
 
 # Clock skew and insertion delay at the slow and fast corners
 CLOCK_TREE_CHECK = $(PYTHON) flow/clock_tree.py --corner $(VIEWS)/$(VIEW_SLOW) --corner $(VIEWS)/$(VIEW_FAST) \
@@ -169,5 +252,6 @@ signoff:
 	needs "$$layout" "routing targets and pending misses" "the layout" $(MAKE) --no-print-directory check-route; \
 	needs "$$layout" "floorplan and scan check of the final layout" "the layout" $(MAKE) --no-print-directory check-final; \
 	needs "$$views" "clock tree" "the views" $(MAKE) --no-print-directory clock-tree; \
+	needs "$$views" "delivered constraints in a plain timing session" "the views" $(MAKE) --no-print-directory check-views; \
 	echo "signoff: $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL ($${failed#; })"; exit 1; fi; echo "signoff: PASS"
