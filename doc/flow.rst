@@ -306,9 +306,8 @@ content like the base's, and ``make eco`` builds the base first.
    * - ``make eco-report-faults``
      - shows that each report fails on the bad inputs in ``tests/cases``
 
-The ECO's ``final`` folder has the base's file names, so that the rules of
-the hand-off views can take it with ``BUILD=build/txbf_eco``. The views of
-the ECO have not been built yet.
+The ECO's ``final`` folder has the base's file names, so that ``make
+views-eco`` builds its hand-off views (Revisions).
 
 Stages
 ~~~~~~
@@ -353,9 +352,10 @@ single-load buffers in the logic behind ``st_ready`` are taken out as well,
 because its later budget needs their delay and its wire now gives their hold
 margin.
 
-The repair extracts the wires with the kit's maximum rules for
-ss_100C_1v60 and its minimum rules for ff_n40C_1v95, reads the constraints
-again on them, and repairs only what misses. Every cell, net and sink of the
+The repair extracts the wires as the routed repair of the base does, with
+the kit's maximum rules for ss_100C_1v60, its minimum rules for
+ff_n40C_1v95 and the kit's via resistance, reads the constraints again on
+them, and repairs only what misses. Every cell, net and sink of the
 clock trees is marked ``dont_touch`` for the session, the repair moves no
 cell, and hold is repaired only where it misses its margin, so that base paths
 that the ECO does not touch keep their cells.
@@ -449,5 +449,3 @@ These settings are in ``eco/eco.mk``, each ``export NAME ?= value``.
      - 0.5 ns
    * - ``ECO_SPARE_REACH``
      - 40 um
-   * - ``ECO_RULES_SLOW``, ``ECO_RULES_FAST``
-     - the kit's maximum and minimum extraction rules

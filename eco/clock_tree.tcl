@@ -11,9 +11,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
 
-# Extract the wires with this corner's rules
+# Extract the wires with this corner's rules and the kit's via resistance
+source [file dirname [info script]]/../flow/extract.tcl
 set spef [file rootname $::env(STAGE_OUT)].spef
 extract_parasitics -ext_model_file $::env(CORNER_RULES)
 write_spef $spef

@@ -18,12 +18,8 @@ export ECO_FAST_BUFFER_SPAN ?= 1000
 export ECO_FAST_SLACK ?= 0.5
 export ECO_SPARE_REACH ?= 40
 
-# Corners of the ECO, each extracted with its own rules
-export ECO_RULES_SLOW ?= $(RULES_$(VIEW_SLOW))
-export ECO_RULES_FAST ?= $(RULES_$(VIEW_FAST))
-
 ECO_STAMP_VARS = $(ROUTE_STAMP_VARS) ECO_BUFFER_CELL ECO_BUFFER_SPAN ECO_FAST_BUFFER_CELL ECO_FAST_BUFFER_SPAN \
-  ECO_FAST_SLACK ECO_SPARE_REACH ECO_RULES_SLOW ECO_RULES_FAST
+  ECO_FAST_SLACK ECO_SPARE_REACH
 
 .PHONY: eco eco-finish eco-gds eco-report eco-report-faults
 
@@ -45,7 +41,7 @@ $(ECO)/pins/pins.tcl: eco/pins.py flow/place_pins.py flow/phy_boundary.txt $(BUI
 # Move the pins, buffer the moved nets in the corridor and route them
 $(ECO)/reroute/stamp: private STAMP_VARS = $(ECO_STAMP_VARS)
 $(ECO)/reroute/stamp: $(BUILD)/final/final.odb $(ECO)/pins/pins.tcl $(ECO_SDC) FORCE
-	@$(call stamp,$(BUILD)/final/stamp $(ECO)/pins/pins.tcl $(ECO_SDC) eco/reroute.tcl eco/edit.tcl flow/load.tcl)
+	@$(call stamp,$(BUILD)/final/stamp $(ECO)/pins/pins.tcl $(ECO_SDC) eco/reroute.tcl eco/edit.tcl flow/load.tcl flow/extract.tcl)
 
 $(ECO)/reroute/reroute.odb: $(ECO)/reroute/stamp
 	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1 SDC=$(ECO_SDC) PINS_TCL=$(ECO)/pins/pins.tcl; \
@@ -55,7 +51,7 @@ $(ECO)/reroute/reroute.odb: $(ECO)/reroute/stamp
 # Hold repair of the scan shift mode at both corners
 $(ECO)/route_eco_shift/stamp: private STAMP_VARS = $(ECO_STAMP_VARS)
 $(ECO)/route_eco_shift/stamp: $(ECO)/reroute/reroute.odb FORCE
-	@$(call stamp,$(ECO)/reroute/stamp $(ECO_SHIFT_SDC) eco/repair.tcl eco/edit.tcl)
+	@$(call stamp,$(ECO)/reroute/stamp $(ECO_SHIFT_SDC) eco/repair.tcl eco/edit.tcl flow/extract.tcl)
 
 $(ECO)/route_eco_shift/route_eco_shift.odb: $(ECO)/route_eco_shift/stamp
 	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1 ECO_SETUP=0 SDC=$(ECO_SHIFT_SDC) ROUTE_DRC_IN=$(ECO)/reroute/route_drc.rpt; \
@@ -65,7 +61,7 @@ $(ECO)/route_eco_shift/route_eco_shift.odb: $(ECO)/route_eco_shift/stamp
 # Functional timing repair at both corners, then the antennas
 $(ECO)/route_eco/stamp: private STAMP_VARS = $(ECO_STAMP_VARS)
 $(ECO)/route_eco/stamp: $(ECO)/route_eco_shift/route_eco_shift.odb FORCE
-	@$(call stamp,$(ECO)/route_eco_shift/stamp $(ECO_SDC) eco/repair.tcl eco/edit.tcl)
+	@$(call stamp,$(ECO)/route_eco_shift/stamp $(ECO_SDC) eco/repair.tcl eco/edit.tcl flow/extract.tcl)
 
 $(ECO)/route_eco/route_eco.odb: $(ECO)/route_eco/stamp
 	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1 ECO_SETUP=1 SDC=$(ECO_SDC) ROUTE_DRC_IN=$(ECO)/route_eco_shift/route_drc.rpt; \
@@ -122,12 +118,12 @@ $(ECO)/report/disturbed.txt: $(BUILD)/final/final.def $(ECO)/final/final.def eco
 	$(PYTHON) eco/disturbed.py --base $(BUILD)/final/final.def --eco $(ECO)/final/final.def \
 	  --fill "$(FILL_CELLS)" --limit $(ECO_DISTURBED_LIMIT) --out $@
 
-$(ECO)/clock_tree/base_%/tree.tsv: $(BUILD)/final/final.odb eco/clock_tree.tcl eco/edit.tcl | $(SRAM_VIEW)
+$(ECO)/clock_tree/base_%/tree.tsv: $(BUILD)/final/final.odb eco/clock_tree.tcl eco/edit.tcl flow/extract.tcl | $(SRAM_VIEW)
 	@mkdir -p $(@D); export SDC=constraints/txbf_func.sdc CORNER_LIB=$(LIB_$*) CORNER_RULES=$(RULES_$*); \
 	$(call route,clock_tree,$(BUILD)/final/final.odb,eco/clock_tree.tcl)
 	@grep "^clock_tree: " $(@D)/clock_tree.log
 
-$(ECO)/clock_tree/eco_%/tree.tsv: $(ECO)/final/final.odb $(ECO_SDC) eco/clock_tree.tcl eco/edit.tcl | $(SRAM_VIEW)
+$(ECO)/clock_tree/eco_%/tree.tsv: $(ECO)/final/final.odb $(ECO_SDC) eco/clock_tree.tcl eco/edit.tcl flow/extract.tcl | $(SRAM_VIEW)
 	@mkdir -p $(@D); export SDC=$(ECO_SDC) CORNER_LIB=$(LIB_$*) CORNER_RULES=$(RULES_$*); \
 	$(call route,clock_tree,$(ECO)/final/final.odb,eco/clock_tree.tcl)
 	@grep "^clock_tree: " $(@D)/clock_tree.log

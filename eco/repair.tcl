@@ -27,18 +27,12 @@ foreach object $objects {
 }
 puts "eco_repair: [llength [dict get $clocks cells]] clock cells, [llength [dict get $clocks nets]] clock nets and [llength [dict get $clocks sinks]] clock sinks held"
 
-# Time the routed wires, the slow corner with maximum and the fast one with minimum RC
+# Time the routed wires at each corner on its own extraction
 # The constraints are read again on the extracted wires, because the port
-# budgets count from the mean clock arrival, which moves by about 0.3 ns at
-# ss_100C_1v60 from the estimate to the extracted wires.
-proc time_routed_wires {out} {
-  foreach corner {slow fast} rules [list $::env(ECO_RULES_SLOW) $::env(ECO_RULES_FAST)] {
-    extract_parasitics -ext_model_file $rules -allow_connection_faults
-    write_spef $out/$corner.spef
-  }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $out/$corner.spef
-  }
+# budgets count from the mean clock arrival that they find when they are read.
+source [file dirname [info script]]/../flow/extract.tcl
+proc time_eco_wires {out} {
+  time_routed_wires $out
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
 }
@@ -57,7 +51,7 @@ proc report_slack {label} {
 # margin, because the repair would otherwise pad base paths that the ECO never
 # touched. The scan shift pass repairs hold alone.
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
-  time_routed_wires $out
+  time_eco_wires $out
   report_slack "round $round in $mode"
   if {[worst_slack -min] >= 0 && ([worst_slack -max] >= 0 || !$::env(ECO_SETUP))} {
     break
@@ -117,7 +111,7 @@ for {set try 1} {$try <= $::env(ECO_ROUNDS)} {incr try} {
 }
 
 # Write the timing of the result
-time_routed_wires $out
+time_eco_wires $out
 report_slack "result in $mode"
 puts "eco_repair: [router_violations $out/route_drc.rpt] router violations"
 

@@ -32,11 +32,9 @@ if {![dict exists $corridor met2] || ![dict exists $corridor met4]} {
 lassign [lindex [dict get $corridor met2] 0] corridor_x0 corridor_y0 corridor_x1 corridor_y1
 set corridor_x0 [expr {max($corridor_x0, [$core xMin])}]
 
-# Time the base under the ECO's constraints at the slow corner
-extract_parasitics -ext_model_file $::env(ECO_RULES_SLOW) -allow_connection_faults
-write_spef $out/base_slow.spef
-read_spef -corner slow $out/base_slow.spef
-file delete $out/base_slow.spef
+# Time the base under the ECO's constraints on its extracted wires
+source [file dirname [info script]]/../flow/extract.tcl
+time_routed_wires $out
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
