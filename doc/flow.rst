@@ -397,8 +397,8 @@ the power grid. Build the ECO's GDS first, then run, for example,
 Results
 ~~~~~~~
 
-ECO run E1 (runs record I/O ECO) built the ECO on layout run R14's final
-database in 407 s on four threads, and sign-off ran the frozen, slack,
+ECO run E2 (runs record I/O ECO) built the ECO on layout run R14's final
+database in 441 s on four threads, and sign-off ran the frozen, slack,
 electrical, routing and antenna checks on it.
 
 .. list-table::
@@ -406,15 +406,15 @@ electrical, routing and antenna checks on it.
    :widths: 40 60
 
    * - Figure
-     - E1
+     - E2
    * - Disturbed share
-     - 349 of 194,410 instances (0.180%): 215 added, 112 removed, 22
+     - 348 of 194,410 instances (0.179%): 215 added, 112 removed, 21
        resized, 0 moved
    * - Clock trees against the base
-     - unchanged; largest change of insertion 11.2 ps at ss_100C_1v60 and
-       2.4 ps at ff_n40C_1v95
+     - unchanged; largest change of insertion 12.8 ps at ss_100C_1v60 and
+       3.0 ps at ff_n40C_1v95
    * - Setup, functional (sign-off)
-     - -0.561 ns at ss_100C_1v60, +2.503 ns at ff_n40C_1v95
+     - -0.531 ns at ss_100C_1v60, +2.522 ns at ff_n40C_1v95
    * - Hold, functional (sign-off)
      - +0.567 ns at ss_100C_1v60, +0.141 ns at ff_n40C_1v95
    * - Setup and hold, scan shift (sign-off)
@@ -426,7 +426,7 @@ electrical, routing and antenna checks on it.
      - pass
 
 Every setup miss starts at ``st_ready``, whose 4.5 ns budget the base's
-layout already missed by 0.92 ns in the flow's timing before the move. The
+layout already missed by 0.91 ns in the flow's timing before the move. The
 electrical misses are the base's, less those at the old steering pins. Both
 are listed in ``signoff/pending``.
 

@@ -403,3 +403,15 @@ SRAM timing rests on a typical-only model, so every slack here is an estimate.
      - 0 (router and sign-off)
      - 6.946, not recorded
      - I/O ECO
+   * - E2
+     - as E1 at ``337ad1f``, with the base flow's extraction and via
+       resistance
+     - ECO GDS and sign-off of frozen, slack, electrical, routing and
+       antenna
+     - -0.531 (sign-off, ss); -0.450 (flow)
+     - -11.3 (sign-off)
+     - +0.141 (sign-off, ff); shift +0.130
+     - incremental routes accepted, cleared by the detailed route
+     - 0 (router and sign-off)
+     - 6.946, not recorded
+     - I/O ECO

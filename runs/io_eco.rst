@@ -1,25 +1,28 @@
 I/O ECO
 =======
 
-ECO run E1 built the I/O ECO on the final database of layout run R14 with
-``make eco-report eco-gds THREADS=4`` at ``2e3c1f2``, from an empty ECO
-folder, in 407 s (the move and route 39 s, the shift repair 72 s, the
-functional repair 165 s, the fill 11 s, the GDS 42 s, and the rest the
-reports). Sign-off then ran the checks that an ECO of the layout can change:
+ECO runs E1 and E2 built the I/O ECO on the final database of layout run
+R14, each from an empty ECO folder with ``make eco-report eco-gds THREADS=4``:
+E1 at ``2e3c1f2`` in 407 s, and E2 at ``337ad1f``, after the base flow's
+per-corner extraction with the kit's via resistance was merged, in 441 s
+(the move and route 53 s, the shift repair 68 s, the functional repair 173 s,
+the fill 12 s, the GDS 54 s, and the rest the reports). Sign-off then ran the
+checks that an ECO of the layout can change on each:
 ``signoff run signoff/txbf_eco.toml --only
-frozen,slack,electrical,routing,antenna -j 4``.
+frozen,slack,electrical,routing,antenna -j 4``. On E2, with the misses of E1
+already listed as pending:
 
 .. code-block:: text
 
-   PASS  antenna      1 of 1 items passed, 295 s
-   PASS  frozen       5 of 5 items passed, 459 s
-   FAIL  electrical   11 of 19 items passed, 697 s
+   PASS  antenna      1 of 1 items passed, 305 s
+   PASS  frozen       5 of 5 items passed, 437 s
+   OPEN  electrical   11 of 19 items passed, 648 s
            fail slew/func/ss_100C_1v60: 165 pins over; worst antbuf101231/A 1.694 ns (at most 0.5), ANTENNA_83/DIODE 1.694 ns (at most 0.5)
            fail capacitance/func/ss_100C_1v60: 1 pins over; worst load_slew45888/X 361.1 fF (at most 353.4)
-   FAIL  slack        47 of 48 items passed, 700 s
-           fail setup/func/ss_100C_1v60: -0.56103 ns (at least 0), st_ready to u_output.station_done$_DFF_PP0_/D; 63 of 36582 endpoints miss, by 14.17 ns in all
-   PASS  routing      5 of 5 items passed, 1194 s
-   SIGNOFF FAIL txbf_eco (not signed off): 3 passed; failed: slack, electrical
+   OPEN  slack        47 of 48 items passed, 649 s
+           fail setup/func/ss_100C_1v60: -0.53124 ns (at least 0), st_ready to u_output.station_done$_DFF_PP0_/D; 63 of 36582 endpoints miss, by 11.3 ns in all
+   PASS  routing      5 of 5 items passed
+   SIGNOFF PARTIAL txbf_eco (not signed off): 3 passed; open: slack, electrical
 
 The moved bus takes 248 buffers, 33 of them spare ``buf_8`` cells of the
 corridor, and 106 port and hold buffers that served only the old pins are
@@ -31,42 +34,52 @@ gone. The ECO's own reports and the sign-off figures:
    * - Figure
      - Base, R14
      - ECO, E1
+     - ECO, E2
    * - Setup, functional, ss_100C_1v60
      - +0.130 ns
-     - -0.561 ns (63 endpoints from ``st_ready``)
+     - -0.561 ns
+     - -0.531 ns (63 endpoints, all from ``st_ready``)
    * - Setup, functional, ff_n40C_1v95
      - +2.577 ns
      - +2.503 ns
+     - +2.522 ns
    * - Hold, functional, ss_100C_1v60 and ff_n40C_1v95
+     - +0.567 ns, +0.141 ns
      - +0.567 ns, +0.141 ns
      - +0.567 ns, +0.141 ns
    * - Setup, scan shift, ss_100C_1v60
      - +5.019 ns
      - +5.019 ns
+     - +5.019 ns
    * - Hold, scan shift, ss_100C_1v60 and ff_n40C_1v95
+     - +0.386 ns, +0.130 ns
      - +0.386 ns, +0.130 ns
      - +0.386 ns, +0.130 ns
    * - Router violations (sign-off)
      - 0
      - 0
+     - 0
    * - Pins over the slew limit at ss_100C_1v60
      - 273
      - 165
+     - 165
    * - Disturbed share (``report/disturbed.txt``)
      -
-     - 349 of 194,410 instances, 0.180%: 215 added, 112 removed, 22
+     - 349, 0.180%
+     - 348 of 194,410 instances, 0.179%: 215 added, 112 removed, 21
        resized (15 of them also moved), 0 moved
-   * - Clock trees (``report/clock_tree.txt``)
+   * - Largest change of clock insertion (``report/clock_tree.txt``)
      -
-     - every cell, place, orientation and sink as in the base; largest
-       change of insertion 11.2 ps at ss_100C_1v60 and 2.4 ps at
-       ff_n40C_1v95, on ``clkbuf_leaf_158_clk``
+     - 11.2 ps at ss, 2.4 ps at ff
+     - 12.8 ps at ss_100C_1v60, 3.0 ps at ff_n40C_1v95; every clock cell,
+       place, orientation and sink as in the base
 
-Sign-off's own count of the frozen comparison gives 215 cells added, 112
-removed, 22 resized, 15 moved and 891 nets rerouted. Its 15 moved cells are
-the resized ones that the legalizer moved, which the ECO's report counts once.
-The equivalence check of ``make equiv-final`` found the ECO's ``final.v``
-equal to the RTL (59 s), and ``make scan-sim`` on it passed all 17 chains.
+Sign-off's own count of the frozen comparison of E2 gives 215 cells added,
+112 removed, 21 resized, 15 moved and 898 nets rerouted. Its 15 moved cells
+are the resized ones that the legalizer moved, which the ECO's report counts
+once. The equivalence check of ``make equiv-final`` found the ``final.v`` of
+E1 and of E2 equal to the RTL (59 s and 53 s), and ``make scan-sim`` passed
+all 17 chains on both.
 
 The outputs
 -----------
@@ -76,8 +89,8 @@ base's port and hold buffers in place. It missed on the outputs by 0.27 ns in
 the flow's timing: on ``st_data[50]`` three ``clkbuf_1`` hold buffers and the
 ``buf_2`` port buffer came ahead of the chain, whose stages took 0.39 to
 0.60 ns each. With those lone buffers out and ``buf_8`` every 700 um, the
-outputs of E1 have +0.647 ns of setup slack and +0.559 ns of hold slack in
-the flow's timing, and the channel inputs +0.898 ns of setup slack under
+outputs of E2 have +0.641 ns of setup slack and +0.558 ns of hold slack in
+the flow's timing, and the channel inputs +0.892 ns of setup slack under
 their 4.6 ns budget. The chain's wire delays the fast corner as well, so the
 hold buffers are not missed. The base's 108 slew misses at the old steering
 pins (54 ports and the ``buf_1`` buffers that drove them) went with them.
@@ -85,34 +98,34 @@ pins (54 ports and the ``buf_1`` buffers that drove them) went with them.
 ``st_ready``
 ------------
 
-With the 4.5 ns budget, ``st_ready`` had -0.919 ns of setup slack on the
-base's layout before the pins moved (the flow's timing, in the move stage's
-log), because its path reaches the beat registers of the output stage and
-``station_done`` through about a dozen cells, and those registers are
-clocked 0.6 to 0.7 ns ahead of the mean arrival that the budget counts from
-(5.96 and 5.87 ns against 6.55 ns in sign-off). The move then adds 2 mm of corridor wire. The ECO gives
-``st_ready`` a chain of two new ``buf_16`` cells 1,000 um apart (the repair
-turned the first into a ``buf_12``; 0.38 and 0.51 ns in sign-off), takes out
-its port buffer and a hold buffer at the pin and six single-load buffers in
-the logic behind it, and the repair upsizes the fan-out tree. The repair
-stops at -0.46 ns in the flow's timing, where its further steps gained less
-than they cost. On the database of an earlier trial, repairs that allowed
-more area per period, rebuilding of logic, removal of buffers or cell moves
-gained nothing.
+With the 4.5 ns budget, ``st_ready`` had -0.914 ns of setup slack on the
+base's layout before the pins moved (the flow's timing in E2, in the move
+stage's log), because its path reaches the beat registers of the output
+stage and ``station_done`` through about a dozen cells, and those registers
+are clocked 0.6 to 0.7 ns ahead of the mean arrival that the budget counts
+from (5.96 and 5.87 ns against 6.55 ns in sign-off). The move then adds 2 mm
+of corridor wire. The ECO gives ``st_ready`` a chain of two new ``buf_16``
+cells 1,000 um apart (the repair turned the first into a ``buf_12``; 0.33 and
+0.43 ns in sign-off), takes out its port buffer and a hold buffer at the pin
+and six single-load buffers in the logic behind it, and the repair upsizes
+the fan-out tree. The repair stops at -0.450 ns in the flow's timing, where
+its further steps gained less than they cost. On the database of an earlier
+trial, repairs that allowed more area per period, rebuilding of logic,
+removal of buffers or cell moves gained nothing.
 
 ``station_done`` stands at the north end of the block, 0.8 mm from the new
 pin, but its and3 gate stands in the output stage, so the path runs 2 mm
 south and 2.2 mm back north through eight inverters. Moving that gate north
 would need a gate that the frozen logic does not allow or a second path for
-its other two inputs, and the beat registers would still miss by 0.53 ns.
+its other two inputs, and the beat registers would still miss by 0.52 ns.
 The miss is listed in ``signoff/pending``.
 
 The first sign-off of the ECO read -0.599 ns where the flow read -0.359 ns,
 because the flow read its constraints before the wires were extracted, so
 the port budgets counted from a mean arrival of 6.27 ns instead of 6.40 ns.
-The repair now reads them again after each extraction. The remaining gap of
-about 70 ps between the flow and sign-off is the same as the base's (+0.199
-against +0.130 ns in R14).
+The repair now reads them again after each extraction. The flow's timing of
+E2 stays about 80 ps better than sign-off's, as the base's did in R14
+(+0.199 against +0.130 ns).
 
 The clock trees
 ---------------
@@ -120,15 +133,15 @@ The clock trees
 The leaf buffer ``clkbuf_leaf_159_clk`` of ``clk`` stands inside the
 corridor, and ``clkbuf_leaf_158_clk`` 30 um east of it, where the
 ``st_ready`` and ``st_valid`` chains start. Their nets keep their wires
-(48.66 um and 156.57 um in both layouts), and their sinks move by up to
-11.2 ps at ss_100C_1v60 from the coupling of the new wires beside them,
+(48.66 um and 156.57 um in the base and in E1), and their sinks move by up
+to 12.8 ps at ss_100C_1v60 from the coupling of the new wires beside them,
 within the 20 ps tolerance of the report.
 
 Not run on the ECO
 ------------------
 
 The other checks of sign-off (DRC, LVS, static drop, power, the clocks,
-constraint and bench checks), the hand-off views, and the four-state run were
+constraint and bench checks), the hand-off views and the four-state run were
 not run on the ECO. The fill of the ECO is the base's fill script, and R14's
 final database, on which the ECO starts, has no placement blockage left, so
 the corridor's east edge is filled; that was not checked by DRC here.
