@@ -5,9 +5,12 @@ ECO runs E1 and E2 built the I/O ECO on the final database of layout run
 R14, each from an empty ECO folder with ``make eco-report eco-gds THREADS=4``:
 E1 at ``2e3c1f2`` in 407 s, and E2 at ``337ad1f``, after the base flow's
 per-corner extraction with the kit's via resistance was merged, in 441 s
-(the move and route 53 s, the shift repair 68 s, the functional repair 173 s,
-the fill 12 s, the GDS 54 s, and the rest the reports). Sign-off then ran the
-checks that an ECO of the layout can change on each:
+(the move and route 53 s, the shift repair 68 s, the functional repair
+173 s, the fill 12 s, the GDS 54 s, and the rest the reports). The merged
+flow would have rebuilt the base, so E2 was run with ``-o`` on the base's
+``final/final.odb``, ``floorplan/floorplan.odb`` and ``synth/synth.v`` to
+keep R14's database as the base. Sign-off then ran the checks that an ECO of
+the layout can change on each:
 ``signoff run signoff/txbf_eco.toml --only
 frozen,slack,electrical,routing,antenna -j 4``. On E2, with the misses of E1
 already listed as pending:
