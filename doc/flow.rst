@@ -307,7 +307,8 @@ content like the base's, and ``make eco`` builds the base first.
      - shows that each report fails on the bad inputs in ``tests/cases``
 
 The ECO's ``final`` folder has the base's file names, so that ``make
-views-eco`` builds its hand-off views (Revisions).
+views-eco`` builds its hand-off views (Revisions) once ``make eco-gds`` has
+run.
 
 Stages
 ~~~~~~

@@ -143,8 +143,10 @@ within the 20 ps tolerance of the report.
 Not run on the ECO
 ------------------
 
-The other checks of sign-off (DRC, LVS, static drop, power, the clocks,
-constraint and bench checks), the hand-off views and the four-state run were
-not run on the ECO. The fill of the ECO is the base's fill script, and R14's
+``make views-eco`` built the hand-off views of E2 in 126 s, and
+``make check-views`` read the delivered constraints of both modes at both
+corners without a fault. The other checks of sign-off (DRC, LVS, static
+drop, power, the clocks, constraint and bench checks) and the four-state run
+were not run on the ECO. The fill of the ECO is the base's fill script, and R14's
 final database, on which the ECO starts, has no placement blockage left, so
 the corridor's east edge is filled; that was not checked by DRC here.
