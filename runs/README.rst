@@ -444,3 +444,27 @@ SRAM timing rests on a typical-only model, so every slack here is an estimate.
      - 0 (router); 81 slew misses
      - 6.946
      - Slew and capacitance repair
+   * - E1
+     - I/O ECO at ``2e3c1f2`` on R14's final database, ``make eco-report
+       eco-gds``
+     - ECO GDS and sign-off of frozen, slack, electrical, routing and
+       antenna
+     - -0.561 (sign-off, ss); -0.460 (flow)
+     - -14.17 (sign-off)
+     - +0.141 (sign-off, ff); shift +0.130
+     - incremental routes accepted, cleared by the detailed route
+     - 0 (router and sign-off)
+     - 6.946, not recorded
+     - I/O ECO
+   * - E2
+     - as E1 at ``337ad1f``, with the base flow's extraction and via
+       resistance
+     - ECO GDS and sign-off of frozen, slack, electrical, routing and
+       antenna
+     - -0.531 (sign-off, ss); -0.450 (flow)
+     - -11.3 (sign-off)
+     - +0.141 (sign-off, ff); shift +0.130
+     - incremental routes accepted, cleared by the detailed route
+     - 0 (router and sign-off)
+     - 6.946, not recorded
+     - I/O ECO
