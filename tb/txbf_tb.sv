@@ -302,6 +302,9 @@ module txbf_tb;
   // Accept one outstanding request's status before the next is accepted
   bit request_outstanding = 1'b0;
 
+  // Edge of the first accepted beat of each tone, -1 until it arrives
+  longint first_beat_edge [128] = '{default: -1};
+
   function automatic string code_name(logic [1:0] code);
     case (code)
       DONE: return "DONE";
@@ -329,6 +332,7 @@ module txbf_tb;
       return;
     end
     expected = beat_queue.pop_front();
+    if (first_beat_edge[expected.tone] < 0) first_beat_edge[expected.tone] = cycle;
     if (st_data !== expected.data || st_last !== expected.last) begin
       fail($sformatf("slot %0d tone %0d column %0d: st_last %b st_data%s, expected st_last %b st_data%s",
                      status_queue.size() > 0 ? status_queue[0].slot : 2'd0, expected.tone, expected.column, st_last,
@@ -1657,11 +1661,19 @@ module txbf_tb;
   // The read_stall case rewrites tones 5 to 8 of the slot being read with their own rows, in four blocks after the
   // request. Each block holds the read of its tone back until it ends, so the lanes finish their first tones with
   // nothing to take next. Each pass ends the tone 6 block one cycle later than the pass before, and the reads of
-  // tones 6 to 8 follow it. With the lanes as they stand, the middle pass brings each of these tones to its lane in
-  // the cycle in which the lane hands over its second tone while its first stream is idle.
+  // tones 6 to 8 follow it. The sweep must bring each of these tones to its lane in the cycle in which the lane
+  // hands over its second tone while its first stream is idle.
+  //
+  // That cycle is found from the port. A tone that reaches a lane which is still busy waits for the lane's slot,
+  // so its first beat comes one cycle sooner after the block for each cycle that the block moves. From the
+  // hand-over cycle on, the lane is idle when the tone arrives and starts it at once, so that delay stays the
+  // same. Each tone must show a pass where the delay settles, with a pass before it that waited, or the run
+  // fails.
   localparam int STALL_PASSES = 24;
   localparam int STALL_TONES = 9;
   localparam int STALL_WAIT = 6000;
+  localparam int STALL_FIRST_MOVED = 6;
+  localparam int STALL_MOVED = 3;
 
   task automatic test_read_stall();
     logic [127:0] setup [$];
@@ -1676,6 +1688,8 @@ module txbf_tb;
     int beats_before;
     int waited;
     bit last;
+    longint block_end;
+    longint delay [STALL_PASSES][STALL_MOVED];
 
     reset_both();
     set_ready(1, 0);
@@ -1723,10 +1737,12 @@ module txbf_tb;
       end
       if (last) status_queue.push_back(statuses[0]);
       beats_before = beats_accepted;
+      foreach (first_beat_edge[t]) first_beat_edge[t] = -1;
       request(slot);
       foreach (held[n]) begin
         if (n < third_start && n >= third_start - dropped) continue;
         run_event(held[n], n);
+        if (n == third_start - dropped - 1) block_end = cycle;
       end
 
       // Check the first tones and cut the rest, or run the last pass to its status
@@ -1745,6 +1761,17 @@ module txbf_tb;
           fail($sformatf("pass %0d sent %0d beats in %0d cycles, expected %0d", pass,
                          beats_accepted - beats_before, waited, 4 * STALL_TONES));
         end
+      end
+
+      // Time the first beat of each moved tone from the end of the tone 6 block
+      for (int k = 0; k < STALL_MOVED; k++) begin
+        longint beat_edge = first_beat_edge[STALL_FIRST_MOVED + k];
+        delay[pass][k] = beat_edge < 0 ? -1 : beat_edge - block_end;
+        if (beat_edge < 0) fail($sformatf("pass %0d: no beat of tone %0d", pass, STALL_FIRST_MOVED + k));
+      end
+      $display("read stall: pass %0d, first beats of tones 6 to 8 at %0d, %0d and %0d cycles after the tone 6 block",
+               pass, delay[pass][0], delay[pass][1], delay[pass][2]);
+      if (!last) begin
         pulse_rst_n(4);
         beat_queue.delete();
         settle_after_rst_n("after cutting a pass");
@@ -1753,8 +1780,26 @@ module txbf_tb;
     wait_cycles(DRAIN_CYCLES);
     if (beat_queue.size() > 0) fail($sformatf("%0d expected beats of the last pass never arrived", beat_queue.size()));
     beat_queue.delete();
+    check_stall_sweep(delay);
     case_name = "";
   endtask
+
+  // Find the pass from which each moved tone starts at once, and fail unless the sweep holds one
+  function automatic void check_stall_sweep(longint delay [STALL_PASSES][STALL_MOVED]);
+    for (int k = 0; k < STALL_MOVED; k++) begin
+      int settled = STALL_PASSES - 1;
+      int tone = STALL_FIRST_MOVED + k;
+      while (settled > 0 && delay[settled - 1][k] == delay[STALL_PASSES - 1][k]) settled--;
+      if (settled == 0 || settled > STALL_PASSES - 2 || delay[settled - 1][k] <= delay[settled][k]) begin
+        fail($sformatf("tone %0d reached its lane in the hand-over cycle in no pass: its first beat settles at pass %0d of 0 to %0d",
+                       tone, settled, STALL_PASSES - 1));
+      end else begin
+        longint later = delay[settled - 1][k] - delay[settled][k] - 1;
+        $display("read stall: tone %0d reached its lane in the hand-over cycle in pass %0d and started at once; in pass %0d its first beat came %0d %s later",
+                 tone, settled, settled - 1, later, pick(later == 1, "cycle", "cycles"));
+      end
+    end
+  endfunction
 
   // Send rows past the tone count for the slot being read until its status, so that rows also meet the last read.
   // They are dropped and change nothing but the status, which is OVERWRITTEN already.
