@@ -38,6 +38,12 @@ def cordic_cases(rng, count):
         for z in angles:
             cases.append((vectoring, high, low, z))
             cases.append((vectoring, low, low, z))
+
+    # Turn full-scale vectors onto the y axis, so that y saturates both ways
+    for x in (low, high):
+        for y in (low, high):
+            for z in (0x2000, 0x6000, 0xA000, 0xE000):
+                cases.append((False, x, y, z))
     while len(cases) < count:
         vectoring = rng.random() < 0.5
         scale = rng.choice([arith.WORD_W - 1, 16, 12, 6, 2])

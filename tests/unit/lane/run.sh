@@ -42,7 +42,7 @@ for bench in $benches; do
     echo "lane tests: running txbf_${top}_tb for $bench $plusarg"
     if "$out/obj_$bench/Vtxbf_${top}_tb" "+vectors=$out/vec/$vectors.vec" $plusarg > "$out/$name.log" 2>&1 \
         && grep -q "PASS" "$out/$name.log"; then
-      grep -E "FIGURE|PASS" "$out/$name.log"
+      grep -E "FIGURE|PASS|saturated" "$out/$name.log"
     else
       tail -20 "$out/$name.log"
       echo "lane tests: $name FAILED"

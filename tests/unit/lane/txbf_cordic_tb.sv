@@ -39,6 +39,8 @@ module txbf_cordic_tb #(
   int received = 0;
   int errors = 0;
   longint cycle = 0;
+  int x_saturated = 0;
+  int y_saturated = 0;
 
   initial begin
     string path;
@@ -133,11 +135,24 @@ module txbf_cordic_tb #(
     end
   end
 
+  // Count the results that leave through the saturation of x or y
+  always @(posedge clk) begin
+    if (rst_n && dut.valid_last) begin
+      if (dut.x_total[21:19] != {3{dut.x_total[21]}}) x_saturated++;
+      if (dut.y_total[21:19] != {3{dut.y_total[21]}}) y_saturated++;
+    end
+  end
+
   initial begin
     wait (ops > 0);
     wait (received == ops);
     repeat (20) @(posedge clk);
     $display("FIGURE cordic_latency %0d", LATENCY);
+    $display("saturated %0d results in x and %0d in y", x_saturated, y_saturated);
+    if (x_saturated == 0 || y_saturated == 0) begin
+      $error("no operation reached the saturation of x or y");
+      errors++;
+    end
     if (errors == 0) begin
       $display("CORDIC PASS %0d operations", received);
     end else begin
