@@ -21,7 +21,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SYNTH_INPUTS := design.json $(RTL_FILES) constraints/txbf_func.sdc constraints/txbf_common.sdc \
                 tools/synth.tcl tools/tools.mk tests/check_gates.py
 
-.PHONY: synth equiv equiv-final tools-force
+.PHONY: synth equiv equiv-final mutant-proof tools-force
 
 synth: $(SYNTH_DIR)/synth.v
 
@@ -70,6 +70,33 @@ equiv: $(SYNTH_DIR)/synth.v
 
 equiv-final: $(FINAL_NETLIST)
 	$(call prove,$(FINAL_NETLIST),final)
+
+# Prove a mutated copy of the RTL against the RTL, with MUTANT_TOP as the top
+# MUTANT_SRC holds every RTL file, one of them changed. The copy is synthesized plainly, without clock gates of
+# its own, so that the scan inputs can stay free. The rule writes equivalent, different or undecided into
+# MUTANT_DIR/verdict from the checker's exit 0, 1 or 2, and fails on any other exit.
+MUTANT_TOP ?= txbf
+MUTANT_CLOCKS ?= ['clk']
+MUTANT_RESET ?= {rst_n: 0}
+MUTANT_BUDGET ?= 1800
+
+mutant-proof:
+	@[ -n "$(MUTANT_SRC)" ] && [ -n "$(MUTANT_DIR)" ] || { echo "mutant-proof: give MUTANT_SRC and MUTANT_DIR"; exit 1; }
+	@for file in $(addprefix $(MUTANT_SRC)/,$(RTL_FILES)); do [ -f $$file ] || { echo "mutant-proof: $$file not found"; exit 1; }; done
+	@rm -rf $(MUTANT_DIR)/proof && mkdir -p $(MUTANT_DIR)/proof/in
+	@cp $(CELL_LIB) $(MUTANT_DIR)/proof/in/cells.lib
+	@cp $(SRAM_LIB) $(MUTANT_DIR)/proof/in/sram.lib
+	@cd $$(realpath $(MUTANT_DIR)/proof) && $(SYNTHESIS) ref --top $(MUTANT_TOP) --lib in/cells.lib --lib in/sram.lib \
+	  -o in/ref.v $(addprefix $(CURDIR)/,$(RTL_FILES)) > ref.log 2>&1 || { tail -20 ref.log; exit 1; }
+	@cd $$(realpath $(MUTANT_DIR)/proof) && $(SYNTHESIS) --top $(MUTANT_TOP) --lib in/cells.lib --lib in/sram.lib \
+	  --same-polarity --keep-macros --registers keep --effort 0 --threads $(THREADS) --stages in/stages -o in/net.v \
+	  $(addprefix $(realpath $(MUTANT_SRC))/,$(RTL_FILES)) > synth.log 2>&1 || { tail -20 synth.log; exit 1; }
+	@sed -e "s/@TOP@/$(MUTANT_TOP)/" -e "s/@RESET@/$(MUTANT_RESET)/" -e "s/@CLOCKS@/$(MUTANT_CLOCKS)/" \
+	  -e "s/@THREADS@/$(THREADS)/" -e "s/@BUDGET@/$(MUTANT_BUDGET)/" tools/mutant_equiv.yaml > $(MUTANT_DIR)/proof/job.yaml
+	@cd $$(realpath $(MUTANT_DIR)/proof) && start=$$(date +%s) && status=0; \
+	  $(CHECKER) --config job.yaml > run.log 2>&1 || status=$$?; \
+	  grep -h "Verdict" run.log | tail -1 || tail -5 run.log; echo "$$(( $$(date +%s) - start )) s, exit $$status"; \
+	  case $$status in 0) echo equivalent ;; 1) echo different ;; 2) echo undecided ;; *) exit 1 ;; esac > ../verdict
 
 tools-force:
 
