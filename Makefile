@@ -20,7 +20,7 @@ export SCAN_CHAIN_FILE = $(BUILD)/scan_stitch/chains.txt
 export SRAM_VIEW = $(BUILD)/kit/sram.lib
 export SRAM_LEF_VIEW = $(BUILD)/kit/sram.lef
 
-.PHONY: all floorplan pdn place cts global-route route route-eco route-report check-route check-route-faults report check check-faults early ci clean-layout doc-picture FORCE
+.PHONY: all floorplan pdn place cts global-route route route-eco route-report check-route check-route-faults report check check-faults early ci clean-layout doc-picture mutant-proofs FORCE
 all: report
 
 floorplan: $(BUILD)/floorplan/floorplan.odb
@@ -209,6 +209,11 @@ check-faults: $(BUILD)/report/done
 # Constraints and taps of the placed design
 early: $(BUILD)/report/done
 	signoff run signoff/txbf.toml --early $(BUILD)/report/placed.def
+
+# Prove the listed mutants against the RTL, and tell a real change apart
+mutant-proofs:
+	$(PYTHON) tests/mutants/prove.py --cases tests/cases/mutant_proofs.toml --out $(BUILD)/mutant_proofs \
+	  --make "$(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS)"
 
 # Continuous integration
 SIGNOFF_GROUPS ?= lock,design,bench,coverage,mutants
