@@ -1,0 +1,101 @@
+Mutant survivors
+================
+
+The sign-off mutant check of the frozen RTL (``signoff run signoff/txbf.toml
+--only mutants``, on three cores) catches 28 of the 30 mutants drawn over all
+modules and 19 of the 20 drawn in control logic, and leaves three survivors:
+
+.. code-block:: text
+
+   note: survivor 9 (all): rtl/txbf_clock_gate.sv:10: lanes[0].u_lane.u_gate.test_enable inverted at pin SCE of u_output.u_clock_gate.u_gate
+   note: survivor 12 (all): rtl/txbf.sv:70: scan_en stuck at 0 in 'scan_en | scan_mode', in the logic of lanes[0].u_lane.u_gate.test_enable
+   note: survivor 104 (control): rtl/txbf_request.sv:151: bit 0 of a constant inverted in 'CHECK: begin', in the logic of u_request.overwritten
+
+Each was first looked at for a test that would catch it, and then given to
+the equivalence checker as a mutated copy of the RTL (Tools, Mutant proofs).
+
+Mutant 104
+----------
+
+The mutated constant is the state code of the check arm in the logic of the
+overwritten flag alone, so the flag is cleared in the idle state and held in
+the check state. Every request passes through both states before the read
+state, which is the first that sets the flag, and only the wait state reads
+it. No test can therefore tell the mutant apart. ``make mutant-proofs``
+proves unit ``txbf_request`` with this change equivalent to the RTL from one
+cycle of reset, in 14 s on three threads. The same unit with the flag set in
+the check state, which every served request would report as OVERWRITTEN, is
+found different in 3 s, so the proof tells a real change apart.
+
+Mutants 9 and 12
+----------------
+
+Mutant 9 opens the output stage's clock gate whenever ``scan_en`` and
+``scan_mode`` are low, and closes it to its functional enable while either
+is high. Mutant 12 leaves every clock gate to its functional enable while
+``scan_en`` is high and ``scan_mode`` low. Both change only whether a gate
+is open while its enable is low. In those cycles the registers with their
+own enables hold, and the pipelines without one (the CORDIC stages, the Gram
+unit's rows and sums) take data that no valid bit marks. So, by reasoning, no
+output changes, and no test can catch either mutant. The testbench's scan run
+holds ``scan_mode`` high, where mutant 12 leaves the gates open and mutant 9
+gives the output stage's gate its functional enable, and it passes either
+way. The lane's unit bench also passes with its gate held open. These agree
+with the reasoning but prove nothing.
+
+The equivalence checker gave no answer on either form that was tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Budget
+     - Result
+   * - Unit ``txbf_output`` with SCE of its gate inverted (mutant 9)
+     - 900 s, three threads
+     - no answer: no relation between the registers found
+   * - The same
+     - 3,600 s, three threads
+     - no answer: no relation between the registers found
+   * - The CORDIC alone behind a gate opened by its input valid and a count
+       of operations in flight, outputs held at 0 while not valid, SCE
+       inverted
+     - 900 s, three threads
+     - no answer: no relation between the registers found
+   * - A two-stage pipeline of the same form
+     - 120 s
+     - equivalent in under a second
+
+The checker proves the small pipeline, whose data stages are equal only
+while their valid bits are set, but does not find that relation through the
+ten stages of the CORDIC. The proof of mutant 12 needs the same relation in
+every lane, the Gram unit and the output stage, and was not run. Both
+mutants therefore stay survivors, and they are not listed in
+``tests/cases/mutant_proofs.toml``, whose proofs must end with a verdict.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Before
+     - After
+   * - 9
+     - survives, reasoned harmless
+     - survives, no answer from the checker
+   * - 12
+     - survives, reasoned harmless
+     - survives, not proved
+   * - 104
+     - survives, reasoned harmless
+     - survives the mutant check, proved equivalent
+
+The final run of ``signoff run signoff/txbf.toml --only
+lock,design,bench,coverage,mutants``, on three cores with the stall run's
+sweep check in the bench, gives the same survivors and bars: 28 of 30 and 19
+of 20 caught, lines 99.835% and branches 99.795% covered, the only line and
+branch not reached being the saturation of y in the CORDIC, and
+``bench_station_cycles`` 17,264. The CORDIC's unit bench takes that branch
+in 172 of its 20,000 operations.
