@@ -92,10 +92,18 @@ Before and after
      - survives, reasoned harmless
      - survives the mutant check, proved equivalent
 
-The final run of ``signoff run signoff/txbf.toml --only
-lock,design,bench,coverage,mutants``, on three cores with the stall run's
-sweep check in the bench, gives the same survivors and bars: 28 of 30 and 19
-of 20 caught, lines 99.835% and branches 99.795% covered, the only line and
-branch not reached being the saturation of y in the CORDIC, and
-``bench_station_cycles`` 17,264. The CORDIC's unit bench takes that branch
-in 172 of its 20,000 operations.
+The run of ``signoff run signoff/txbf.toml --only
+lock,design,bench,coverage,mutants -j 3`` at ``5b452e0``, whose bench holds
+the stall run's sweep check, gives the same survivors and bars in 16 minutes:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 373 s
+   PASS  coverage     4 of 4 items passed, 380 s
+   PASS  mutants      2 of 2 items passed, 958 s
+   figures: bench_station_cycles=17264
+
+Its mutants are 28 of 30 and 19 of 20 caught, and its coverage is 99.835% of
+lines (1,210 of 1,212) and 99.795% of branches (487 of 488), the line and
+branch left being the saturation of y in the CORDIC. The CORDIC's unit bench
+takes that branch in 172 of its 20,000 operations.
