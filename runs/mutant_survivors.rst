@@ -65,10 +65,15 @@ The equivalence checker gave no answer on either form that was tried:
    * - A two-stage pipeline of the same form
      - 120 s
      - equivalent in under a second
+   * - The CORDIC behind a gate as above, as a miter of the two RTL copies
+       in SymbiYosys with ABC's ``pdr`` and the gate as a latch
+     - 1,200 s
+     - no answer: 21 frames reached
 
 The checker proves the small pipeline, whose data stages are equal only
 while their valid bits are set, but does not find that relation through the
-ten stages of the CORDIC. The proof of mutant 12 needs the same relation in
+ten stages of the CORDIC, and the open model checker that was tried in its
+place found no inductive proof either. The proof of mutant 12 needs the same relation in
 every lane, the Gram unit and the output stage, and was not run. Both
 mutants therefore stay survivors, and they are not listed in
 ``tests/cases/mutant_proofs.toml``, whose proofs must end with a verdict.
