@@ -43,7 +43,8 @@ gives the output stage's gate its functional enable, and it passes either
 way. The lane's unit bench also passes with its gate held open. These agree
 with the reasoning but prove nothing.
 
-The equivalence checker gave no answer on either form that was tried:
+The proofs tried on mutant 9 and on its parts are these, the first four by
+the equivalence checker:
 
 .. list-table::
    :header-rows: 1
@@ -73,9 +74,9 @@ The equivalence checker gave no answer on either form that was tried:
 The checker proves the small pipeline, whose data stages are equal only
 while their valid bits are set, but does not find that relation through the
 ten stages of the CORDIC, and the open model checker that was tried in its
-place found no inductive proof either. The proof of mutant 12 needs the same relation in
-every lane, the Gram unit and the output stage, and was not run. Both
-mutants therefore stay survivors, and they are not listed in
+place found no inductive proof either. The proof of mutant 12 needs the same
+relation in every lane, the Gram unit and the output stage, and was not run.
+Both mutants therefore stay survivors, and they are not listed in
 ``tests/cases/mutant_proofs.toml``, whose proofs must end with a verdict.
 
 Before and after
@@ -98,7 +99,7 @@ Before and after
      - survives the mutant check, proved equivalent
 
 The run of ``signoff run signoff/txbf.toml --only
-lock,design,bench,coverage,mutants -j 3`` at ``5b452e0``, whose bench holds
+lock,design,bench,coverage,mutants -j 3`` at ``5bd5ad5``, whose bench holds
 the stall run's sweep check, gives the same survivors and bars in 16 minutes:
 
 .. code-block:: text
