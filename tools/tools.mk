@@ -21,7 +21,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SYNTH_INPUTS := design.json $(RTL_FILES) constraints/txbf_func.sdc constraints/txbf_common.sdc \
                 tools/synth.tcl tools/tools.mk tests/check_gates.py
 
-.PHONY: synth equiv equiv-final tools-force
+.PHONY: synth equiv equiv-final mutant-proof tools-force
 
 synth: $(SYNTH_DIR)/synth.v
 
@@ -71,6 +71,33 @@ equiv: $(SYNTH_DIR)/synth.v
 equiv-final: $(FINAL_NETLIST)
 	$(call prove,$(FINAL_NETLIST),final)
 
+# Prove a mutated copy of the RTL against the RTL, with MUTANT_TOP as the top
+# MUTANT_SRC holds every RTL file, one of them changed. The copy is synthesized plainly, without clock gates of
+# its own, so that the scan inputs can stay free. The rule writes equivalent, different or undecided into
+# MUTANT_DIR/verdict from the checker's exit 0, 1 or 2, and fails on any other exit.
+MUTANT_TOP ?= txbf
+MUTANT_CLOCKS ?= ['clk']
+MUTANT_RESET ?= {rst_n: 0}
+MUTANT_BUDGET ?= 1800
+
+mutant-proof:
+	@[ -n "$(MUTANT_SRC)" ] && [ -n "$(MUTANT_DIR)" ] || { echo "mutant-proof: give MUTANT_SRC and MUTANT_DIR"; exit 1; }
+	@for file in $(addprefix $(MUTANT_SRC)/,$(RTL_FILES)); do [ -f $$file ] || { echo "mutant-proof: $$file not found"; exit 1; }; done
+	@rm -rf $(MUTANT_DIR)/proof && mkdir -p $(MUTANT_DIR)/proof/in
+	@cp $(CELL_LIB) $(MUTANT_DIR)/proof/in/cells.lib
+	@cp $(SRAM_LIB) $(MUTANT_DIR)/proof/in/sram.lib
+	@cd $$(realpath $(MUTANT_DIR)/proof) && $(SYNTHESIS) ref --top $(MUTANT_TOP) --lib in/cells.lib --lib in/sram.lib \
+	  -o in/ref.v $(addprefix $(CURDIR)/,$(RTL_FILES)) > ref.log 2>&1 || { tail -20 ref.log; exit 1; }
+	@cd $$(realpath $(MUTANT_DIR)/proof) && $(SYNTHESIS) --top $(MUTANT_TOP) --lib in/cells.lib --lib in/sram.lib \
+	  --same-polarity --keep-macros --registers keep --effort 0 --threads $(THREADS) --stages in/stages -o in/net.v \
+	  $(addprefix $(realpath $(MUTANT_SRC))/,$(RTL_FILES)) > synth.log 2>&1 || { tail -20 synth.log; exit 1; }
+	@sed -e "s/@TOP@/$(MUTANT_TOP)/" -e "s/@RESET@/$(MUTANT_RESET)/" -e "s/@CLOCKS@/$(MUTANT_CLOCKS)/" \
+	  -e "s/@THREADS@/$(THREADS)/" -e "s/@BUDGET@/$(MUTANT_BUDGET)/" tools/mutant_equiv.yaml > $(MUTANT_DIR)/proof/job.yaml
+	@cd $$(realpath $(MUTANT_DIR)/proof) && start=$$(date +%s) && status=0; \
+	  $(CHECKER) --config job.yaml > run.log 2>&1 || status=$$?; \
+	  grep -h "Verdict" run.log | tail -1 || tail -5 run.log; echo "$$(( $$(date +%s) - start )) s, exit $$status"; \
+	  case $$status in 0) echo equivalent ;; 1) echo different ;; 2) echo undecided ;; *) exit 1 ;; esac > ../verdict
+
 tools-force:
 
 # Netlist simulations
@@ -84,7 +111,7 @@ SIM_TIMEOUT ?= 1800
 CELL_MODELS := $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 SRAM_MODEL := $(KIT)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 
-.PHONY: scan-sim scan-sim-faults xcheck xcheck-faults
+.PHONY: scan-sim scan-sim-faults xcheck xcheck-faults bench-sim
 
 # Check the inputs and make a quiet copy of the SRAM model in the run folder
 define sim_prepare
@@ -135,3 +162,28 @@ xcheck:
 xcheck-faults:
 	$(PYTHON) tests/xcheck/xcheck_faults.py --netlist $(SIM_NETLIST) --out $(BUILD)/xcheck_faults \
 	  --run "$(MAKE) --no-print-directory xcheck BUILD=$(BUILD) THREADS=$(THREADS)"
+
+# Run the testbench on the RTL, once for each run that design.json lists
+# A run passes only when it exits 0 and its last bench line is BENCH PASS.
+BENCH_DIR ?= $(BUILD)/bench_sim
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_RUNS := python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+bench-sim:
+	@command -v $(SIMULATOR) > /dev/null || { echo "bench-sim: $(SIMULATOR) not found"; exit 1; }
+	@rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR)
+	@sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $(SRAM_MODEL) > $(BENCH_DIR)/sram.v
+	@passed=0; failed=0; runs=$$($(BENCH_RUNS)); \
+	while read -r run; do \
+	  name=$$(echo "$$run" | tr -d '+' | tr ' =' ',='); log="$(BENCH_DIR)/$$name.log"; start=$$(date +%s); status=0; \
+	  timeout $(SIM_TIMEOUT) $(SIMULATOR) sim --threads 1 --build-threads $(THREADS) -DFUNCTIONAL -DUNIT_DELAY= \
+	    -nospecify --seed $(SIM_SEED) --timescale 1ns/1ps $(CELL_MODELS) $(BENCH_DIR)/sram.v $(RTL_FILES) \
+	    $(BENCH_FILES) --top txbf_tb $$run +period_ns=$(BENCH_PERIOD) > "$$log" 2>&1 || status=$$?; \
+	  verdict=$$(grep -oE "^BENCH (PASS|FAIL)" "$$log" | tail -1 || true); seconds=$$(( $$(date +%s) - start )); \
+	  if [ "$$status" -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then passed=$$((passed + 1)); \
+	    echo "bench-sim: $$run passed in $$seconds s"; \
+	  else failed=$$((failed + 1)); { grep -E "^ERROR|BENCH FAIL" "$$log" || tail -5 "$$log"; } | head -5; \
+	    echo "bench-sim: $$run FAILED, exit $$status after $$seconds s, log in $$log"; fi; \
+	done <<< "$$runs"; \
+	echo "bench-sim: $$passed passed, $$failed failed"; [ "$$failed" -eq 0 ]
