@@ -152,3 +152,25 @@ eco-report-faults:
 	expect fail "a sink 25 ps later" clocks eco_clock_late.tsv; \
 	expect fail "a line cut short" clocks eco_clock_cut.tsv; \
 	if [ -n "$$failed" ]; then echo "eco-report-faults: FAIL ($${failed#; })"; exit 1; fi; echo "eco-report-faults: PASS"
+
+# Sign-off of the ECO revision
+# The ECO's layout, reports and views, the sign-off run of its own
+# configuration, then the project's own checks on its final netlist. The
+# equivalence check writes into the base's folder for it, after the base's own.
+.PHONY: signoff-eco
+signoff-eco:
+	@start=$$(date +%s); failed=""; \
+	step() { label=$$1; shift; echo "signoff-eco: $$label"; if "$$@"; then ok=1; else ok=""; failed="$$failed; $$label"; fi; }; \
+	needs() { built=$$1 label=$$2; shift 2; \
+	  if [ -n "$$built" ]; then step "$$label" "$$@"; else echo "signoff-eco: $$label left out, the ECO's layout failed"; failed="$$failed; $$label"; fi; }; \
+	judge() { signoff run signoff/txbf_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ECO)/signoff | tee $(ECO)/signoff.log && \
+	  tail -1 $(ECO)/signoff.log | grep -qx "SIGNOFF PASS"; }; \
+	step "ECO layout to GDS" $(MAKE) --no-print-directory eco-gds eco-finish; layout=$$ok; \
+	needs "$$layout" "disturbed share and clock-tree comparison" $(MAKE) --no-print-directory eco-report; \
+	needs "$$layout" "ECO hand-off views" $(MAKE) --no-print-directory views-eco; \
+	needs "$$layout" "ECO sign-off run" judge; \
+	needs "$$layout" "equivalence of the ECO's netlist" $(MAKE) --no-print-directory equiv-final FINAL_NETLIST=$(ECO)/final/final.v; \
+	needs "$$layout" "scan shift through every chain of the ECO" $(MAKE) --no-print-directory scan-sim SIM_NETLIST=$(ECO)/final/final.v; \
+	needs "$$layout" "four-state run of the ECO after reset" $(MAKE) --no-print-directory xcheck SIM_NETLIST=$(ECO)/final/final.v; \
+	echo "signoff-eco: $$(( $$(date +%s) - start )) s"; \
+	if [ -n "$$failed" ]; then echo "signoff-eco: FAIL ($${failed#; })"; exit 1; fi; echo "signoff-eco: PASS"

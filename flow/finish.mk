@@ -253,5 +253,6 @@ signoff:
 	needs "$$layout" "floorplan and scan check of the final layout" "the layout" $(MAKE) --no-print-directory check-final; \
 	needs "$$views" "clock tree" "the views" $(MAKE) --no-print-directory clock-tree; \
 	needs "$$views" "delivered constraints in a plain timing session" "the views" $(MAKE) --no-print-directory check-views; \
+	needs "$$layout" "ECO revision" "the layout" $(MAKE) --no-print-directory signoff-eco; \
 	echo "signoff: $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL ($${failed#; })"; exit 1; fi; echo "signoff: PASS"
