@@ -13,7 +13,7 @@ of the flow. From R1 on, the column gives the sum of the global route's
 congestion report over its crowded gcells, with the flow's own adjustments
 (0.5, 0.35, 0.2 and 0.2), and the share of the die above capacity. Area is the die, then the placed standard cells without taps. The
 SRAM timing rests on a typical-only model, so every slack here is an estimate.
-``runs/signoff.csv`` holds the main figures of run R14's sign-off, written by
+``runs/signoff.csv`` holds the main figures of run R20's sign-off, written by
 ``signoff run`` with ``--record``; later runs are compared with it.
 
 .. list-table::
@@ -468,3 +468,14 @@ SRAM timing rests on a typical-only model, so every slack here is an estimate.
      - 0 (router and sign-off)
      - 6.946, not recorded
      - I/O ECO
+   * - R20
+     - clean clone of ``eeab125`` (the flow of R17, RTL of ``f128f64``),
+       ``make signoff`` with ``--record``
+     - GDS and sign-off
+     - +0.201 (sign-off, ss); +0.009 (flow, max RC)
+     - 0.0
+     - +0.116 (sign-off, ff); +0.086 (flow)
+     - accepted, cleared by the detailed route
+     - 0 (router); DRC deck clean; 127 slew misses at ss (sign-off)
+     - 6.946, 1.420
+     - Sign-off excerpts; Slew and capacitance repair

@@ -2,11 +2,76 @@ Sign-off excerpts
 =================
 
 Short excerpts of the sign-off runs behind the README's figures. The latest
-whole run is that of layout run R14: ``make signoff THREADS=4 SIGNOFF_JOBS=10
-SIGNOFF_ARGS=--record`` in a clean clone of ``eb58e81``, whose RTL is that of
-``f128f64``. It took 3,860 s in all. Its report is ``build/txbf/signoff/report.json`` of that clone, and
-its main figures are in ``runs/signoff.csv``. The diagnosis of each miss is in
-the record First sign-off.
+whole run is that of layout run R20: ``make signoff THREADS=4 SIGNOFF_JOBS=10
+SIGNOFF_ARGS=--record`` in a clean clone of ``eeab125``, whose RTL is that of
+``f128f64``. It took 5,365 s in all, and its main figures are in
+``runs/signoff.csv``. The earlier whole run, of layout run R14, follows it.
+
+Verdicts of run R20
+-------------------
+
+Every check of ``signoff run signoff/txbf.toml``, in the order of the log,
+with the lines of the items that failed. The DRC deck found nothing; its check
+failed only because ``signoff/pending`` still listed the nwell.2a row, which
+has since been taken out.
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 54 s
+   PASS  bench        16 of 16 items passed, 158 s
+   PASS  structure    7 of 7 items passed, 179 s
+   PASS  coverage     4 of 4 items passed, 327 s
+   PASS  placement    4 of 4 items passed, 470 s
+   PASS  antenna      1 of 1 items passed, 485 s
+   PASS  equiv        6 of 6 items passed, 767 s
+   PASS  grid         7 of 7 items passed, 831 s
+   PASS  crossings    6 of 6 items passed, 990 s
+   PASS  macros       7 of 7 items passed, 1007 s
+   PASS  parasitics   3 of 3 items passed, 1236 s
+   OPEN  electrical   17 of 19 items passed, 1238 s
+           fail slew/func/ss_100C_1v60: 127 pins over; worst u_store.mem[7].u_sram.macro/addr0[1] 0.7345 ns (at most 0.5), u_store.mem[1].u_sram.macro/addr0[1] 0.7345 ns (at most 0.5)
+           fail slew/shift/ss_100C_1v60: 127 pins over; worst u_store.mem[7].u_sram.macro/addr0[1] 0.7345 ns (at most 0.5), u_store.mem[1].u_sram.macro/addr0[1] 0.7345 ns (at most 0.5)
+   PASS  slack        48 of 48 items passed, 1260 s
+   PASS  corners      12 of 12 items passed, 1328 s
+   PASS  gatesim      24 of 24 items passed, 1418 s
+   PASS  mutants      2 of 2 items passed, 1569 s
+   PASS  power        4 of 4 items passed, 1649 s
+   PASS  exceptions   3 of 3 items passed, 1791 s
+   PASS  clocks       16 of 16 items passed, 1792 s
+   PASS  constrained  19 of 19 items passed, 1792 s
+   PASS  sdc          21 of 21 items passed, 1793 s
+   PASS  ir           2 of 2 items passed, 1937 s
+   PASS  routing      5 of 5 items passed, 2006 s
+   PASS  rtl          7 of 7 items passed, 2384 s
+   PASS  lvs          10 of 10 items passed, 2666 s
+   FAIL  drc          3 of 4 items passed, 4105 s
+           fail pending/*: nothing fails under the pending row txbf:drc: remove the row
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL txbf (not signed off): 26 passed; failed: drc; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The worst items of the slack check:
+
+.. code-block:: text
+
+   setup/func/ss_100C_1v60 0.20124 ns (at least 0), u_gram.first_pair[3]$_DFF_PP0_/Q to u_gram.sums[7][26]$_DFF_P_/D
+   hold/func/ff_n40C_1v95 0.11578 ns (at least 0), u_gram.rows[2][69]$_DFF_P_/Q to u_gram.rows[2][45]$_DFF_P_/SCD
+   setup/shift/ss_100C_1v60 6.4271 ns (at least 0), u_regs.bridge_rdata[8]$_DFFE_PP_/Q to u_apb.apb_prdata[8]$_DFFE_PP0P_/D
+   hold/shift/ff_n40C_1v95 0.11578 ns (at least 0), u_gram.rows[2][69]$_DFF_P_/Q to u_gram.rows[2][45]$_DFF_P_/SCD
+
+The project's own checks in the same run all passed: equivalence of the final
+netlist (EQUIVALENT), the scan shift through 17 chains, the four-state run (13
+of 13), the route check (58 slew misses at ss listed as pending), the
+floorplan and scan check (placed cells at 54.4% of the placeable area), the
+clock tree (``clk`` 6.383 to 6.984 ns of insertion and 0.600 ns of skew at
+ss_100C_1v60, 2.311 to 2.494 ns and 0.183 ns at ff_n40C_1v95) and the
+delivered constraints in a plain timing session.
 
 Verdicts of run R14
 -------------------
