@@ -178,7 +178,7 @@ block's timing, and every minimum delay is 0 ns.
    * - Steering output
      - ``st_ready``, input delay
      - 3.5 ns
-     - 3.5 ns
+     - 4.5 ns
    * - Request and status
      - ``req_*``, ``sts_*``, input and output delay
      - 4.0 ns
