@@ -9,23 +9,6 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS)
 # smallest buffer did only at 0.6 ns of slew at the slow corner.
 buffer_ports -inputs
 buffer_ports -outputs -buffer_cell $::env(OUTPUT_PORT_BUFFER)
-
-# Give the constant outputs the same buffer
-# The port buffering leaves out the outputs that a tie cell drives, and their
-# smallest buffers from synthesis gave 0.65 ns of slew (st_data[60] to [69],
-# sign-off of run R20).
-set port_buffer [[ord::get_db] findMaster $::env(OUTPUT_PORT_BUFFER)]
-foreach port [$block getBTerms] {
-  if {[$port getIoType] ne "OUTPUT"} {
-    continue
-  }
-  foreach iterm [[$port getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match *__buf_1 [[$inst getMaster] getName]]} {
-      $inst swapMaster $port_buffer
-    }
-  }
-}
 set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
 detailed_placement
 
