@@ -121,6 +121,19 @@ pins across the macro from the far side, and the repair that followed inserted
 20,419 buffers. Holding nets to met3 and met4 crowded those layers and cost
 setup in R18 and R19 without clearing the store nets.
 
+After R20
+---------
+
+Sign-off of R20 counted 127 pins at ss_100C_1v60 (worst 0.735 ns). Beside
+the store address pins, the constant outputs ``st_data[60]`` to ``[69]``
+stood at up to 0.65 ns behind the smallest buffer from synthesis, which the
+port buffering leaves out. Swapping those buffers for ``buf_4`` in detailed
+placement (``cba52d0``) changed the placement enough that the repair on the
+guides strung about twenty of the smallest buffers on the net from
+``u_ingest.wr_valid`` towards the store, and the routed report of the CI run
+of ``3863690`` read -0.952 ns of setup against R20's +0.009 ns. The swap was
+taken back. It belongs after the placement, on the routed database.
+
 What is left
 ------------
 
