@@ -90,7 +90,7 @@ Pins
 The west-edge pins follow the PHY's boundary port list, which the flow keeps in
 ``flow/phy_boundary.txt``. Every west pin is a met3 shape of 0.8 x 0.3 um at
 the die edge, and every north pin a met2 shape of 0.14 x 0.49 um. The east and
-south edges carry no pins. Positions are from the routed layout of run R14.
+south edges carry no pins. Positions are from the routed layout of run R20.
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +206,7 @@ asynchronous to each other. Both enter on the north edge, and each has its
 own tree inside the block. The chip's tree must treat the block's clock pins
 as sinks with the insertion delay below, so that the chip's registers on the
 block's ports see the clock edge when the block's registers do. The table is
-the routed clock-tree check of run R14 (``build/txbf/final/clock_tree.txt``),
+the routed clock-tree check of run R20 (``build/txbf/final/clock_tree.txt``),
 from the pin to the rising-edge flip-flops, with the SRAM clock pins and
 clock gates left out. The clock trees are still being reworked, so take the
 figures of a later layout from its own ``final/clock_tree.txt``, which
@@ -225,30 +225,30 @@ figures of a later layout from its own ``final/clock_tree.txt``, which
    * - ``clk``
      - ss_100C_1v60
      - 17,871
-     - 5.783 to 6.359
-     - 6.092
-     - 0.576
+     - 6.383 to 6.984
+     - 6.637
+     - 0.600
    * - ``pclk``
      - ss_100C_1v60
      - 87
-     - 1.220 to 1.238
-     - 1.232
-     - 0.018
+     - 1.529 to 1.561
+     - 1.539
+     - 0.032
    * - ``clk``
      - ff_n40C_1v95
      - 17,871
-     - 2.101 to 2.301
-     - 2.191
-     - 0.201
+     - 2.311 to 2.494
+     - 2.403
+     - 0.183
    * - ``pclk``
      - ff_n40C_1v95
      - 87
-     - 0.433 to 0.465
-     - 0.450
-     - 0.032
+     - 0.545 to 0.581
+     - 0.561
+     - 0.036
 
-At tt_025C_1v80 the sign-off run of R14 gives a mean arrival of 3.432 ns for
-``clk`` and 0.679 ns for ``pclk``. The skew limit of the specification is a
+At tt_025C_1v80 the sign-off run of R20 gives the port registers a mean
+arrival of 3.814 ns on ``clk`` and 0.866 ns on ``pclk``. The skew limit of the specification is a
 tenth of the ``clk`` period (0.893 ns) at both corners.
 
 Supplies
@@ -269,8 +269,8 @@ The static IR drop limit of the specification is 3% on each rail, with 6 mW
 for each active SRAM. That 3% is the block's share, from its met5 straps to its
 cells, and the drop of the chip's grid up to the straps adds to it, so the
 chip must keep its own share within what its budget leaves. The sign-off run
-of R14 measured 0.061% (1.09 mV) on ``VPWR`` and 0.059% (1.06 mV) on
-``VGND`` at tt_025C_1v80, for 258.8 mW of the workload, about 144 mA at
+of R20 measured 0.059% (1.07 mV) on ``VPWR`` and 0.059% (1.06 mV) on
+``VGND`` at tt_025C_1v80, for 256.5 mW of the workload, about 143 mA at
 1.80 V. It fed each net with ideal supplies on every one of its 122 straps.
 A strap that the chip leaves unfed, or feeds from one end only, gives a larger
 drop than that.
@@ -280,7 +280,7 @@ Scan and test mode
 
 The block is full scan with mux-D flops in 17 chains: chains 0 to 15 on
 ``clk`` (1,116 or 1,117 flops each) and chain 16 on ``pclk`` (81 flops), 17,948
-flops in run R14. No chain crosses a clock domain, and none ends on a
+flops in run R20. No chain crosses a clock domain, and none ends on a
 synchronizer's first stage. Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``. The order of the base's flops is listed in
 ``build/txbf/scan_stitch/chains.txt`` (chain, position from ``scan_in``,
@@ -296,45 +296,45 @@ constrained, and the hand-off holds no test patterns.
 Results
 -------
 
-These are the sign-off figures of run R14 on the base, unless a row names
-another run. No sign-off run of the I/O ECO is recorded in the project.
+These are the sign-off figures of run R20 on the base and of run E3 on the
+I/O ECO, which starts from R20's database.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 35 25
+   :widths: 34 33 33
 
    * - Check
-     - Result
-     - Run
+     - Base, R20
+     - I/O ECO, E3
    * - Setup, functional, ss_100C_1v60
-     - +0.130 ns
-     - sign-off of R14
+     - +0.201 ns
+     - -0.516 ns, from ``st_ready``, open
    * - Hold, functional, ff_n40C_1v95
-     - +0.141 ns
-     - sign-off of R14
-   * - Hold and removal, scan shift, ff_n40C_1v95
-     - +0.139 ns and +0.130 ns
-     - sign-off of R14
-   * - Port registers from the mean arrival of ``clk``, ss_100C_1v60
-     - at most 0.224 ns (limit 0.5 ns)
-     - sign-off of R14
-   * - Static IR drop
-     - 0.061% on ``VPWR``, 0.059% on ``VGND``
-     - sign-off of R14
-   * - LVS, antennas, routing
+     - +0.116 ns
+     - +0.116 ns; steering outputs +1.202 ns of setup
+   * - Scan shift timing, every corner
      - pass
-     - sign-off of R14
-   * - DRC
-     - 1,010 nwell.2a markers along the corridor's east edge (x = 54.97 um),
-       open
-     - sign-off of R14
+     - pass
+   * - Port registers from the mean arrival of ``clk``, ss_100C_1v60
+     - at most 0.376 ns (limit 0.5 ns)
+     - at most 0.380 ns
+   * - Static IR drop
+     - 0.059% on ``VPWR`` and on ``VGND``
+     - pass
+   * - DRC, LVS, antennas, routing
+     - pass
+     - pass
    * - Slew and capacitance
-     - 273 pins over 0.5 ns at ss_100C_1v60, one output at 361.1 fF against
-       353.4 fF, open
-     - sign-off of R14
+     - 127 pins over 0.5 ns at ss_100C_1v60 (worst 0.735 ns), open; none at
+       tt or ff, no capacitance miss
+     - 109 pins at ss_100C_1v60, the base's less those at the old steering
+       pins, open
+   * - Logic, clock trees and outline as in the base
+     - not applicable
+     - pass (``frozen``), 0.241% of the instances disturbed
    * - Delivered SDC of both modes in a plain session, ss and ff
-     - every command applied, no warning
-     - ``make check-views`` on the layout of R14
+     - every command applied, no warning (``make check-views``)
+     - every command applied (``make views-eco``)
 
 The block is not signed off. What is still open is listed in the project's
 overview (Proustite-TXBF, Status).

@@ -479,3 +479,14 @@ SRAM timing rests on a typical-only model, so every slack here is an estimate.
      - 0 (router); DRC deck clean; 127 slew misses at ss (sign-off)
      - 6.946, 1.420
      - Sign-off excerpts; Slew and capacitance repair
+   * - E3
+     - I/O ECO in a clean clone of ``668ab8e`` on R20's final database,
+       ``make eco eco-report`` and ``make signoff-eco`` with ``--record``
+     - ECO GDS and sign-off
+     - -0.516 (sign-off, ss, from ``st_ready``); -0.436 (flow)
+     - -16.9 (sign-off)
+     - +0.116 (sign-off, ff)
+     - incremental routes accepted, cleared by the detailed route
+     - 0 (router); DRC deck clean; 109 slew misses at ss (sign-off)
+     - 6.946, 1.422
+     - I/O ECO

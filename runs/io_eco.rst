@@ -1,6 +1,89 @@
 I/O ECO
 =======
 
+Run E3 on the base of R20
+-------------------------
+
+ECO run E3 built the I/O ECO on the final database of layout run R20 (a copy
+of that clone's base folder, in a clean clone of ``668ab8e``), with
+``make eco eco-report THREADS=4`` and then ``make signoff-eco THREADS=4
+SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record``, whose sign-off run is the first whole
+one of the ECO. The ECO's own reports and the flow's timing:
+
+.. code-block:: text
+
+   eco: 83 pins moved
+   eco: 248 buffers on the moved nets, 33 of them spare cells, 215 new, 212 lone buffers taken out
+   eco_repair: result in txbf_shift: setup 6.409 ns, hold 0.428 ns at slow; setup 8.154 ns, hold 0.133 ns at fast
+   eco_repair: result in txbf_func: setup -0.436 ns, hold 0.320 ns at slow; setup 2.555 ns, hold 0.086 ns at fast
+   disturbed: PASS 473 of 196045 instances (0.241%) against 3.0%, written to build/txbf_eco/report/disturbed.txt
+   clock_compare: pass clk at ss_100C_1v60: 1388 clock cells, 17897 sinks, late insertion 6.686 to 7.338 ns, largest change 8.9 ps at u_ingest.port_row\[48\]$_DFFE_PP_/CLK
+   clock_compare: pass clk at ff_n40C_1v95: 1388 clock cells, 17897 sinks, late insertion 2.431 to 2.623 ns, largest change 1.9 ps at lanes\[0\].u_lane.g_issue$_DFF_PP0_/CLK
+   clock_compare: PASS, every clock cell, place, orientation and sink as in the base
+
+The disturbed share counts 216 cells added, 218 removed and 39 resized (19 of
+them also moved, counted once). The sign-off run of
+``signoff/txbf_eco.toml``:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 52 s
+   PASS  bench        16 of 16 items passed, 161 s
+   PASS  structure    7 of 7 items passed, 195 s
+   PASS  coverage     4 of 4 items passed, 224 s
+   PASS  grid         7 of 7 items passed, 385 s
+   PASS  antenna      1 of 1 items passed, 398 s
+   PASS  placement    4 of 4 items passed, 494 s
+   PASS  equiv        6 of 6 items passed, 601 s
+   PASS  macros       7 of 7 items passed, 641 s
+   PASS  crossings    6 of 6 items passed, 867 s
+   PASS  parasitics   3 of 3 items passed, 879 s
+   OPEN  electrical   17 of 19 items passed, 880 s
+           fail slew/func/ss_100C_1v60: 109 pins over; worst u_store.mem[7].u_sram.macro/addr0[1] 0.7345 ns (at most 0.5), u_store.mem[1].u_sram.macro/addr0[1] 0.7345 ns (at most 0.5)
+           fail slew/shift/ss_100C_1v60: 109 pins over; worst u_store.mem[7].u_sram.macro/addr0[1] 0.7345 ns (at most 0.5), u_store.mem[1].u_sram.macro/addr0[1] 0.7345 ns (at most 0.5)
+   OPEN  slack        47 of 48 items passed, 894 s
+           fail setup/func/ss_100C_1v60: -0.51573 ns (at least 0), st_ready to u_output.station_done$_DFF_PP0_/D; 57 of 36583 endpoints miss, by 16.93 ns in all
+   PASS  corners      12 of 12 items passed, 912 s
+   PASS  gatesim      24 of 24 items passed, 1107 s
+   PASS  frozen       5 of 5 items passed, 1150 s
+   PASS  mutants      2 of 2 items passed, 1197 s
+   PASS  power        4 of 4 items passed, 1351 s
+   PASS  exceptions   3 of 3 items passed, 1381 s
+   PASS  clocks       16 of 16 items passed, 1381 s
+   PASS  constrained  19 of 19 items passed, 1382 s
+   PASS  sdc          21 of 21 items passed, 1391 s
+   PASS  ir           2 of 2 items passed, 1517 s
+   PASS  routing      5 of 5 items passed, 1711 s
+   PASS  rtl          7 of 7 items passed, 2226 s
+   PASS  lvs          10 of 10 items passed, 2602 s
+   PASS  drc          3 of 3 items passed, 4105 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN txbf_eco (not signed off): 27 passed; open: slack, electrical; not applicable: lock, rebuilt, levels, faults, record
+
+The project's own checks on the ECO's final netlist passed in the same run:
+equivalence with the RTL (EQUIVALENT), the scan shift through 17 chains and
+the four-state run (13 of 13). The hand-off views of E3 were built by
+``make views-eco``. The DRC deck found nothing in the ECO's GDS, so the
+corridor's edge is filled there too.
+
+The ECO keeps the base's misses at the store macros' address pins and adds
+none of its own to the electrical check; its 109 pins are the base's 127 less
+those at the old steering pins. The one new miss is ``st_ready``, now at
+-0.516 ns in sign-off (-0.436 ns in the flow): the pin moved 2 mm from the
+output stage, whose registers R20's tree clocks about 0.7 ns ahead of the
+arrival that the budget counts from. The section ``st_ready`` below gives the
+path as E2 found it. Closing it needs the base's clock tree, which the ECO
+keeps frozen, to clock those registers nearer the mean.
+
+Runs E1 and E2 on the base of R14
+---------------------------------
+
 ECO runs E1 and E2 built the I/O ECO on the final database of layout run
 R14, each from an empty ECO folder with ``make eco-report eco-gds THREADS=4``:
 E1 at ``2e3c1f2`` in 407 s, and E2 at ``337ad1f``, after the base flow's
