@@ -311,7 +311,10 @@ I/O ECO, which starts from R20's database.
      - -0.516 ns, from ``st_ready``, open
    * - Hold, functional, ff_n40C_1v95
      - +0.116 ns
-     - +0.116 ns; steering outputs +1.202 ns of setup
+     - +0.116 ns
+   * - Setup of the steering outputs, ss_100C_1v60
+     - met
+     - +1.202 ns under the 4.5 ns budget
    * - Scan shift timing, every corner
      - pass
      - pass
