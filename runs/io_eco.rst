@@ -23,12 +23,12 @@ one of the ECO. The ECO's own reports and the flow's timing:
 
 The disturbed share counts 216 cells added, 218 removed and 39 resized (19 of
 them also moved, counted once). The sign-off run of
-``signoff/txbf_eco.toml``:
+``signoff/txbf_eco.toml`` (the lock check, with nothing to compare in the
+clone, left out):
 
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 3 s
    PASS  size         2 of 2 items passed, 52 s
    PASS  bench        16 of 16 items passed, 161 s

@@ -11,13 +11,14 @@ Verdicts of run R20
 -------------------
 
 Every check of ``signoff run signoff/txbf.toml``, in the order of the log,
-with the lines of the items that failed. The DRC deck found nothing; its check
+with the lines of the items that failed. The lock check, which compares the
+limits with their locked copy, had nothing to compare in the clone and is left
+out. The DRC deck found nothing; its check
 failed only because ``signoff/pending`` still listed the nwell.2a row, which
 has since been taken out.
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  design       14 of 14 items passed, 4 s
@@ -81,7 +82,6 @@ with the lines of the items that failed:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  design       14 of 14 items passed, 4 s
