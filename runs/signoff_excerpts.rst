@@ -78,7 +78,8 @@ Verdicts of run R14
 -------------------
 
 Every check of ``signoff run signoff/txbf.toml``, in the order of the log,
-with the lines of the items that failed:
+with the lines of the items that failed (the lock check, with nothing to
+compare in the clone, left out):
 
 .. code-block:: text
 
