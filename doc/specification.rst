@@ -590,7 +590,14 @@ cell area. The west edge, which abuts the PHY, is the long one.
   rest is left to the read data of its four macros on their way west. The columns are mirrored so that the busier port 0 side (ten pins,
   ``clk0`` among them) of both faces the 20 um channel between them, where one
   clock route serves both columns, and a 20 um channel runs along the east
-  edge for the port 1 side pins. The channels have no placement rows.
+  edge for the port 1 side pins. The channels have no placement rows, except
+  where the middle channel meets the two write channels and the outer
+  channels. The write address pins of each macro lie at the end of its side
+  next to its write edge, so they stand in four groups along the middle
+  channel, and a ``buf_4`` in each group's rows drives the group's pins of
+  each address bit. The rest of those rows is blocked, so that neither the
+  placer nor the repair fills them. Without them each address bit ran about
+  930 um along the channel to five macros and broke the slew limit (run R20).
 * The calibration macro stands upright (R180) above the east column, with its
   read port facing south onto a 20 um band of rows above the column, and its
   APB port (72 pins) facing north onto a 40 um band of rows that holds the APB
@@ -659,7 +666,8 @@ of the 13 macros, each grown by its 5 um halo, the routing channels (the 20 um
 channels between the columns and along the east edge, the 30 um channels at
 the south and north ends of the field, the two write channels, and each read
 channel outside its middle 20 um band of rows) and the 44.16 um corridor along
-the west edge. That leaves 2.506 mm2. The taps take one 0.46 um site in every
+the west edge. The feed rows in the middle channel count as channel. That
+leaves 2.506 mm2. The taps take one 0.46 um site in every
 28 um of row (1.64%), so 2.465 mm2 is left for the cells. The target is given
 to a whole percent, and the floorplan check holds the placed share to it at
 that precision.

@@ -287,14 +287,21 @@ def check_keepouts(checks, design, settings, plan, macros):
         inside = [cell["name"] for cell in cells if overlap(cell["box"], grown)]
         if inside:
             problems.append(f"{len(inside)} cells in the halo of {macro['name']}, first {inside[0]}")
+    feeds = [tuple(feed["box"]) for feed in plan.get("feeds", [])]
+
+    def outside_feeds(box, frame):
+        return area_inside(box, frame) - sum(area_inside(box, feed) for feed in feeds)
+
     for channel in plan["channels"]:
         box = tuple(channel["box"])
-        rows = [row for row in design["rows"] if area_inside(row, box) > 0.5 * 2.72 * 0.46]
-        inside = [cell["name"] for cell in cells if area_inside(cell["box"], box) > 0.01]
+        rows = [row for row in design["rows"] if outside_feeds(row, box) > 0.5 * 2.72 * 0.46]
+        inside = [cell["name"] for cell in cells if outside_feeds(cell["box"], box) > 0.01]
         if rows or inside:
-            problems.append(f"{channel['name']} holds {len(rows)} rows and {len(inside)} cells")
+            problems.append(f"{channel['name']} holds {len(rows)} rows and {len(inside)} cells outside the feed rows")
+    fed = [cell for cell in cells if any(area_inside(cell["box"], feed) > 0.01 for feed in feeds)]
     checks.result("keepouts", not problems, "; ".join(problems) if problems else
-                  f"macro halos of {halo} um and {len(plan['channels'])} routing channels are free of cells and rows")
+                  f"macro halos of {halo} um and {len(plan['channels'])} routing channels are free of cells and rows "
+                  f"outside {len(feeds)} feed row groups, which hold {len(fed)} cells")
 
     # Corridor: met2 and met4 blocked, few cells, wide enough for the moved nets
     corridor = tuple(plan["corridor"])

@@ -75,6 +75,30 @@ dict for {name spec} $channels {
   puts "floorplan: $name takes $cut rows"
 }
 
+# Put rows back where the middle channel meets the outer and write channels
+# Each keeps the orientation of the other rows at its height and their site grid.
+set core_x0 [[$block getCoreArea] xMin]
+set row_at [dict create]
+foreach row [$block getRows] {
+  dict set row_at [[$row getBBox] yMin] [list [$row getSite] [$row getOrient]]
+}
+dict for {name spec} $feeds {
+  lassign $spec x0 y0 x1 y1
+  set x0 [expr {$core_x0 + int(ceil((round($x0 * $dbu) - $core_x0) / double($site_w))) * $site_w}]
+  set sites [expr {(round($x1 * $dbu) - $x0) / $site_w}]
+  set made 0
+  foreach y [lsort -integer [dict keys $row_at]] {
+    if {$y < round($y0 * $dbu) || $y + [[lindex [dict get $row_at $y] 0] getHeight] > round($y1 * $dbu)} {
+      continue
+    }
+    lassign [dict get $row_at $y] site orient
+    odb::dbRow_create $block ${name}_$made $site $x0 $y $orient HORIZONTAL $sites $site_w
+    incr made
+  }
+  puts "floorplan: $name gets $made rows of $sites sites"
+
+}
+
 # Cut the rows around the macros and place the taps
 tapcell -distance 14 -tapcell_master $::env(TAP_CELL) \
   -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)

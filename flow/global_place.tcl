@@ -234,6 +234,100 @@ if {$::env(ANCHOR_REGISTERS)} {
     }
   }
   puts "place: $placed APB read registers beside the calibration macro"
+
+  # Feed the store macros' write address pins from buffers in the rows beside them
+  # Each write address bit reaches a group of four macros (two at the outer channels)
+  # at every feed. The buffers are fixed and kept from the repair, which would
+  # otherwise take them out of the only rows that the channel has. Feeding the write
+  # data pins of the east column too crowded the feed rows' wiring (runs R23, R24).
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![regexp {^u_store\M} [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![regexp {^addr0\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set py [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+      set nearest {}
+      dict for {name spec} $feeds {
+        set distance [expr {abs(([lindex $spec 1] + [lindex $spec 3]) / 2.0 - $py)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+          set nearest [list $name $distance]
+        }
+      }
+      dict lappend groups [list [lindex $nearest 0] $bit [[$iterm getNet] getName]] $iterm
+    }
+  }
+  set fed 0
+  set feed_master [[ord::get_db] findMaster $::env(FEED_CELL)]
+  dict for {key iterms} $groups {
+    lassign $key name bit net_name
+    set buffer_name ${name}_addr0_$bit
+    while {[$block findInst $buffer_name] ne "NULL"} {
+      append buffer_name _b
+    }
+    set buffer [odb::dbInst_create $block $feed_master $buffer_name]
+    set out [odb::dbNet_create $block ${buffer_name}_out]
+    [$buffer findITerm A] connect [$block findNet $net_name]
+    [$buffer findITerm X] connect $out
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $out
+      set pin [$iterm getBBox]
+      incr sum_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      incr sum_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    }
+    set box [lmap value [dict get $feeds $name] {expr {round($value * $dbu)}}]
+    set count [llength $iterms]
+    if {![anchor $buffer [expr {$sum_x / $count}] [expr {$sum_y / $count}] $box]} {
+      error "place: no free site for $buffer_name in $name"
+    }
+    $buffer setDoNotTouch 1
+    incr fed $count
+  }
+  puts "place: [dict size $groups] feed buffers drive $fed store write address pins"
+
+  # Block the rest of the feed rows
+  # With the rows open, the repair filled them with buffers for every net that crosses
+  # the channel, and global routing overflowed around them. The blockages leave out the
+  # feed buffers and taps, which the placement check refuses under a blockage.
+  set blocked 0
+  dict for {name spec} $feeds {
+    lassign [lmap value $spec {expr {round($value * $dbu)}}] bx0 by0 bx1 by1
+    foreach row $rows {
+      lassign $row row_y row_x0 row_x1
+      if {$row_y < $by0 || $row_y + $row_h > $by1 || $row_x1 <= $bx0 || $row_x0 >= $bx1} {
+        continue
+      }
+      set spans {}
+      if {[dict exists $taken $row_y]} {
+        set spans [lsort -integer -index 0 [dict get $taken $row_y]]
+      }
+      set left [expr {max($row_x0, $bx0)}]
+      set right [expr {min($row_x1, $bx1)}]
+      foreach span [concat $spans [list [list $right $right]]] {
+        lassign $span span_x0 span_x1
+        if {$span_x1 <= $left} {
+          continue
+        }
+        if {$span_x0 > $left} {
+          create_blockage -region [list [expr {double($left) / $dbu}] [expr {double($row_y) / $dbu}] \
+            [expr {double(min($span_x0, $right)) / $dbu}] [expr {double($row_y + $row_h) / $dbu}]]
+          incr blocked
+        }
+        set left [expr {max($left, $span_x1)}]
+        if {$left >= $right} {
+          break
+        }
+      }
+    }
+  }
+  puts "place: $blocked blockages keep other cells out of the feed rows"
 }
 
 # Place for timing

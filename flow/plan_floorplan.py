@@ -220,6 +220,19 @@ def layout(core_w, core_h, levels, macro_w, macro_h, cal_y, halo, corridor_w,
     for low in (1, 3):
         channels.append({"name": f"write_channel_{low}", "box": [west_x, levels[low] + macro_h, core_w, levels[low + 1]]})
 
+    # Give rows back where the middle channel meets the outer and write channels
+    # Every store macro's write address pins face the middle channel at the end next to
+    # its write edge, so they stand in four groups along the channel, and a buffer in each
+    # group's rows feeds its pins. The channel alone gave them nets of about 930 um (run R20).
+    # These rows stay inside the channels' boxes, so the outline is sized as before.
+    middle = (west_x + macro_w, east_x)
+    feeds = [
+        {"name": "feed_south", "box": [middle[0], 0.0, middle[1], levels[0] - halo]},
+        {"name": "feed_write_1", "box": [middle[0], levels[1] + macro_h + halo, middle[1], levels[2] - halo]},
+        {"name": "feed_write_3", "box": [middle[0], levels[3] + macro_h + halo, middle[1], levels[4] - halo]},
+        {"name": "feed_north", "box": [middle[0], levels[5] + macro_h + halo, middle[1], field_y1]},
+    ]
+
     # Keep rows in the read channels only along their middle, for the capture registers
     # With rows across the whole channel, repair buffers and unit logic filled it, and the
     # read data of four macros had no room to leave westward.
@@ -281,7 +294,7 @@ def layout(core_w, core_h, levels, macro_w, macro_h, cal_y, halo, corridor_w,
     placeable = core_w * core_h - union_area(taken)
     tap_share = SITE_W / 28.0
 
-    return {"slots": slots, "cal": cal, "channels": channels, "regions": regions,
+    return {"slots": slots, "cal": cal, "channels": channels, "feeds": feeds, "regions": regions,
             "corridor": corridor, "pin_spans": spans, "placeable": placeable,
             "tap_share": round(tap_share, 4), "placeable_mm2": round(placeable / 1e6, 4)}
 
@@ -296,6 +309,7 @@ def shift(plan, offset):
     out["slots"] = [dict(slot, x=round(slot["x"] + dx, 3), y=round(slot["y"] + dy, 3)) for slot in plan["slots"]]
     out["cal"] = dict(plan["cal"], x=round(plan["cal"]["x"] + dx, 3), y=round(plan["cal"]["y"] + dy, 3))
     out["channels"] = [dict(item, box=move(item["box"])) for item in plan["channels"]]
+    out["feeds"] = [dict(item, box=move(item["box"])) for item in plan["feeds"]]
     out["regions"] = [dict(item, box=move(item["box"])) for item in plan["regions"]]
     out["corridor"] = move(plan["corridor"])
     out["pin_spans"] = {key: [round(low + dy, 2), round(high + dy, 2)] for key, (low, high) in plan["pin_spans"].items()}
@@ -314,6 +328,10 @@ def write_tcl(plan, path):
     lines.append(f"set cal_slot {{{cal['x']} {cal['y']} {cal['orient']}}}")
     lines.append("set channels {")
     for item in plan["channels"]:
+        lines.append(f"  {item['name']} {{{' '.join(map(str, item['box']))}}}")
+    lines.append("}")
+    lines.append("set feeds {")
+    for item in plan["feeds"]:
         lines.append(f"  {item['name']} {{{' '.join(map(str, item['box']))}}}")
     lines.append("}")
     lines.append(f"set corridor_box {{{' '.join(map(str, plan['corridor']))}}}")

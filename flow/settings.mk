@@ -40,6 +40,9 @@ export CHANNEL_READ = 60
 export CHANNEL_WRITE = 40
 export CHANNEL_OUTER = 30
 export READ_ROW_BAND = 20
+# Buffer that feeds each group of store write address pins from the rows where the
+# middle channel meets the outer and write channels
+export FEED_CELL = sky130_fd_sc_hd__buf_4
 # The calibration macro stands above the east column, with a band of rows below it
 # for the coefficient path and one above it for the APB read registers, and the
 # west strip keeps room for ingest and the ports. Turned, the macro's port 0 edge

@@ -104,6 +104,15 @@ def row_in_channel(files):
     files["def"] = re.sub(r"^(ROW )", row + r"\1", files["def"], count=1, flags=re.M)
 
 
+def row_beside_feed(files):
+    plan = json.loads(files["plan"])
+    feed = [item for item in plan["feeds"] if item["name"] == "feed_write_1"][0]["box"]
+    x = int(round(feed[0] * 1000 / 460) * 460)
+    y = int(round(feed[3] * 1000 / 2720) * 2720) + 2720
+    row = f"ROW ROW_fault unithd {x} {y} N DO 10 BY 1 STEP 460 0 ;\n"
+    files["def"] = re.sub(r"^(ROW )", row + r"\1", files["def"], count=1, flags=re.M)
+
+
 def corridor_open(files):
     files["def"] = re.sub(r"^    - LAYER met4 RECT .*\n", "", files["def"], count=1, flags=re.M)
     files["def"] = re.sub(r"^BLOCKAGES (\d+) ;", lambda m: f"BLOCKAGES {int(m.group(1)) - 1} ;", files["def"], flags=re.M)
@@ -190,7 +199,7 @@ def settings_gap(files):
 
 FAULTS = {function.__name__: function for function in (
     pin_east, pin_order, pin_third, pin_layer, store_orient, cal_turned, macro_off_grid, cell_in_halo,
-    row_in_channel, corridor_open, corridor_filled, square_die, met5_signals, chain_lost, chain_mixed,
+    row_in_channel, row_beside_feed, corridor_open, corridor_filled, square_die, met5_signals, chain_lost, chain_mixed,
     crowded_floorplan, crowded_placement, truncated_def, settings_gap, figures_gap, supply_loose, ungated_clock)}
 
 
