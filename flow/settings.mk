@@ -118,6 +118,10 @@ export ROUTE_ALLOW_CONGESTION = 1
 export ROUTE_TIME_LIMIT = 2400
 # Rounds of repair on the routed wires, each timed anew after its route
 export ECO_ROUNDS = 3
+# Rounds of slew mending on the routed wires, in which each driver whose own edge
+# is slower than MEND_DRIVER_SLEW (ns) is sized up
+export MEND_ROUNDS = 2
+export MEND_DRIVER_SLEW = 0.35
 # Extraction rules of the slow and fast corners, and the kit's resistance of each
 # via cut in ohms
 export RCX_RULES_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
