@@ -479,6 +479,133 @@ SRAM timing rests on a typical-only model, so every slack here is an estimate.
      - 0 (router); DRC deck clean; 127 slew misses at ss (sign-off)
      - 6.946, 1.420
      - Sign-off excerpts; Slew and capacitance repair
+   * - R21
+     - R20's flow (``db124ad``) with rows where the middle channel meets the
+       write and outer channels, open to every cell
+     - global route, stopped
+     - not read
+     - not read
+     - not read
+     - 7% of the die over capacity, 189% at the south feed rows
+     - not routed
+     - 6.946
+     - Slew and capacitance repair
+   * - R22
+     - R21 with the rest of the feed rows blocked and one ``buf_4`` per address
+       bit and group
+     - routed report
+     - +0.053 (flow, max RC)
+     - 0.0
+     - +0.135 (ff, min RC)
+     - accepted, cleared by the detailed route
+     - 0 (router); 30 slew misses
+     - 6.946
+     - Slew and capacitance repair
+   * - R23
+     - R22 with ``buf_8`` feeds, feeds for the east column's write data pins
+       and the steering skid registers clocked 0.6 ns late
+     - global route, stopped
+     - not read
+     - not read
+     - not read
+     - 48% of the die over capacity after the repair
+     - not routed
+     - 6.946
+     - Slew and capacitance repair
+   * - R24
+     - R23 without the late skid clock
+     - global route, stopped
+     - not read
+     - not read
+     - not read
+     - 3,802 gcell edges over capacity before repair (R20: 1,757)
+     - not routed
+     - 6.946
+     - Slew and capacitance repair
+   * - R25
+     - R22 with ``buf_8`` feeds and the late skid clock
+     - routed report
+     - +0.055 (flow, max RC)
+     - 0.0
+     - +0.124 (ff, min RC)
+     - accepted, cleared by the detailed route
+     - 0 (router); 41 slew misses
+     - 6.946
+     - Slew and capacitance repair; I/O ECO
+   * - R26
+     - R22 with ``buf_8`` feeds
+     - routed report
+     - -0.068 (flow, max RC)
+     - -0.122
+     - +0.122 (ff, min RC)
+     - accepted, cleared by the detailed route
+     - 0 (router); 25 slew misses
+     - 6.946
+     - Slew and capacitance repair
+   * - R27
+     - R25 with the repair's wires held to 1,000 um and the routed driver
+       sizing
+     - global route, stopped
+     - -66.376 (guides)
+     - -19697.6
+     - -0.757
+     - accepted
+     - not routed; 10,850 slew misses on the guides
+     - 6.946
+     - Slew and capacitance repair
+   * - R28
+     - R27 with wires held to 700 um
+     - global route, stopped
+     - not read
+     - not read
+     - not read
+     - accepted
+     - not routed
+     - 6.946
+     - Slew and capacitance repair
+   * - R29
+     - R26 with the steering port registers left to the placer and the routed
+       driver sizing
+     - global route, stopped
+     - -41.178 (guides)
+     - -9186.1
+     - -1.217
+     - 20% of the die over capacity after the last repair
+     - not routed; 7,899 slew misses on the guides
+     - 6.946
+     - Slew and capacitance repair; I/O ECO
+   * - R30
+     - R29 with each feed driven along its own channel from the west strip
+     - routed report
+     - -1.486 (flow, max RC)
+     - -2.026
+     - +0.102 (ff, min RC)
+     - accepted, cleared by the detailed route
+     - 0 (router); 19 slew misses
+     - 6.946
+     - Slew and capacitance repair
+   * - R31
+     - clean clone of ``25de153`` (R22's flow with the routed driver sizing,
+       RTL of ``f128f64``), ``make signoff`` with ``--record``
+     - GDS and sign-off
+     - +0.054 (flow, max RC); sign-off slack passes (48 of 48)
+     - 0.0
+     - +0.135 (flow, ff, min RC)
+     - accepted, cleared by the detailed route
+     - 0 (router); 24 slew misses (flow), 121 at ss in sign-off
+     - 6.946
+     - Sign-off excerpts; Slew and capacitance repair
+   * - R32
+     - R31 with the steering port registers in one bank at the middle of
+       their pins (worktree)
+     - global route, stopped
+     - -80.715 (guides)
+     - -31435.1
+     - -3.419
+     - 61% of the die over capacity after the last repair
+     - not routed; 17,535 slew misses on the guides
+     - 6.946
+     - Slew and capacitance repair; I/O ECO
    * - E3
      - I/O ECO in a clean clone of ``668ab8e`` on R20's final database,
        ``make eco eco-report`` and ``make signoff-eco`` with ``--record``
@@ -489,4 +616,26 @@ SRAM timing rests on a typical-only model, so every slack here is an estimate.
      - incremental routes accepted, cleared by the detailed route
      - 0 (router); DRC deck clean; 109 slew misses at ss (sign-off)
      - 6.946, 1.422
+     - I/O ECO
+   * - E4
+     - I/O ECO (``make eco`` in a worktree) on R25's final database
+     - ECO repair, flow's timing
+     - -0.617 (flow, ss, from ``st_ready``)
+     - not read
+     - +0.124 (flow, ff)
+     - incremental routes accepted
+     - 0 (router)
+     - 6.946
+     - I/O ECO
+   * - E5
+     - I/O ECO in a clean clone of ``25de153`` on R31's final database,
+       ``make eco-gds eco-finish eco-report``, then sign-off of slack,
+       electrical, clocks and frozen only
+     - ECO GDS and partial sign-off
+     - -1.040 (sign-off, ss, from ``st_ready``); -1.007 (flow)
+     - -30.6 (sign-off)
+     - +0.134 (flow, ff)
+     - incremental routes accepted
+     - 0 (router); 113 slew misses at ss (sign-off)
+     - 6.946
      - I/O ECO

@@ -134,12 +134,96 @@ guides strung about twenty of the smallest buffers on the net from
 of ``3863690`` read -0.952 ns of setup against R20's +0.009 ns. The swap was
 taken back. It belongs after the placement, on the routed database.
 
+Feed rows in the middle channel
+-------------------------------
+
+In R17 and R20, 50 of the 58 misses of the flow's reading are store macro
+address pins (``addr0``), up to 0.65 ns, on nets of about 930 um with five
+macro pins that run along the middle channel, where no row stood. Every
+macro's write address pins face the middle channel at the end of its side
+next to its write edge, so they meet in four groups: at the two write
+channels and at the south and north channels. The floorplan now puts rows
+back where the middle channel crosses those channels (44 sites wide, 9 to 11
+rows), and the global placement stage puts one buffer in the group's rows for
+every address bit and group, driving that group's pins (36 buffers for 108
+pins), fixed and kept from the repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result (flow's extraction at ss)
+   * - R21
+     - feed rows open to every cell
+     - stopped in global route: the repair filled the rows with about 30 cells
+       each, buffers of every net that crosses there, and 7% of the die was
+       over capacity (189% at the south feed rows)
+   * - R22
+     - the rest of the feed rows blocked, one ``buf_4`` per bit and group
+     - 30 slew misses (worst 0.96 ns), WNS +0.053 ns, hold +0.135 ns
+   * - R23
+     - ``buf_8`` feeds, feeds for the write data pins of the east column too
+       (128 more buffers), and the steering skid registers clocked late
+     - stopped in global route: 48% of the die over capacity after the repair
+   * - R24
+     - R23 without the late skid clock
+     - stopped in global route: 3,802 gcell edges over capacity before any
+       repair, against 1,757 in R20
+   * - R25
+     - ``buf_8`` address feeds and the late skid clock
+     - 41 slew misses (worst 1.53 ns), WNS +0.055 ns
+   * - R26
+     - ``buf_8`` address feeds alone
+     - 25 slew misses, WNS -0.068 ns
+   * - R27, R28
+     - R25 with the repair's longest wire held to 1,000 um and 700 um
+     - stopped in global route: the repair strung the smallest buffers along
+       long nets (-66.4 ns of setup in R27)
+   * - R29
+     - R26 with the steering port registers left to the placer
+     - stopped in global route: the repair after the antenna repair took 1.4%
+       of area and 7,460 buffers, and 20% of the die overflowed
+   * - R30
+     - R29 with each feed driven along its own channel from the west strip
+     - 19 slew misses, but WNS -1.486 ns: the repair strung 25 small buffers
+       on a write enable (``csb0``) net
+   * - R31
+     - R22 again, with the routed driver sizing, the flow as committed
+     - the sign-off run below
+   * - R32
+     - R31 with the steering port registers in one bank at the middle of
+       their pins
+     - stopped in global route: 61% of the die over capacity after the
+       repair
+
+The data feeds crowded the feed rows' wires, so only the address pins are
+fed. R22, the best of these runs in setup, is the flow as committed. Its
+misses are 16 write data pins, up to 0.57 ns, on nets of
+1.0 to 1.3 mm whose drivers switch in 0.2 to 0.3 ns, two address feeds' own
+outputs (0.67 and 0.53 ns), two nets of 2.2 mm behind a ``buf_12`` (0.87 and
+0.96 ns), a hold buffer (``clkbuf_1``) driving 266 um (0.75 ns), and a few
+small drivers. The long nets are wires that the repair judged on the
+platform's typical wire resistance, which the slow corner's extraction at
+100 C exceeds, and on which the router took met2. Limiting the repair's wire
+length (R27, R28) made it worse.
+
+Runs differ by up to a factor of two in their misses and by 0.2 ns in setup
+for changes that leave most of the design as it was, because every change to
+the placement changes the repair's buffering. In R29 and R32 the global route
+stage broke down in the same way: its first repairs were normal (R29: 309
+buffers, then WNS +0.402 ns after the setup repair), but after the antenna
+repair and its global route the slew repair found 1,986 (R29) and 16,360
+(R32) drivers over the limit on the guides, inserted 7,460 and 46,677
+buffers, and the last global route overflowed, worst over the north end of
+the west column (up to 3,437%). R23 and R27 ended that stage with thousands
+of slew misses on the guides as well, and were not read further. The runs that
+got past it (R22, R25, R26, R30, R31) show no such step. The flow needs a guard there,
+which is still to be written, because a change to the floorplan or placement
+can bring the breakdown back.
+
 What is left
 ------------
 
-In R17, 50 of the 58 misses are store macro address pins (``addr0``), up to
-0.65 ns, on nets of about 930 um with five macro pins that run along the
-middle channel, and 8 are other nets up to 0.58 ns. A buffer would need a place
-in the channels, which hold no rows. The class stays open in
-``signoff/pending``. Sign-off of the flow as committed is recorded in the run
-table.
+The class stays open in ``signoff/pending`` with the figure of the latest
+sign-off. Sign-off of the flow as committed is recorded in the run table.

@@ -213,6 +213,65 @@ The repair now reads them again after each extraction. The flow's timing of
 E2 stays about 80 ps better than sign-off's, as the base's did in R14
 (+0.199 against +0.130 ns).
 
+Late clock for the skid registers (E4)
+--------------------------------------
+
+Layout run R25 clocked the steering port's skid registers (the two beats,
+``st_valid``, the spare's flag and ``station_done``, 145 clock pins on 33
+leaves) about 0.6 ns late, through a ``clkdlybuf4s18_2`` and a ``clkbuf_4``
+on each of their leaves after the tree. ECO run E4 on R25's final database
+(``make eco`` in a worktree, flow's timing only) read -0.617 ns at the end of
+the repair, worse than E3's -0.436 ns, and its first round changed 5,618
+cells. The path in the flow's timing of E4::
+
+   4.500   10.627 v input external delay
+   0.321   11.008 v eco_buf_st_ready_0/X (sky130_fd_sc_hd__buf_12)
+   0.397   11.405 v eco_buf_st_ready_1/X (sky130_fd_sc_hd__buf_16)
+   0.316   11.721 v input43726/X (sky130_fd_sc_hd__buf_8)
+   0.216   12.295 v hold86759/X (sky130_fd_sc_hd__buf_6)
+   0.244   12.539 v rebuffer10335/X (sky130_fd_sc_hd__buf_12)
+   ...     (six buf_12 in a chain, 1.59 ns)
+   0.844   14.727 v _153027_/X (sky130_fd_sc_hd__a221o_4)
+           -0.659   slack (VIOLATED)
+
+The late clock moved the capture edge by 0.6 ns, but ``st_ready`` has a
+minimum input delay of 0 ns, so the base's hold repair put a buffer into the
+same path at the fast corner, and the gain was lost. Most of the path is the
+load enable's way to the beat registers, which stand beside their 83 pins
+over 780 um of the edge: a chain of six ``buf_12`` and a mux with a slow
+input edge, 2.4 ns in all. Leaving the steering port registers to the placer
+(R29) was tried next, but that run's global route overflowed before the ECO
+could be judged. The late clock is not in the flow. The miss stays listed in
+``signoff/pending``.
+
+Run E5 on the base of R31
+-------------------------
+
+E5 is the ECO on the final database of R31, whose store address pins are fed
+from the feed rows, built in a clean clone of ``25de153`` by ``make eco-gds
+eco-finish eco-report``. It disturbs 357 of 196,856 instances (0.181%: 310
+added, 21 removed, 25 resized, 13 resized and moved, 1 moved), and every clock
+cell, place and sink is as in the base, with the largest insertion change
+18.4 ps at ss_100C_1v60 (tolerance 20 ps). Only the
+checks slack, electrical, clocks and frozen of ``signoff/txbf_eco.toml`` were
+run (``--only``), because the base's whole sign-off took the rest of the
+session::
+
+   PASS  frozen       5 of 5 items passed, 551 s
+   OPEN  electrical   13 of 19 items passed, 1082 s
+           fail slew/func/ss_100C_1v60: 113 pins over; worst u_store.mem[10].u_sram.macro/csb0 1.888 ns (at most 0.5), load_slew95205/A 1.476 ns (at most 0.5)
+   OPEN  slack        47 of 48 items passed, 1086 s
+           fail setup/func/ss_100C_1v60: -1.0397 ns (at least 0), st_ready to u_output.main_beat[60]$_DFFE_PP0P_/D; 68 of 36582 endpoints miss, by 30.6 ns in all
+   PASS  clocks       16 of 16 items passed, 1817 s
+
+``st_ready`` misses by more than in E3 (-0.516 ns), because in R31 its load
+enable reaches the beat registers through a chain of six ``buf_12`` and an
+``a221o_1`` (2.3 ns), and the ECO's repair changed only 19 cells on that
+path. The slew misses now include the write enables (``csb0``) of two store
+macros and two address bits of two others, up to 1.89 ns, which the base
+does not have. The ECO's repair resized four ``clkbuf_16`` and two ``buf_16``
+to ``clkbuf_1``, which is the likely cause; it is not yet traced net by net.
+
 The clock trees
 ---------------
 

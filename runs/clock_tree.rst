@@ -1,0 +1,71 @@
+Clock tree
+==========
+
+Sign-off of R20 reads 6.383 to 6.984 ns of insertion on ``clk`` at
+ss_100C_1v60 and 0.600 ns of skew (the clock-tree check on the routed
+views), against a period of 8.928 ns. The specification holds the skew to
+0.893 ns, a figure that was set after the check first failed, and sets no
+limit on the insertion. Both pass, but the insertion costs every port path
+time: with 5% early and late derates, a register clocked at the mean arrival
+of 6.5 ns sees its edge 0.33 ns early against the budget that counts from
+that mean.
+
+Cause
+-----
+
+The tree of R14 was read level by level from the sign-off database:
+
+* 16 to 21 levels from the pin to the sinks, almost all ``clkbuf_16``, each
+  stage 0.2 to 0.4 ns at ss_100C_1v60;
+* a trunk of 2.45 mm from the north pin to a root 540 um south of the
+  registers' centre, partly on a ``clkbuf_4``;
+* six unit clock gates, each at one point and each driving registers over
+  most of the die's height, so every gate heads a tree of its own of about
+  seven levels (2.9 ns), and the tree reaches the gates 2.9 ns before their
+  last registers;
+* the ungated registers held back to match, by about ten stacked buffers
+  (2.3 ns);
+* clock wire priced at 0.157 ohm/um while building the tree, against 0.245 to
+  0.283 ohm/um in the extraction at ss_100C_1v60.
+
+Trials
+------
+
+C1 to C4 ran on R14's placement, with the detailed route and the repair on the
+routed wires after each new tree. The last two rows ran on R20's placement and
+routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Result
+   * - C1
+     - copies of each clock gate near its registers, regional taps
+     - mean insertion 5.52 ns, skew 0.504 ns, WNS +0.337 ns; the equivalence
+       check of the routed netlist gave no answer in about an hour, so the
+       copies were taken out
+   * - C2
+     - regional taps without gate copies
+     - the router left a short
+   * - C3
+     - clock wire priced at the routed values, skew target 0.5 ns
+     - skew 0.380 ns, setup -0.923 ns
+   * - C4
+     - as C3 with a skew target of 0.15 ns
+     - skew 0.706 ns
+   * - R20, tree stage
+     - the router's own copying of clock gates, on R20's placement
+     - insertion 5.74 to 5.90 ns against 6.02 to 6.24 ns (the tree stage's
+       estimate); not taken further, because the copies need the same proof
+       as C1
+   * - R20, routed
+     - the router's own evening out of the routed tree, two rounds
+     - its skew figure 0.780 to 0.640 ns, setup +0.009 to -0.189 ns; not taken
+
+None of these gave a tree that both lowers the insertion by a useful margin
+and keeps setup met with a netlist that the equivalence check proves. The
+class stays open: the insertion and skew limits are still to be derived from
+a budget, and the tree is to be rebuilt with copies of the clock gates once
+their proof is settled.
