@@ -13,8 +13,9 @@ of the flow. From R1 on, the column gives the sum of the global route's
 congestion report over its crowded gcells, with the flow's own adjustments
 (0.5, 0.35, 0.2 and 0.2), and the share of the die above capacity. Area is the die, then the placed standard cells without taps. The
 SRAM timing rests on a typical-only model, so every slack here is an estimate.
-``runs/signoff.csv`` holds the main figures of run R20's sign-off, written by
-``signoff run`` with ``--record``; later runs are compared with it.
+``runs/signoff.csv`` holds the main figures of run R31's sign-off for the base
+and of run E3's for the I/O ECO, written by ``signoff run`` with ``--record``;
+later runs are compared with it.
 
 .. list-table::
    :header-rows: 1

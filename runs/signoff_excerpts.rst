@@ -2,10 +2,74 @@ Sign-off excerpts
 =================
 
 Short excerpts of the sign-off runs behind the README's figures. The latest
-whole run is that of layout run R20: ``make signoff THREADS=4 SIGNOFF_JOBS=10
-SIGNOFF_ARGS=--record`` in a clean clone of ``eeab125``, whose RTL is that of
-``f128f64``. It took 5,365 s in all, and its main figures are in
-``runs/signoff.csv``. The earlier whole run, of layout run R14, follows it.
+whole run is that of layout run R31: ``make signoff THREADS=4 SIGNOFF_JOBS=10
+SIGNOFF_ARGS=--record`` in a clean clone of ``25de153``, whose RTL is that of
+``f128f64``. Its base part ran in full, with the project's own checks, and
+wrote the txbf rows of ``runs/signoff.csv``. It was stopped when it went on to
+the ECO revision, because the session's time was short; the ECO's figures on
+R31's database are the partial run E5 (record I/O ECO), and the txbf_eco rows
+of ``runs/signoff.csv`` are still those of E3. The whole runs of R20 and R14
+follow.
+
+Verdicts of run R31
+-------------------
+
+Every check of ``signoff run signoff/txbf.toml``, in the order of the log,
+with the lines of the items that failed (their pending reasons left out):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 6 s
+   PASS  size         2 of 2 items passed, 97 s
+   PASS  bench        16 of 16 items passed, 256 s
+   PASS  structure    7 of 7 items passed, 299 s
+   PASS  coverage     4 of 4 items passed, 349 s
+   PASS  grid         7 of 7 items passed, 656 s
+   PASS  placement    4 of 4 items passed, 806 s
+   PASS  antenna      1 of 1 items passed, 940 s
+   PASS  equiv        6 of 6 items passed, 1015 s
+   PASS  macros       7 of 7 items passed, 1244 s
+   PASS  crossings    6 of 6 items passed, 1581 s
+   OPEN  electrical   15 of 19 items passed, 1710 s
+           fail slew/func/ss_100C_1v60: 121 pins over; worst _124418_/A1 0.9565 ns (at most 0.5), _144803_/A2 0.8379 ns (at most 0.5)
+           fail slew/func/tt_025C_1v80: 2 pins over; worst _124418_/A1 0.6555 ns (at most 0.5), _144803_/A2 0.5806 ns (at most 0.5)
+           fail slew/shift/ss_100C_1v60: 121 pins over; worst _124418_/A1 0.9565 ns (at most 0.5), _144803_/A2 0.8379 ns (at most 0.5)
+           fail slew/shift/tt_025C_1v80: 2 pins over; worst _124418_/A1 0.6555 ns (at most 0.5), _144803_/A2 0.5806 ns (at most 0.5)
+   PASS  parasitics   3 of 3 items passed, 1715 s
+   PASS  slack        48 of 48 items passed, 1732 s
+   PASS  corners      12 of 12 items passed, 1762 s
+   PASS  gatesim      24 of 24 items passed, 2363 s
+   PASS  exceptions   3 of 3 items passed, 2458 s
+   PASS  clocks       16 of 16 items passed, 2465 s
+   PASS  constrained  19 of 19 items passed, 2467 s
+   PASS  sdc          21 of 21 items passed, 2472 s
+   PASS  mutants      2 of 2 items passed, 2484 s
+   PASS  power        4 of 4 items passed, 2625 s
+   PASS  routing      5 of 5 items passed, 2800 s
+   PASS  ir           2 of 2 items passed, 2805 s
+   PASS  rtl          7 of 7 items passed, 3933 s
+   PASS  lvs          10 of 10 items passed, 4350 s
+   PASS  drc          3 of 3 items passed, 6823 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN txbf (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup slack is +0.096 ns at ss_100C_1v60 and hold slack +0.092 ns at
+ff_n40C_1v95 (scan shift mode; +0.130 ns in the functional mode). The DRC deck
+ran without the density rules, as the deck's note says.
+
+The project's own checks in the same run all passed: equivalence of the final
+netlist (exit 0, 82 s), the scan shift through 17 chains, the four-state run
+(13 of 13), the route check (24 slew misses at ss listed as pending, WNS
++0.054 ns), the floorplan and scan check (placed cells at 55.5% of the
+placeable area), the clock tree (``clk`` 6.197 to 6.735 ns of insertion and
+0.538 ns of skew at ss_100C_1v60, 2.214 to 2.381 ns and 0.167 ns at
+ff_n40C_1v95) and the delivered constraints in a plain timing session.
 
 Verdicts of run R20
 -------------------
