@@ -1547,6 +1547,24 @@ module txbf_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Scan enable alone
+
+  localparam int SHIFT_CYCLES = 32;
+
+  // Hold scan_en high with scan_mode low on the idle block, then leave it for the next reset
+  // In a netlist the chains shift in these cycles and scramble the registers and macros, so the port checks stay
+  // off until the next reset.
+  task automatic test_scan_enable();
+    reset_both();
+    $display("scan: scan_en high for %0d cycles with scan_mode low", SHIFT_CYCLES);
+    checks_on = 1'b0;
+    clk_fall();
+    scan_en = 1'b1;
+    wait_cycles(SHIFT_CYCLES);
+    scan_en = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------
   // Short rst_n pulses on the first tone reads of a request
 
   // Pulse rst_n between two rising edges of clk
@@ -1872,8 +1890,10 @@ module txbf_tb;
         test_reset_ports();
         run_case("workload", 1'b1);
       end
-      // Run traffic as in a capture cycle of scan test, with every clock gate open and both resets taken from the pins
+      // Shift with scan_en alone, then run traffic as in a capture cycle of scan test, with every clock gate open
+      // and both resets taken from the pins
       "scan": begin
+        test_scan_enable();
         scan_mode = 1'b1;
         test_reset_ports();
         test_short_resets();
