@@ -111,7 +111,7 @@ SIM_TIMEOUT ?= 1800
 CELL_MODELS := $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 SRAM_MODEL := $(KIT)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 
-.PHONY: scan-sim scan-sim-faults xcheck xcheck-faults bench-sim
+.PHONY: scan-sim scan-sim-faults xcheck xcheck-faults bench-sim gate-sim
 
 # Check the inputs and make a quiet copy of the SRAM model in the run folder
 define sim_prepare
@@ -163,27 +163,42 @@ xcheck-faults:
 	$(PYTHON) tests/xcheck/xcheck_faults.py --netlist $(SIM_NETLIST) --out $(BUILD)/xcheck_faults \
 	  --run "$(MAKE) --no-print-directory xcheck BUILD=$(BUILD) THREADS=$(THREADS)"
 
-# Run the testbench on the RTL, once for each run that design.json lists
-# A run passes only when it exits 0 and its last bench line is BENCH PASS.
-BENCH_DIR ?= $(BUILD)/bench_sim
+# Run a bench top on the RTL, once for each run that design.json lists
+# A run passes only when it exits 0 and the last line of each verdict word in its log ends in PASS.
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_RUNS := python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
 BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
-bench-sim:
-	@command -v $(SIMULATOR) > /dev/null || { echo "bench-sim: $(SIMULATOR) not found"; exit 1; }
-	@rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR)
-	@sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $(SRAM_MODEL) > $(BENCH_DIR)/sram.v
+define bench_runs
+	@command -v $(SIMULATOR) > /dev/null || { echo "$(1): $(SIMULATOR) not found"; exit 1; }
+	@rm -rf $(2) && mkdir -p $(2)
+	@sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $(SRAM_MODEL) > $(2)/sram.v
 	@passed=0; failed=0; runs=$$($(BENCH_RUNS)); \
 	while read -r run; do \
-	  name=$$(echo "$$run" | tr -d '+' | tr ' =' ',='); log="$(BENCH_DIR)/$$name.log"; start=$$(date +%s); status=0; \
+	  name=$$(echo "$$run" | tr -d '+' | tr ' =' ',='); log="$(2)/$$name.log"; start=$$(date +%s); status=0; \
 	  timeout $(SIM_TIMEOUT) $(SIMULATOR) sim --threads 1 --build-threads $(THREADS) -DFUNCTIONAL -DUNIT_DELAY= \
-	    -nospecify --seed $(SIM_SEED) --timescale 1ns/1ps $(CELL_MODELS) $(BENCH_DIR)/sram.v $(RTL_FILES) \
-	    $(BENCH_FILES) --top txbf_tb $$run +period_ns=$(BENCH_PERIOD) > "$$log" 2>&1 || status=$$?; \
-	  verdict=$$(grep -oE "^BENCH (PASS|FAIL)" "$$log" | tail -1 || true); seconds=$$(( $$(date +%s) - start )); \
-	  if [ "$$status" -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then passed=$$((passed + 1)); \
-	    echo "bench-sim: $$run passed in $$seconds s"; \
-	  else failed=$$((failed + 1)); { grep -E "^ERROR|BENCH FAIL" "$$log" || tail -5 "$$log"; } | head -5; \
-	    echo "bench-sim: $$run FAILED, exit $$status after $$seconds s, log in $$log"; fi; \
+	    -nospecify --seed $(SIM_SEED) --timescale 1ns/1ps $(CELL_MODELS) $(2)/sram.v $(RTL_FILES) \
+	    $(BENCH_FILES) $(3) --top $(4) $$run +period_ns=$(BENCH_PERIOD) > "$$log" 2>&1 || status=$$?; \
+	  verdicts=""; for word in $(5); do \
+	    verdicts="$$verdicts $$(grep -oE "^$$word (PASS|FAIL)" "$$log" | tail -1 || true)"; done; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  if [ "$$status" -eq 0 ] && [ "$$verdicts" = "$$(for word in $(5); do printf ' %s PASS' $$word; done)" ]; then \
+	    passed=$$((passed + 1)); echo "$(1): $$run passed in $$seconds s"; \
+	  else failed=$$((failed + 1)); { grep -E "^ERROR|^($$(echo $(5) | tr ' ' '|')) FAIL" "$$log" || tail -5 "$$log"; } | head -5; \
+	    echo "$(1): $$run FAILED, exit $$status after $$seconds s, log in $$log"; fi; \
 	done <<< "$$runs"; \
-	echo "bench-sim: $$passed passed, $$failed failed"; [ "$$failed" -eq 0 ]
+	echo "$(1): $$passed passed, $$failed failed"; [ "$$failed" -eq 0 ]
+endef
+
+# Run the testbench
+BENCH_DIR ?= $(BUILD)/bench_sim
+
+bench-sim:
+	$(call bench_runs,bench-sim,$(BENCH_DIR),,txbf_tb,BENCH)
+
+# Check every clock gate's pulses against its enables on the testbench's runs
+GATE_DIR ?= $(BUILD)/gate_sim
+GATE_FILES := tests/gates/txbf_gate_monitor.sv tests/gates/txbf_gate_tb.sv
+
+gate-sim:
+	$(call bench_runs,gate-sim,$(GATE_DIR),$(GATE_FILES),txbf_gate_tb,BENCH GATES)
