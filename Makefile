@@ -223,6 +223,7 @@ ci:
 	@start=$$(date +%s); failed=""; \
 	step() { label=$$1; shift; echo "ci: $$label"; "$$@" || failed="$$failed; $$label"; }; \
 	step "sign-off groups $(SIGNOFF_GROUPS)" signoff run signoff/txbf.toml --only $(SIGNOFF_GROUPS); \
+	step "clock gates on the bench's runs" $(MAKE) --no-print-directory gate-sim; \
 	step "layout through placement" $(MAKE) --no-print-directory report; \
 	step "early sign-off of the placed design" $(MAKE) --no-print-directory early; \
 	step "floorplan and scan check" $(MAKE) --no-print-directory check; \
