@@ -18,8 +18,17 @@ export ECO_FAST_BUFFER_SPAN ?= 1000
 export ECO_FAST_SLACK ?= 0.5
 export ECO_SPARE_REACH ?= 40
 
+# Trees in place of the repeater chains behind the moved input
+# A buf_8 drives twelve loads over about 150 um in under 0.3 ns at ss_100C_1v60.
+export ECO_TREE_BUFFER_CELL ?= sky130_fd_sc_hd__buf_8
+export ECO_TREE_INVERTER_CELL ?= sky130_fd_sc_hd__inv_6
+export ECO_TREE_GROUP ?= 12
+export ECO_TREE_LOADS ?= 24
+export ECO_TREE_SPAN ?= 800
+export ECO_TREE_DEPTH ?= 2
+
 ECO_STAMP_VARS = $(ROUTE_STAMP_VARS) ECO_BUFFER_CELL ECO_BUFFER_SPAN ECO_FAST_BUFFER_CELL ECO_FAST_BUFFER_SPAN \
-  ECO_FAST_SLACK ECO_SPARE_REACH
+  ECO_FAST_SLACK ECO_SPARE_REACH ECO_TREE_BUFFER_CELL ECO_TREE_INVERTER_CELL ECO_TREE_GROUP ECO_TREE_LOADS ECO_TREE_SPAN ECO_TREE_DEPTH
 
 .PHONY: eco eco-finish eco-gds eco-report eco-report-faults
 
@@ -51,7 +60,7 @@ $(ECO)/reroute/reroute.odb: $(ECO)/reroute/stamp
 # Hold repair of the scan shift mode at both corners
 $(ECO)/route_eco_shift/stamp: private STAMP_VARS = $(ECO_STAMP_VARS)
 $(ECO)/route_eco_shift/stamp: $(ECO)/reroute/reroute.odb FORCE
-	@$(call stamp,$(ECO)/reroute/stamp $(ECO_SHIFT_SDC) eco/repair.tcl eco/edit.tcl flow/extract.tcl)
+	@$(call stamp,$(ECO)/reroute/stamp $(ECO_SHIFT_SDC) eco/repair.tcl eco/edit.tcl flow/extract.tcl $(ECO_REPAIR_HOOK))
 
 $(ECO)/route_eco_shift/route_eco_shift.odb: $(ECO)/route_eco_shift/stamp
 	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1 ECO_SETUP=0 SDC=$(ECO_SHIFT_SDC) ROUTE_DRC_IN=$(ECO)/reroute/route_drc.rpt; \
@@ -61,7 +70,7 @@ $(ECO)/route_eco_shift/route_eco_shift.odb: $(ECO)/route_eco_shift/stamp
 # Functional timing repair at both corners, then the antennas
 $(ECO)/route_eco/stamp: private STAMP_VARS = $(ECO_STAMP_VARS)
 $(ECO)/route_eco/stamp: $(ECO)/route_eco_shift/route_eco_shift.odb FORCE
-	@$(call stamp,$(ECO)/route_eco_shift/stamp $(ECO_SDC) eco/repair.tcl eco/edit.tcl flow/extract.tcl)
+	@$(call stamp,$(ECO)/route_eco_shift/stamp $(ECO_SDC) eco/repair.tcl eco/edit.tcl flow/extract.tcl $(ECO_REPAIR_HOOK))
 
 $(ECO)/route_eco/route_eco.odb: $(ECO)/route_eco/stamp
 	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1 ECO_SETUP=1 SDC=$(ECO_SDC) ROUTE_DRC_IN=$(ECO)/route_eco_shift/route_drc.rpt; \

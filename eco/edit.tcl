@@ -207,3 +207,44 @@ proc clock_network {block ports} {
   }
   return [dict create cells $cells nets $nets sinks $sinks diodes $diodes]
 }
+
+# Pins over their slew limit, constant nets too
+proc slew_miss_pins {path} {
+  set test_ports [get_ports {scan_en scan_mode}]
+  unset_case_analysis $test_ports
+  report_check_types -max_slew -violators -digits 3 > $path
+  set_case_analysis $::env(TEST_MODE_VALUE) $test_ports
+  set pins {}
+  set file [open $path]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)$} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $file
+  return $pins
+}
+
+# Next larger usable cell of the same kind, the smallest of at least the given size if there is one
+proc larger_cell {cell {least 0}} {
+  if {![regexp {^(.*)_(\d+)$} $cell -> base size]} {
+    return ""
+  }
+  set sizes {}
+  foreach lib_cell [get_lib_cells -quiet */${base}_*] {
+    if {[regexp "^${base}_(\\d+)\$" [get_name $lib_cell] -> other] && $other > $size
+        && ![get_property $lib_cell dont_use]} {
+      lappend sizes $other
+    }
+  }
+  if {![llength $sizes]} {
+    return ""
+  }
+  set sizes [lsort -integer $sizes]
+  foreach other $sizes {
+    if {$other >= $least} {
+      return ${base}_$other
+    }
+  }
+  return ${base}_[lindex $sizes end]
+}

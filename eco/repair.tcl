@@ -5,6 +5,11 @@ source [file dirname [info script]]/edit.tcl
 set out [file dirname $::env(STAGE_OUT)]
 set mode [file rootname [file tail $::env(SDC)]]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# Read the router's own repair settings
+if {[info exists ::env(ECO_REPAIR_HOOK)]} {
+  source $::env(ECO_REPAIR_HOOK)
+}
 lassign [split $::env(SIGNAL_LAYERS) -] bottom top
 
 # Carry the router's report forward, for a pass that has nothing to route
@@ -50,6 +55,7 @@ proc report_slack {label} {
 # which may change the clock tree. Hold is repaired only where it misses its
 # margin, because the repair would otherwise pad base paths that the ECO never
 # touched. The scan shift pass repairs hold alone.
+set touched [dict create]
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   time_eco_wires $out
   report_slack "round $round in $mode"
@@ -58,11 +64,59 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   global_route -start_incremental
   set before [snapshot $block]
+  # Keep every base cell at least at its size
+  # In run E5 the repair took four clkbuf_16 and two buf_16 on nets to the store
+  # macros down to clkbuf_1 behind new buffers, and their routed wires then missed
+  # the slew limit by up to 1.4 ns.
   if {$::env(ECO_SETUP)} {
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_cell_moves
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_cell_moves -skip_size_down
   }
   if {[worst_slack -min] < $::env(HOLD_MARGIN)} {
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_last_gasp -skip_cell_moves
+  }
+  legalize_changed $block $before
+  global_connect
+  lassign [changes $block $before] changed nets
+  foreach name $nets {
+    dict set touched $name 1
+  }
+  puts "eco_repair: [llength $changed] cells changed, [destroy_wires $block $nets] of [llength $nets] touched nets lose their wires"
+  global_route -end_incremental
+  detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
+    -or_seed $::env(SEED) -verbose 1
+}
+
+# Size up the drivers of repaired nets that miss the slew limit on their wires
+# The setup repair buffers and sizes on the guides, so a new buffer on a long
+# routed net can miss the limit. A driver goes to size 4 at once, and one size up in each later round. The scan
+# shift pass only adds hold buffers and is left out.
+for {set round 1} {$::env(ECO_SETUP) && $round <= $::env(ECO_ROUNDS) && [dict size $touched]} {incr round} {
+  time_eco_wires $out
+  set sizes [dict create]
+  foreach name [slew_miss_pins $out/slew_misses.rpt] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![dict exists $touched [get_full_name $net]] || [llength $driver] != 1} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set larger [larger_cell [get_property $cell ref_name] 4]
+    if {$larger ne "" && ![[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+      dict set sizes [get_full_name $cell] $larger
+    }
+  }
+  puts "eco_repair: mending round $round: [dict size $sizes] drivers of repaired nets to size up"
+  if {[dict size $sizes] == 0} {
+    break
+  }
+  global_route -start_incremental
+  set before [snapshot $block]
+  dict for {name larger} $sizes {
+    replace_cell [get_cells $name] $larger
   }
   legalize_changed $block $before
   global_connect

@@ -313,6 +313,134 @@ foreach bterm $moved {
   puts "eco: [dict size $visited] cells behind [$bterm getName], $cone_buffers single-load buffers taken out"
 }
 
+# Rebuild the repeater chains behind each moved input as shallow trees
+# The base's repair strung the load enables of the output stage through chains of
+# up to six buffers and inverters along the beat registers, which cost the later
+# input about 1.6 ns. Where a driver's repeaters reach ECO_TREE_LOADS loads or
+# more, ECO_TREE_DEPTH deep or more, within ECO_TREE_SPAN (um, half perimeter with
+# the driver), they are taken out, and the loads of each polarity, sorted along the
+# longer side of their spread, get one buffer or inverter for every ECO_TREE_GROUP.
+# The driver must be a repeater itself, because a logic gate that drove one strong
+# repeater cannot drive the whole tree's first level. Longer chains to few loads
+# carry a signal across the die and stay.
+proc is_inverter {inst} {
+  set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+  return [expr {$cell ne "" && [get_property $cell is_inverter]}]
+}
+proc repeater_tree {net parity} {
+  set repeaters {}
+  set leaves {}
+  set depth 0
+  foreach iterm [net_pins $net INPUT] {
+    set inst [$iterm getInst]
+    set output [signal_pins $inst OUTPUT]
+    set inverter [is_inverter $inst]
+    if {([is_buffer $inst] || $inverter) && ![$inst isDoNotTouch] && [llength $output] == 1
+        && [$output getNet] ne "NULL" && ![llength [[$output getNet] getBTerms]]} {
+      lassign [repeater_tree [$output getNet] [expr {$parity ^ $inverter}]] below_repeaters below_leaves below_depth
+      lappend repeaters $inst {*}$below_repeaters
+      lappend leaves {*}$below_leaves
+      set depth [expr {max($depth, $below_depth + 1)}]
+    } else {
+      lappend leaves [list $iterm $parity]
+    }
+  }
+  return [list $repeaters $leaves $depth]
+}
+set tree_masters [list [[ord::get_db] findMaster $::env(ECO_TREE_BUFFER_CELL)] \
+  [[ord::get_db] findMaster $::env(ECO_TREE_INVERTER_CELL)]]
+set tree_cells 0
+set tree_removed 0
+foreach bterm $moved {
+  if {[$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set queue [list [[lindex [signal_pins [dict get $chain_ends [$bterm getName]] OUTPUT] 0] getNet]]
+  set visited [dict create]
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    set net [lindex $queue $index]
+    lassign [repeater_tree $net 0] repeaters leaves depth
+    set extent 0
+    set drivers [net_pins $net OUTPUT]
+    if {[llength $drivers] == 1 && [llength $leaves] >= $::env(ECO_TREE_LOADS)
+        && ([is_buffer [$drivers getInst]] || [is_inverter [$drivers getInst]])} {
+      set boxes [lmap leaf $leaves {[[lindex $leaf 0] getInst] getBBox}]
+      lappend boxes [[$drivers getInst] getBBox]
+      set extent [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] - [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+                        + [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] - [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]}]
+    }
+    if {$depth >= $::env(ECO_TREE_DEPTH) && $extent > 0 && $extent <= $::env(ECO_TREE_SPAN) * $dbu} {
+      foreach leaf $leaves {
+        [lindex $leaf 0] disconnect
+      }
+      foreach inst $repeaters {
+        set output_net [[signal_pins $inst OUTPUT] getNet]
+        odb::dbInst_destroy $inst
+        if {$output_net ne "NULL"} {
+          odb::dbNet_destroy $output_net
+        }
+        incr tree_removed
+      }
+
+      # Group the loads of each polarity along the longer spread of all loads
+      set points {}
+      foreach leaf $leaves {
+        set box [[[lindex $leaf 0] getInst] getBBox]
+        lappend points [list {*}$leaf [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+      set xs [lmap point $points {lindex $point 2}]
+      set ys [lmap point $points {lindex $point 3}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 2 : 3}]
+      set made {}
+      foreach parity {0 1} {
+        set members_all [lsort -integer -index $axis [lsearch -all -inline -index 1 -exact $points $parity]]
+        if {![llength $members_all]} {
+          continue
+        }
+        set master [lindex $tree_masters $parity]
+        set groups [expr {int(ceil([llength $members_all] / double($::env(ECO_TREE_GROUP))))}]
+        set size [expr {int(ceil([llength $members_all] / double($groups)))}]
+        for {set group 0} {$group < $groups} {incr group} {
+          set members [lrange $members_all [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+          set x [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 2}]] / double([llength $members])}]
+          set y [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 3}]] / double([llength $members])}]
+          set name eco_tree_[$net getId]_${parity}_$group
+          set inst [odb::dbInst_create $block $master $name]
+          $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+          $inst setPlacementStatus PLACED
+          [signal_pins $inst INPUT] connect $net
+          set branch [odb::dbNet_create $block $name]
+          [signal_pins $inst OUTPUT] connect $branch
+          foreach point $members {
+            [lindex $point 0] connect $branch
+          }
+          lappend made [expr {$parity ? "inverter" : "buffer"}]
+          incr tree_cells
+        }
+      }
+      puts "eco: net [$net getName] behind [$bterm getName]: [llength $repeaters] repeaters up to $depth deep\
+        to [llength $leaves] loads, now [llength [lsearch -all $made buffer]] buffers and\
+        [llength [lsearch -all $made inverter]] inverters"
+    }
+    foreach iterm [net_pins $net INPUT] {
+      set inst [$iterm getInst]
+      set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+      if {[dict exists $visited [$inst getName]] || [[$inst getMaster] isBlock] || $cell eq ""
+          || [get_property $cell is_sequential]} {
+        continue
+      }
+      dict set visited [$inst getName] 1
+      foreach output [signal_pins $inst OUTPUT] {
+        if {[$output getNet] ne "NULL" && ![llength [[$output getNet] getBTerms]]} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+}
+puts "eco: $tree_removed repeaters taken out, $tree_cells tree cells in"
+
 # Legalize the new buffers and join their supplies
 legalize_changed $block $before
 global_connect
