@@ -272,6 +272,87 @@ macros and two address bits of two others, up to 1.89 ns, which the base
 does not have. The ECO's repair resized four ``clkbuf_16`` and two ``buf_16``
 to ``clkbuf_1``, which is the likely cause; it is not yet traced net by net.
 
+Trees for the load enables (E6 to E11)
+--------------------------------------
+
+The path of E5 spent 1.6 ns in the load enable's way to the beat registers.
+The output stage's enables leave their logic at about y = 800 um and reach
+the 71 beat registers, spread from y = 320 to 1070 um along the west edge,
+through chains of ``buf_12`` and inverter pairs that the base's repair strung
+from register to register, so the last register sits six repeaters deep. The
+ECO's repair only sizes and adds cells, and left the chains as they were.
+
+``eco/reroute.tcl`` now rebuilds such chains behind the moved input after the
+pins move. A repeater tree at least two levels deep, with 24 loads or more
+within 800 um of its driver, whose driver is itself a buffer or inverter, is
+taken out. Its loads of each polarity, sorted along the edge, get one
+``buf_8`` or ``inv_6`` for every twelve, placed at their centre. The repair
+no longer sizes base cells down, because in E5 it took four ``clkbuf_16`` and
+two ``buf_16`` on nets to the store macros down to ``clkbuf_1`` behind new
+buffers, which is where E5's new slew misses at ``csb0`` and ``addr0`` came
+from. Drivers of repaired nets that still miss the slew limit on their routed
+wires are then sized up. Each run below is ``make eco`` on R31's final
+database, with the flow's timing at ss_100C_1v60:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Rebuilt trees
+     - Setup after the repair
+   * - E5
+     - none (the ECO of ``25de153``)
+     - none
+     - -1.007 ns
+   * - E6
+     - buffer chains three deep or more; no sizing down
+     - one net, 9 buffers to 71 loads, now 6
+     - -0.678 ns
+   * - E7
+     - buffer chains two deep or more
+     - two nets, 11 buffers out, 9 in
+     - -0.462 ns
+   * - E8
+     - inverters count as repeaters, any load count and reach
+     - five nets, 43 repeaters out, 23 in
+     - -4.107 ns
+   * - E9
+     - E8 with 24 loads or more within 800 um
+     - three nets, 32 out, 20 in
+     - -1.998 ns
+   * - E10
+     - E9 with a repeater as driver
+     - three nets, 29 out, 20 in
+     - -0.256 ns
+   * - E11
+     - E10 with the router's price of period raised (``tools/``)
+     - as E10
+     - -0.237 ns
+
+E8 took the long chain that carries ``station_done``'s gate north (eight
+repeaters to one load) for a tree and left its ``and3_1`` driving 2 mm of
+wire (4.68 ns). E9 left that chain alone, but two of its trees hung on a logic
+gate (an ``or2_4``) that had driven one strong inverter and now drove seven
+cells over 400 um (0.95 ns). E10 keeps the driver a repeater, which the
+repair then sizes. The path of E10 in the flow's timing::
+
+   4.500   11.298 v input external delay
+   0.326   11.702 v eco_buf_st_ready_0/X (sky130_fd_sc_hd__buf_16)
+   0.382   12.108 v eco_buf_st_ready_1/X (sky130_fd_sc_hd__buf_16)
+   ...     (six gates of the enable's logic, 1.22 ns)
+   0.175   13.363 v _144210_/Y (sky130_fd_sc_hd__inv_12)
+   0.314   13.692 v eco_tree_41974_0_0/X (sky130_fd_sc_hd__buf_12)
+   0.729   14.423 v _153027_/X (sky130_fd_sc_hd__a221o_1)
+           -0.256   slack (VIOLATED)
+
+What is left is the 2 mm from the pin (0.77 ns), the enable's logic, the
+mux and the register's setup time (0.66 ns), against a capture clock that
+reaches the beat registers 0.63 ns before the mean arrival from which the
+4.5 ns budget counts. A larger ``a221o`` is slower here (-0.73 and -0.76 ns
+for sizes 2 and 4, tried on E6's database). The clock tree is frozen for the
+ECO, so the rest needs a base whose output stage is clocked nearer the mean.
+
 The clock trees
 ---------------
 
