@@ -43,7 +43,7 @@ boundary retiming flops and moves its transmit mapper.
      - ``build/txbf_eco``
 
 Every other pin and budget below holds for both revisions unless its row
-says otherwise. The figures are those of the base.
+says otherwise. The figures are those of the base in layout run R31.
 
 Hand-off views
 --------------
@@ -90,7 +90,7 @@ Pins
 The west-edge pins follow the PHY's boundary port list, which the flow keeps in
 ``flow/phy_boundary.txt``. Every west pin is a met3 shape of 0.8 x 0.3 um at
 the die edge, and every north pin a met2 shape of 0.14 x 0.49 um. The east and
-south edges carry no pins. Positions are from the routed layout of run R20.
+south edges carry no pins. Positions are from the routed layout of run R31.
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +145,9 @@ south edges carry no pins. Positions are from the routed layout of run R20.
      - met5 straps across the core (see Supplies)
      - ``VGND`` and ``VPWR`` in pairs
 
-The north pins stand at a 9.66 um pitch and are the same in both revisions.
+Every west pin but one stands on the 9.52 um pitch. ``ch_row[81]`` is one met3
+track (0.68 um) north of its place on the pitch, at y = 1,329.74 um. The north
+pins stand at a 9.66 um pitch and are the same in both revisions.
 The exact coordinates of each revision are those of its ``txbf.lef``. Buses
 run from the high bit to the low bit in each group. ``st_data[69:60]``, the Q
 part of element 3, is always 0, because the output stage turns every column so
@@ -206,11 +208,15 @@ asynchronous to each other. Both enter on the north edge, and each has its
 own tree inside the block. The chip's tree must treat the block's clock pins
 as sinks with the insertion delay below, so that the chip's registers on the
 block's ports see the clock edge when the block's registers do. The table is
-the routed clock-tree check of run R20 (``build/txbf/final/clock_tree.txt``),
-from the pin to the rising-edge flip-flops, with the SRAM clock pins and
-clock gates left out. The clock trees are still being reworked, so take the
-figures of a later layout from its own ``final/clock_tree.txt``, which
-``make clock-tree`` writes.
+from the routed layout of run R31. Its ss and ff rows are the routed
+clock-tree check (``build/txbf/final/clock_tree.txt``), which does not cover
+tt, so the tt rows are read in the same way from that corner's view
+(``build/txbf/views/tt_025C_1v80/arrivals.tsv``). The figures run from the pin
+to the rising-edge flip-flops, with the SRAM clock pins and clock gates left
+out, and each register's insertion is taken midway between its early and late
+arrival, which carry the 5% derates. The clock trees are still being reworked,
+so take the figures of a later layout from its own ``final/clock_tree.txt``,
+which ``make clock-tree`` writes, and from its tt view.
 
 .. list-table::
    :header-rows: 1
@@ -225,31 +231,45 @@ figures of a later layout from its own ``final/clock_tree.txt``, which
    * - ``clk``
      - ss_100C_1v60
      - 17,871
-     - 6.383 to 6.984
-     - 6.637
-     - 0.600
+     - 6.197 to 6.735
+     - 6.470
+     - 0.538
    * - ``pclk``
      - ss_100C_1v60
      - 87
-     - 1.529 to 1.561
-     - 1.539
-     - 0.032
+     - 1.658 to 1.745
+     - 1.698
+     - 0.087
+   * - ``clk``
+     - tt_025C_1v80
+     - 17,871
+     - 3.411 to 3.662
+     - 3.534
+     - 0.251
+   * - ``pclk``
+     - tt_025C_1v80
+     - 87
+     - 0.887 to 0.959
+     - 0.921
+     - 0.072
    * - ``clk``
      - ff_n40C_1v95
      - 17,871
-     - 2.311 to 2.494
-     - 2.403
-     - 0.183
+     - 2.214 to 2.381
+     - 2.308
+     - 0.167
    * - ``pclk``
      - ff_n40C_1v95
      - 87
-     - 0.545 to 0.581
-     - 0.561
-     - 0.036
+     - 0.584 to 0.628
+     - 0.605
+     - 0.043
 
-At tt_025C_1v80 the sign-off run of R20 gives the port registers a mean
-arrival of 3.814 ns on ``clk`` and 0.866 ns on ``pclk``. The skew limit of the specification is a
-tenth of the ``clk`` period (0.893 ns) at both corners.
+The sign-off run of R31, which extracts and times the layout itself, reads a
+later mean arrival at the registers and checks the port registers against it.
+Its means are 6.680, 3.661 and 2.388 ns on ``clk`` and 1.723, 0.942 and
+0.618 ns on ``pclk`` at ss, tt and ff. The skew limit of the specification is
+a tenth of the ``clk`` period (0.893 ns) at the slow and the fast corner.
 
 Supplies
 --------
@@ -266,22 +286,26 @@ met1 rails. Since met5 is the kit's top metal, the chip's met5 grid must land
 on these straps at the same pitch and places.
 
 The static IR drop limit of the specification is 3% on each rail, with 6 mW
-for each active SRAM. That 3% is the block's share, from its met5 straps to its
-cells, and the drop of the chip's grid up to the straps adds to it, so the
-chip must keep its own share within what its budget leaves. The sign-off run
-of R20 measured 0.059% (1.07 mV) on ``VPWR`` and 0.059% (1.06 mV) on
-``VGND`` at tt_025C_1v80, for 256.5 mW of the workload, about 143 mA at
-1.80 V. It fed each net with ideal supplies on every one of its 122 straps.
-A strap that the chip leaves unfed, or feeds from one end only, gives a larger
-drop than that.
+for each active SRAM. The drop of the chip's grid up to the met5 straps and
+the block's own drop from the straps to its cells add, so the 3% is shared
+between the two levels. The block's sign-off holds its own part to the whole
+3%. The sign-off run of R31 measured 0.059% (1.07 mV) on ``VPWR`` and 0.059%
+(1.06 mV) on ``VGND`` at tt_025C_1v80, for 256.6 mW of the workload, about
+143 mA at 1.80 V, so the chip's grid must keep its drop up to the straps
+within the remaining 2.94% on each rail. The block's figure is an estimate,
+because it rests on the SRAMs' power (see Estimates and what is not checked).
+It was computed with ideal supplies on every one of the 122 straps
+of each net, so a strap that the chip leaves unfed, or feeds from one end
+only, gives a larger drop than that.
 
 Scan and test mode
 ------------------
 
 The block is full scan with mux-D flops in 17 chains: chains 0 to 15 on
-``clk`` (1,116 or 1,117 flops each) and chain 16 on ``pclk`` (81 flops), 17,948
-flops in run R20. No chain crosses a clock domain, and none ends on a
-synchronizer's first stage. Chain n runs from ``scan_in[n]`` to
+``clk`` (1,116 or 1,117 flops each) and chain 16 on ``pclk`` (81 flops),
+17,948 of the block's 17,958 flops in run R31. The other ten are the two
+stages of each of the five synchronizers, which stay out of the chains. No
+chain crosses a clock domain. Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``. The order of the base's flops is listed in
 ``build/txbf/scan_stitch/chains.txt`` (chain, position from ``scan_in``,
 clock, instance, cell).
@@ -296,30 +320,31 @@ constrained, and the hand-off holds no test patterns.
 Results
 -------
 
-These are the sign-off figures of run R20 on the base and of run E3 on the
-I/O ECO, which starts from R20's database.
+These are the sign-off figures of run R31 on the base and of run E3 on the
+I/O ECO. E3 took the ECO on R20's database, so its column shows the ECO on the
+older base and not on R31.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - Check
-     - Base, R20
-     - I/O ECO, E3
+     - Base, R31
+     - I/O ECO, E3 (on R20)
    * - Setup, functional, ss_100C_1v60
-     - +0.201 ns
+     - +0.096 ns
      - -0.516 ns, from ``st_ready``, open
    * - Hold, functional, ff_n40C_1v95
-     - +0.116 ns
+     - +0.130 ns
      - +0.116 ns
    * - Setup of the steering outputs, ss_100C_1v60
-     - met
+     - +3.552 ns under the 3.5 ns budget
      - +1.202 ns under the 4.5 ns budget
    * - Scan shift timing, every corner
-     - pass
+     - pass, hold +0.092 ns at ff_n40C_1v95
      - pass
    * - Port registers from the mean arrival of ``clk``, ss_100C_1v60
-     - at most 0.376 ns (limit 0.5 ns)
+     - at most 0.265 ns (limit 0.5 ns)
      - at most 0.380 ns
    * - Static IR drop
      - 0.059% on ``VPWR`` and on ``VGND``
@@ -328,16 +353,22 @@ I/O ECO, which starts from R20's database.
      - pass
      - pass
    * - Slew and capacitance
-     - 127 pins over 0.5 ns at ss_100C_1v60 (worst 0.735 ns), open; none at
-       tt or ff, no capacitance miss
-     - 109 pins at ss_100C_1v60, the base's less those at the old steering
-       pins, open
+     - 121 pins over 0.5 ns at ss_100C_1v60 (worst 0.957 ns) and 2 at
+       tt_025C_1v80 (worst 0.656 ns), open; none at ff, no capacitance miss
+     - 109 pins at ss_100C_1v60, R20's less those at the old steering pins,
+       open
    * - Logic, clock trees and outline as in the base
      - not applicable
      - pass (``frozen``), 0.241% of the instances disturbed
    * - Delivered SDC of both modes in a plain session, ss and ff
-     - every command applied, no warning (``make check-views``)
+     - every command applied (``make check-views``), with the tap cells
+       read as empty boxes
      - every command applied (``make views-eco``)
+
+Run E5 took the ECO on R31's database through a partial sign-off (slack,
+electrical, clocks and frozen only), in which ``st_ready`` misses its budget
+by 1.040 ns at ss_100C_1v60. Its other figures are in the run record (I/O
+ECO, Run E5 on the base of R31).
 
 The block is not signed off. What is still open is listed in the project's
 overview (Proustite-TXBF, Status).
@@ -348,8 +379,13 @@ Estimates and what is not checked
 The SRAMs have a typical Liberty only, which stands in at every corner with a
 10% derate on the macros' own delays. Every timing figure of a path that
 touches a macro, in sign-off and in the three timing models alike, rests on
-it and is an estimate. So are the power and the IR drop, which take the
-macros' power from that Liberty and 6 mW for each macro.
+it and is an estimate. In run R31 the worst setup path touches no macro, but
+the next, from ``u_ingest.wr_addr[6]`` to the address of ``u_store.mem[9]``,
+has +0.114 ns at ss_100C_1v60 and is an estimate. So are the power and the
+IR drop, which take the macros' power from that Liberty and 6 mW for each
+macro. The slew check holds the macros' address and write-mask pins to the
+SDC's 0.5 ns, because their Liberty allows only 0.04 ns, which no cell can
+drive.
 
 The block does not check its density with the chip's fill, because the DRC
 deck's density rules were not run, and it does not judge the current density
