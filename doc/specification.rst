@@ -526,12 +526,24 @@ Clocks and timing budgets
      - scan shift
 
 The clock trees are built from the clock pins, and the SRAM clock pins are
-sinks of the ``clk`` tree like its registers. The skew of each tree, the
-spread of the arrival at its registers, is held to a tenth of the ``clk``
-period (0.893 ns) at both corners, so that no register stage loses more than
-that to the tree, and the registers on port paths lie within 2% of the period
-or 300 ps of the mean arrival. The insertion delay has no limit of its own,
-because the port budgets count from the mean arrival.
+sinks of the ``clk`` tree like its registers. Both limits of the trees come
+from budgets at ss_100C_1v60:
+
+* Skew. A register stage has the period less the uncertainty (0.27 ns) and
+  the flop's own clock-to-output and setup time (about 1.4 ns for
+  ``sky130_fd_sc_hd__sdfrtp_1``), 7.26 ns. A tenth of the period (0.893 ns)
+  is given to the tree, which leaves 6.37 ns of logic for the deepest stage.
+  The skew of each tree, the spread of the arrival at its registers, is held
+  to 0.893 ns at the slow and the fast corner, and the registers on port
+  paths lie within 2% of the period or 300 ps of the mean arrival.
+* Insertion. The chip balances the block's insertion delay against its own
+  tree, so the block's part of the clock path is not shared with the
+  register at the other end of a port path. The 5% derates take the late
+  launch and the early capture from both ends, about a tenth of the
+  insertion delay from every port path. A fifth of the PHY ports' 3.5 ns
+  (0.7 ns) is given to this loss, so no register's insertion delay may
+  exceed 7.0 ns at ss_100C_1v60. The port budgets themselves count from the
+  mean arrival.
 
 Setup is timed at ss_100C_1v60 and hold at ss_100C_1v60 and ff_n40C_1v95,
 with 5% derates on cells and nets, early and late, and 10% on the SRAMs,

@@ -36,8 +36,21 @@ def main():
     parser.add_argument("--corner", action="append", required=True, help="folder of one corner's arrivals.tsv")
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--limit", type=float, required=True, help="largest skew in ns")
+    parser.add_argument("--insertion-limit", action="append", default=[], metavar="CORNER=NS",
+                        help="largest insertion delay of any register at one corner")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+
+    insertion_limits = {}
+    for item in args.insertion_limit:
+        corner, _, value = item.partition("=")
+        try:
+            insertion_limits[corner] = float(value)
+        except ValueError:
+            raise CannotRun(f"cannot read the insertion limit '{item}'")
+    unknown = set(insertion_limits) - {Path(folder).name for folder in args.corner}
+    if unknown:
+        raise CannotRun(f"an insertion limit names a corner that is not read: {', '.join(sorted(unknown))}")
 
     rows = []
     failed = []
@@ -55,24 +68,31 @@ def main():
             late_pin, latest = max(sinks, key=lambda sink: sink[1])
             mean = sum(latency for _, latency in sinks) / len(sinks)
             skew = latest - earliest
-            verdict = "pass" if skew <= args.limit else "FAIL"
-            if verdict == "FAIL":
-                failed.append(f"{clock} at {corner}")
+            insertion_limit = insertion_limits.get(corner)
+            verdict = "pass"
+            if skew > args.limit:
+                verdict = "FAIL"
+                failed.append(f"skew of {clock} at {corner}")
+            if insertion_limit is not None and latest > insertion_limit:
+                verdict = "FAIL"
+                failed.append(f"insertion of {clock} at {corner}")
+            insertion_text = "-" if insertion_limit is None else f"{insertion_limit:.3f}"
             rows.append([clock, corner, str(len(sinks)), f"{earliest:.3f}", f"{mean:.3f}", f"{latest:.3f}",
-                         f"{skew:.3f}", f"{args.limit:.3f}", verdict])
+                         insertion_text, f"{skew:.3f}", f"{args.limit:.3f}", verdict])
             print(f"clock_tree: {verdict} {clock} at {corner}: {len(sinks)} registers, insertion delay "
-                  f"{earliest:.3f} to {latest:.3f} ns (mean {mean:.3f}), skew {skew:.3f} ns against {args.limit:.3f}")
+                  f"{earliest:.3f} to {latest:.3f} ns (mean {mean:.3f}) against {insertion_text}, "
+                  f"skew {skew:.3f} ns against {args.limit:.3f}")
             print(f"clock_tree:   earliest {early_pin}, latest {late_pin}")
 
     # Write the figures as a table
     header = ["clock", "corner", "registers", "insertion_min_ns", "insertion_mean_ns", "insertion_max_ns",
-              "skew_ns", "limit_ns", "result"]
+              "insertion_limit_ns", "skew_ns", "limit_ns", "result"]
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
     lines = ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in [header] + rows]
     Path(args.out).write_text("\n".join(lines) + "\n")
     print(f"clock_tree: wrote {args.out}")
     if failed:
-        print(f"clock_tree: FAIL, skew over {args.limit:.3f} ns on {', '.join(failed)}")
+        print(f"clock_tree: FAIL, over the limit: {', '.join(failed)}")
         return 1
     print("clock_tree: PASS")
     return 0

@@ -41,8 +41,11 @@ RULES_ff_n40C_1v95 = $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
 export EXTRACT_ARGS ?=
 
 # Clock tree
-# The specification holds each tree's skew to a tenth of the clk period.
+# The specification holds each tree's skew to a tenth of the clk period, and the
+# insertion delay at ss_100C_1v60 to 7.0 ns, at which the derates on the clock path
+# that the chip does not share take a fifth of the PHY ports' 3.5 ns.
 export CLOCK_SKEW_LIMIT ?= 0.893
+export CLOCK_INSERTION_LIMIT ?= 7.0
 
 # Parallel jobs of the sign-off run, which the layout's thread count does not bind
 SIGNOFF_JOBS ?= $(THREADS)
@@ -200,9 +203,10 @@ CLOCK_TREE_CHECK = $(PYTHON) flow/clock_tree.py --corner $(VIEWS)/$(VIEW_SLOW) -
 	--clock clk --clock pclk
 
 clock-tree: $(VIEWS)/$(VIEW_SLOW)/done $(VIEWS)/$(VIEW_FAST)/done
-	$(CLOCK_TREE_CHECK) --limit $(CLOCK_SKEW_LIMIT) --out $(FINAL)/clock_tree.txt
+	$(CLOCK_TREE_CHECK) --limit $(CLOCK_SKEW_LIMIT) --insertion-limit $(VIEW_SLOW)=$(CLOCK_INSERTION_LIMIT) \
+	  --out $(FINAL)/clock_tree.txt
 
-# Show that a skew over the limit, a cut line and an unknown clock each fail
+# Show that a skew or an insertion over its limit, a cut line and an unknown clock each fail
 CLOCK_FAULTS = $(BUILD)/clock_tree_faults
 clock-tree-faults: $(VIEWS)/$(VIEW_SLOW)/done $(VIEWS)/$(VIEW_FAST)/done
 	@rm -rf $(CLOCK_FAULTS) && mkdir -p $(CLOCK_FAULTS)/$(VIEW_SLOW) $(CLOCK_FAULTS)/$(VIEW_FAST)
@@ -213,6 +217,10 @@ clock-tree-faults: $(VIEWS)/$(VIEW_SLOW)/done $(VIEWS)/$(VIEW_FAST)/done
 	  if "$$@" > $(CLOCK_FAULTS)/run.log 2>&1; then echo "clock-tree-faults: MISSED, the check passed"; failed="$$failed; $$label"; \
 	  else grep "FAIL" $(CLOCK_FAULTS)/run.log | tail -1; fi; }; \
 	expect_fail "a limit of 1 ps" $(CLOCK_TREE_CHECK) --limit 0.001 --out $(CLOCK_FAULTS)/limit.txt; \
+	expect_fail "an insertion limit of 1 ns" $(CLOCK_TREE_CHECK) --limit 1 --insertion-limit $(VIEW_SLOW)=1 \
+	  --out $(CLOCK_FAULTS)/insertion.txt; \
+	expect_fail "an insertion limit at a corner not read" $(CLOCK_TREE_CHECK) --limit 1 \
+	  --insertion-limit tt_025C_1v80=9 --out $(CLOCK_FAULTS)/corner.txt; \
 	expect_fail "a line cut short" $(PYTHON) flow/clock_tree.py --corner $(CLOCK_FAULTS)/$(VIEW_SLOW) \
 	  --corner $(CLOCK_FAULTS)/$(VIEW_FAST) --clock clk --clock pclk --limit 1 --out $(CLOCK_FAULTS)/cut.txt; \
 	expect_fail "a clock that no register has" $(CLOCK_TREE_CHECK) --clock sclk --limit 1 --out $(CLOCK_FAULTS)/clock.txt; \

@@ -65,7 +65,43 @@ routed database.
      - its skew figure 0.780 to 0.640 ns, setup +0.009 to -0.189 ns; not taken
 
 None of these gave a tree that both lowers the insertion by a useful margin
-and keeps setup met with a netlist that the equivalence check proves. The
-class stays open: the insertion and skew limits are still to be derived from
-a budget, and the tree is to be rebuilt with copies of the clock gates once
-their proof is settled.
+and keeps setup met with a netlist that the equivalence check proves.
+
+Limits from a budget
+--------------------
+
+The specification now derives both limits at ss_100C_1v60 (Clocks and
+timing budgets). The skew limit stays at a tenth of the period, which leaves
+6.37 ns of logic to a register stage after the uncertainty and the flop's
+own 1.4 ns. The insertion delay, which had no limit, is held to 7.0 ns: the
+5% derates take about a tenth of the unshared insertion from every port
+path, and a fifth of the PHY ports' 3.5 ns is given to that loss. The
+routed clock-tree check (``make clock-tree``) now holds every register's
+insertion at the slow corner to that figure, and ``make clock-tree-faults``
+shows it failing at a limit of 1 ns and on a limit for a corner that it
+does not read. On R31's views::
+
+   clock_tree: pass clk at ss_100C_1v60: 17871 registers, insertion delay 6.197 to 6.735 ns (mean 6.470) against 7.000, skew 0.538 ns against 0.893
+   clock_tree: pass pclk at ss_100C_1v60: 87 registers, insertion delay 1.658 to 1.745 ns (mean 1.698) against 7.000, skew 0.087 ns against 0.893
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit at ss_100C_1v60
+     - Before
+     - After
+     - R31
+   * - Skew
+     - 0.893 ns, set from the period
+     - 0.893 ns, from the stage budget
+     - 0.538 ns
+   * - Insertion
+     - none
+     - 7.0 ns, from the port budget
+     - 6.735 ns (0.265 ns in hand)
+
+The tree itself is unchanged, so its insertion is still about three
+quarters of the period and takes some 0.65 ns from every PHY path. The gate
+copies that would lower it (C1 and the router's own, above) wait for an
+equivalence proof of the copied gates, and the tree stays frozen for the
+I/O ECO in the meantime.
