@@ -405,12 +405,12 @@ foreach bterm $moved {
           set members [lrange $members_all [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
           set x [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 2}]] / double([llength $members])}]
           set y [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 3}]] / double([llength $members])}]
-          set name eco_tree_[$net getId]_${parity}_$group
-          set inst [odb::dbInst_create $block $master $name]
+          set name [$net getId]_${parity}_$group
+          set inst [odb::dbInst_create $block $master eco_tree_$name]
           $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
           $inst setPlacementStatus PLACED
           [signal_pins $inst INPUT] connect $net
-          set branch [odb::dbNet_create $block $name]
+          set branch [odb::dbNet_create $block eco_branch_$name]
           [signal_pins $inst OUTPUT] connect $branch
           foreach point $members {
             [lindex $point 0] connect $branch

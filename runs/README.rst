@@ -640,3 +640,63 @@ later runs are compared with it.
      - 0 (router); 113 slew misses at ss (sign-off)
      - 6.946
      - I/O ECO
+   * - E6
+     - I/O ECO (``make eco``) on R31's final database, buffer chains three deep or more rebuilt as trees, no sizing down in the repair
+     - ECO repair, flow's timing
+     - -0.678 (flow, ss, from ``st_ready``)
+     - not read
+     - +0.135 (flow, ff)
+     - incremental routes accepted
+     - 0 (router)
+     - 6.946
+     - I/O ECO
+   * - E7
+     - E6 with chains two deep or more
+     - ECO repair, flow's timing
+     - -0.462 (flow, ss)
+     - not read
+     - +0.135 (flow, ff)
+     - incremental routes accepted
+     - 0 (router)
+     - 6.946
+     - I/O ECO
+   * - E8
+     - E7 with inverters as repeaters, any load count and reach
+     - ECO repair, flow's timing
+     - -4.107 (flow, ss, ``station_done``)
+     - not read
+     - +0.135 (flow, ff)
+     - incremental routes accepted
+     - 0 (router)
+     - 6.946
+     - I/O ECO
+   * - E9
+     - E8 with 24 loads or more within 800 um
+     - ECO repair, flow's timing
+     - -1.998 (flow, ss)
+     - not read
+     - +0.135 (flow, ff)
+     - incremental routes accepted
+     - 0 (router)
+     - 6.946
+     - I/O ECO
+   * - E10
+     - E9 with a repeater as the tree's driver (commit ``06297fa``)
+     - ECO repair, flow's timing
+     - -0.256 (flow, ss, from ``st_ready``)
+     - not read
+     - +0.135 (flow, ff)
+     - incremental routes accepted
+     - 0 (router)
+     - 6.946
+     - I/O ECO
+   * - E11
+     - E10 with the router's price of period raised (commit ``9caeee8``)
+     - ECO repair, flow's timing
+     - -0.237 (flow, ss, from ``st_ready``)
+     - not read
+     - +0.135 (flow, ff)
+     - incremental routes accepted
+     - 0 (router)
+     - 6.946
+     - I/O ECO
