@@ -14,7 +14,7 @@ congestion report over its crowded gcells, with the flow's own adjustments
 (0.5, 0.35, 0.2 and 0.2), and the share of the die above capacity. Area is the die, then the placed standard cells without taps. The
 SRAM timing rests on a typical-only model, so every slack here is an estimate.
 ``runs/signoff.csv`` holds the main figures of run R31's sign-off for the base
-and of run E3's for the I/O ECO, written by ``signoff run`` with ``--record``;
+and of run E12's for the I/O ECO, written by ``signoff run`` with ``--record``;
 later runs are compared with it.
 
 .. list-table::
@@ -692,6 +692,27 @@ later runs are compared with it.
      - I/O ECO
    * - E11
      - E10 with the router's price of period raised (commit ``9caeee8``)
+     - ECO repair, flow's timing
+     - -0.237 (flow, ss, from ``st_ready``)
+     - not read
+     - +0.135 (flow, ff)
+     - incremental routes accepted
+     - 0 (router)
+     - 6.946
+     - I/O ECO
+   * - E12
+     - I/O ECO in a clean clone of ``84e321d`` (the base built there is R31's,
+       with the same routed DEF), ``make signoff-eco`` with ``--record``
+     - ECO GDS and sign-off
+     - -0.270 (sign-off, ss, from ``st_ready``); -0.237 (flow)
+     - -9.64 (sign-off)
+     - +0.130 (sign-off, ff)
+     - incremental routes accepted
+     - 0 (router); DRC deck clean; 112 slew misses at ss (sign-off)
+     - 6.946
+     - I/O ECO
+   * - E13
+     - E11 with cell moves allowed in the ECO's setup repair (not kept)
      - ECO repair, flow's timing
      - -0.237 (flow, ss, from ``st_ready``)
      - not read

@@ -329,6 +329,10 @@ database, with the flow's timing at ss_100C_1v60:
      - E10 with the router's price of period raised (``tools/``)
      - as E10
      - -0.237 ns
+   * - E13
+     - E11 with cell moves allowed in the setup repair (not kept)
+     - as E10
+     - -0.237 ns
 
 E8 took the long chain that carries ``station_done``'s gate north (eight
 repeaters to one load) for a tree and left its ``and3_1`` driving 2 mm of
@@ -352,6 +356,72 @@ reaches the beat registers 0.63 ns before the mean arrival from which the
 4.5 ns budget counts. A larger ``a221o`` is slower here (-0.73 and -0.76 ns
 for sizes 2 and 4, tried on E6's database). The clock tree is frozen for the
 ECO, so the rest needs a base whose output stage is clocked nearer the mean.
+
+Run E12, the ECO's whole sign-off
+---------------------------------
+
+E12 is ``make signoff-eco THREADS=4 SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record``
+in a clean clone of ``84e321d``, whose base was built in the same clone from
+the inputs of R31 and came out as R31, with the same routed DEF. The ECO's flow
+reads -0.237 ns at ss_100C_1v60, as E11. Sign-off::
+
+   OPEN  electrical   15 of 19 items passed, 986 s
+           fail slew/func/ss_100C_1v60: 112 pins over; worst _124418_/A1 0.9572 ns (at most 0.5), _144803_/A2 0.8379 ns (at most 0.5)
+           fail slew/func/tt_025C_1v80: 2 pins over; worst _124418_/A1 0.6561 ns (at most 0.5), _144803_/A2 0.5806 ns (at most 0.5)
+   OPEN  slack        47 of 48 items passed, 997 s
+           fail setup/func/ss_100C_1v60: -0.27045 ns (at least 0), st_ready to u_output.main_beat[60]$_DFFE_PP0P_/D; 71 of 36582 endpoints miss, by 9.64 ns in all
+   PASS  frozen       5 of 5 items passed, 1288 s
+   PASS  clocks       16 of 16 items passed, 1552 s
+   PASS  lvs          10 of 10 items passed, 2858 s
+   PASS  drc          3 of 3 items passed, 4622 s
+   SIGNOFF OPEN txbf_eco (not signed off): 28 passed; open: slack, electrical; not applicable: rebuilt, levels, faults, record
+
+The project's own checks of the ECO's final netlist pass: the equivalence
+check with the RTL (exit 0), the scan shift through all 17 chains and the
+four-state run after reset (13 of 13).
+
+The project's own reports of the run::
+
+   disturbed: PASS 306 of 196856 instances (0.155%) against 3.0%, written to build/txbf_eco/report/disturbed.txt
+   clock_compare: FAIL clk at ss_100C_1v60: 1265 clock cells, 17897 sinks, late insertion 6.499 to 7.119 ns, largest change 26.1 ps at u_output.spare\[12\]$_DFFE_PP_/CLK
+   clock_compare: pass clk at ff_n40C_1v95: 1265 clock cells, 17897 sinks, late insertion 2.328 to 2.517 ns, largest change 6.1 ps at u_output.spare\[20\]$_DFFE_PP_/CLK
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - E5 (partial)
+     - E12
+   * - Setup at ss_100C_1v60, sign-off
+     - -1.040 ns, 68 endpoints, 30.6 ns in all
+     - -0.270 ns, 71 endpoints, 9.64 ns in all
+   * - Slew misses at ss, tt, ff
+     - 113, 16, 6 (worst 1.888 ns at ``csb0``)
+     - 112, 2, 0 (worst 0.957 ns, the base's)
+   * - Disturbed instances
+     - 357 (0.181%)
+     - 306 (0.155%)
+   * - Largest insertion change, ss
+     - 18.4 ps
+     - 26.1 ps, over the 20 ps tolerance
+
+Against the base's 121 slew misses at ss, the ECO loses the nine constant
+outputs ``st_data[61]`` to ``[69]`` and their drivers, whose nets now have
+chains, and adds nine pins on nets that it made: the six inputs of one
+rebuilt tree and its driver ``rebuffer36220`` (an ``inv_6`` that now drives
+six ``buf_8`` over 500 um, 0.68 ns), and one net at 0.55 ns. The slew
+mending of ``eco/repair.tcl`` takes only nets that the repair changed, not
+those that the tree rebuild made before it, so it left these. No write
+enable or address pin of a store macro misses any more.
+
+The 26.1 ps change falls on the sinks of the two clock gates of the output
+stage's spare registers (``clockgate$_16`` and ``clockgate$_17``). Every
+clock cell, its place and its wires are those of the base. Along the path
+from ``clkbuf_2_0_0__000833_`` to the sinks, five clock nets each gained
+0.4 to 1 fF of coupling from nets that the ECO routed again and from its new
+tree nets, and 10 ps of the change falls on the ``sdlclkp_1`` gates' own
+output. The comparison's tolerance allows about 3 fF on one path, so the
+report fails, and the miss is listed in ``signoff/pending``.
 
 The clock trees
 ---------------

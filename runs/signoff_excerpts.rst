@@ -6,10 +6,56 @@ whole run is that of layout run R31: ``make signoff THREADS=4 SIGNOFF_JOBS=10
 SIGNOFF_ARGS=--record`` in a clean clone of ``25de153``, whose RTL is that of
 ``f128f64``. Its base part ran in full, with the project's own checks, and
 wrote the txbf rows of ``runs/signoff.csv``. It was stopped when it went on to
-the ECO revision, because the session's time was short; the ECO's figures on
-R31's database are the partial run E5 (record I/O ECO), and the txbf_eco rows
-of ``runs/signoff.csv`` are still those of E3. The whole runs of R20 and R14
-follow.
+the ECO revision, because the session's time was short. The ECO's whole run
+is E12: ``make signoff-eco`` with the same settings in a clean clone of
+``84e321d``, whose base came out as R31 with the same routed DEF. It wrote the
+txbf_eco rows of ``runs/signoff.csv``. The whole runs of R20 and R14 follow.
+
+Verdicts of run E12 (I/O ECO)
+-----------------------------
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  bench        16 of 16 items passed, 131 s
+   PASS  structure    7 of 7 items passed, 173 s
+   PASS  coverage     4 of 4 items passed, 368 s
+   PASS  antenna      1 of 1 items passed, 381 s
+   PASS  placement    4 of 4 items passed, 444 s
+   PASS  grid         7 of 7 items passed, 484 s
+   PASS  equiv        6 of 6 items passed, 580 s
+   PASS  macros       7 of 7 items passed, 615 s
+   PASS  crossings    6 of 6 items passed, 644 s
+   PASS  parasitics   3 of 3 items passed, 986 s
+   OPEN  electrical   15 of 19 items passed, 986 s
+           fail slew/func/ss_100C_1v60: 112 pins over; worst _124418_/A1 0.9572 ns (at most 0.5), _144803_/A2 0.8379 ns (at most 0.5)
+           fail slew/func/tt_025C_1v80: 2 pins over; worst _124418_/A1 0.6561 ns (at most 0.5), _144803_/A2 0.5806 ns (at most 0.5)
+           fail slew/shift/ss_100C_1v60: 112 pins over; worst _124418_/A1 0.9572 ns (at most 0.5), _144803_/A2 0.8379 ns (at most 0.5)
+           fail slew/shift/tt_025C_1v80: 2 pins over; worst _124418_/A1 0.6561 ns (at most 0.5), _144803_/A2 0.5806 ns (at most 0.5)
+   OPEN  slack        47 of 48 items passed, 997 s
+           fail setup/func/ss_100C_1v60: -0.27045 ns (at least 0), st_ready to u_output.main_beat[60]$_DFFE_PP0P_/D; 71 of 36582 endpoints miss, by 9.64 ns in all
+   PASS  corners      12 of 12 items passed, 1010 s
+   PASS  frozen       5 of 5 items passed, 1288 s
+   PASS  clocks       16 of 16 items passed, 1552 s
+   PASS  constrained  19 of 19 items passed, 1552 s
+   PASS  exceptions   3 of 3 items passed, 1552 s
+   PASS  sdc          21 of 21 items passed, 1556 s
+   PASS  gatesim      24 of 24 items passed, 1659 s
+   PASS  mutants      2 of 2 items passed, 1670 s
+   PASS  power        4 of 4 items passed, 1751 s
+   PASS  ir           2 of 2 items passed, 1856 s
+   PASS  routing      5 of 5 items passed, 1946 s
+   PASS  rtl          7 of 7 items passed, 2498 s
+   PASS  lvs          10 of 10 items passed, 2858 s
+   PASS  drc          3 of 3 items passed, 4622 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN txbf_eco (not signed off): 28 passed; open: slack, electrical; not applicable: rebuilt, levels, faults, record
 
 Verdicts of run R31
 -------------------
