@@ -320,9 +320,8 @@ constrained, and the hand-off holds no test patterns.
 Results
 -------
 
-These are the sign-off figures of run R31 on the base and of run E3 on the
-I/O ECO. E3 took the ECO on R20's database, so its column shows the ECO on the
-older base and not on R31.
+These are the sign-off figures of run R31 on the base and of run E12 on the
+I/O ECO, which starts from R31's database.
 
 .. list-table::
    :header-rows: 1
@@ -330,45 +329,46 @@ older base and not on R31.
 
    * - Check
      - Base, R31
-     - I/O ECO, E3 (on R20)
+     - I/O ECO, E12
    * - Setup, functional, ss_100C_1v60
      - +0.096 ns
-     - -0.516 ns, from ``st_ready``, open
+     - -0.270 ns, from ``st_ready``, open
    * - Hold, functional, ff_n40C_1v95
      - +0.130 ns
-     - +0.116 ns
+     - +0.130 ns
    * - Setup of the steering outputs, ss_100C_1v60
      - +3.552 ns under the 3.5 ns budget
-     - +1.202 ns under the 4.5 ns budget
+     - +1.294 ns under the 4.5 ns budget
+   * - Setup of the channel inputs, ss_100C_1v60
+     - +1.804 ns under the 3.5 ns budget
+     - +0.661 ns under the 4.6 ns budget
    * - Scan shift timing, every corner
      - pass, hold +0.092 ns at ff_n40C_1v95
-     - pass
+     - pass, hold +0.092 ns at ff_n40C_1v95
    * - Port registers from the mean arrival of ``clk``, ss_100C_1v60
      - at most 0.265 ns (limit 0.5 ns)
-     - at most 0.380 ns
+     - at most 0.260 ns
    * - Static IR drop
      - 0.059% on ``VPWR`` and on ``VGND``
-     - pass
+     - 0.059% on ``VPWR`` and on ``VGND``
    * - DRC, LVS, antennas, routing
      - pass
      - pass
    * - Slew and capacitance
      - 121 pins over 0.5 ns at ss_100C_1v60 (worst 0.957 ns) and 2 at
        tt_025C_1v80 (worst 0.656 ns), open; none at ff, no capacitance miss
-     - 109 pins at ss_100C_1v60, R20's less those at the old steering pins,
-       open
+     - 112 pins at ss_100C_1v60 and 2 at tt_025C_1v80, open: the base's
+       less the constant outputs behind the old steering pins, and nine on
+       nets that the ECO made
    * - Logic, clock trees and outline as in the base
      - not applicable
-     - pass (``frozen``), 0.241% of the instances disturbed
+     - pass (``frozen``), 0.155% of the instances disturbed; the project's
+       comparison finds the sinks of two clock gates of the output stage
+       26.1 ps later at ss_100C_1v60, over its 20 ps tolerance
    * - Delivered SDC of both modes in a plain session, ss and ff
      - every command applied (``make check-views``), with the tap cells
        read as empty boxes
      - every command applied (``make views-eco``)
-
-Run E5 took the ECO on R31's database through a partial sign-off (slack,
-electrical, clocks and frozen only), in which ``st_ready`` misses its budget
-by 1.040 ns at ss_100C_1v60. Its other figures are in the run record (I/O
-ECO, Run E5 on the base of R31).
 
 The block is not signed off. What is still open is listed in the project's
 overview (Proustite-TXBF, Status).
