@@ -27,7 +27,10 @@ export ECO_TREE_LOADS ?= 24
 export ECO_TREE_SPAN ?= 800
 export ECO_TREE_DEPTH ?= 2
 
-ECO_STAMP_VARS = $(ROUTE_STAMP_VARS) ECO_BUFFER_CELL ECO_BUFFER_SPAN ECO_FAST_BUFFER_CELL ECO_FAST_BUFFER_SPAN \
+# Slew limit of the mending after the repair, 10% under the specification's 0.5 ns
+export ECO_MEND_SLEW ?= 0.45
+
+ECO_STAMP_VARS = $(ROUTE_STAMP_VARS) ECO_MEND_SLEW ECO_BUFFER_CELL ECO_BUFFER_SPAN ECO_FAST_BUFFER_CELL ECO_FAST_BUFFER_SPAN \
   ECO_FAST_SLACK ECO_SPARE_REACH ECO_TREE_BUFFER_CELL ECO_TREE_INVERTER_CELL ECO_TREE_GROUP ECO_TREE_LOADS ECO_TREE_SPAN ECO_TREE_DEPTH
 
 .PHONY: eco eco-finish eco-gds eco-report eco-report-faults
@@ -63,7 +66,8 @@ $(ECO)/route_eco_shift/stamp: $(ECO)/reroute/reroute.odb FORCE
 	@$(call stamp,$(ECO)/reroute/stamp $(ECO_SHIFT_SDC) eco/repair.tcl eco/edit.tcl flow/extract.tcl $(ECO_REPAIR_HOOK))
 
 $(ECO)/route_eco_shift/route_eco_shift.odb: $(ECO)/route_eco_shift/stamp
-	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1 ECO_SETUP=0 SDC=$(ECO_SHIFT_SDC) ROUTE_DRC_IN=$(ECO)/reroute/route_drc.rpt; \
+	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1 ECO_SETUP=0 SDC=$(ECO_SHIFT_SDC) ROUTE_DRC_IN=$(ECO)/reroute/route_drc.rpt \
+	  TOUCHED_IN=$(ECO)/reroute/touched_nets.txt; \
 	$(call route,repair,$(ECO)/reroute/reroute.odb,eco/repair.tcl)
 	@grep "^eco_repair: result" $(@D)/repair.log
 
@@ -73,7 +77,8 @@ $(ECO)/route_eco/stamp: $(ECO)/route_eco_shift/route_eco_shift.odb FORCE
 	@$(call stamp,$(ECO)/route_eco_shift/stamp $(ECO_SDC) eco/repair.tcl eco/edit.tcl flow/extract.tcl $(ECO_REPAIR_HOOK))
 
 $(ECO)/route_eco/route_eco.odb: $(ECO)/route_eco/stamp
-	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1 ECO_SETUP=1 SDC=$(ECO_SDC) ROUTE_DRC_IN=$(ECO)/route_eco_shift/route_drc.rpt; \
+	@export FAST_CORNER=1 CLOCK_TREE_BUILT=1 ECO_SETUP=1 SDC=$(ECO_SDC) ROUTE_DRC_IN=$(ECO)/route_eco_shift/route_drc.rpt \
+	  TOUCHED_IN=$(ECO)/route_eco_shift/touched_nets.txt; \
 	$(call route,repair,$(ECO)/route_eco_shift/route_eco_shift.odb,eco/repair.tcl)
 	@grep "^eco_repair: result" $(@D)/repair.log
 

@@ -15,6 +15,19 @@ proc cell_state {inst} {
   return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
 }
 
+# Net lists passed between the ECO's stages, one name a line
+proc write_lines {path lines} {
+  set file [open $path w]
+  puts -nonewline $file [join $lines \n]
+  close $file
+}
+proc read_lines {path} {
+  set file [open $path]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+  return $lines
+}
+
 # Signal pins of a cell or a net in one direction, and whether a cell is a buffer
 proc signal_pins {inst direction} {
   set pins {}

@@ -56,6 +56,9 @@ proc report_slack {label} {
 # margin, because the repair would otherwise pad base paths that the ECO never
 # touched. The scan shift pass repairs hold alone.
 set touched [dict create]
+foreach name [read_lines $::env(TOUCHED_IN)] {
+  dict set touched $name 1
+}
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   time_eco_wires $out
   report_slack "round $round in $mode"
@@ -86,12 +89,17 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     -or_seed $::env(SEED) -verbose 1
 }
 
-# Size up the drivers of repaired nets that miss the slew limit on their wires
+# Size up the drivers of the ECO's nets that miss the slew limit on their wires
 # The setup repair buffers and sizes on the guides, so a new buffer on a long
-# routed net can miss the limit. A driver goes to size 4 at once, and one size up in each later round. The scan
-# shift pass only adds hold buffers and is left out.
-for {set round 1} {$::env(ECO_SETUP) && $round <= $::env(ECO_ROUNDS) && [dict size $touched]} {incr round} {
+# routed net can miss the limit, and so can the driver of a rebuilt tree or of a
+# net whose buffer the move took out. Every net that an earlier stage of the ECO
+# changed counts. A driver goes to size 4 at once, and one size up in each later
+# round. The scan shift pass only adds hold
+# buffers and is left out. Sign-off's extraction reads these wires about 10%
+# slower than this one, so the mending holds the tighter limit ECO_MEND_SLEW.
+for {set round 1} {$::env(ECO_SETUP) && $round <= $::env(ECO_ROUNDS)} {incr round} {
   time_eco_wires $out
+  set_max_transition $::env(ECO_MEND_SLEW) [current_design]
   set sizes [dict create]
   foreach name [slew_miss_pins $out/slew_misses.rpt] {
     set pin [get_pins -quiet $name]
@@ -109,7 +117,7 @@ for {set round 1} {$::env(ECO_SETUP) && $round <= $::env(ECO_ROUNDS) && [dict si
       dict set sizes [get_full_name $cell] $larger
     }
   }
-  puts "eco_repair: mending round $round: [dict size $sizes] drivers of repaired nets to size up"
+  puts "eco_repair: mending round $round: [dict size $sizes] drivers of repaired or new nets to size up"
   if {[dict size $sizes] == 0} {
     break
   }
@@ -168,6 +176,9 @@ for {set try 1} {$try <= $::env(ECO_ROUNDS)} {incr try} {
 time_eco_wires $out
 report_slack "result in $mode"
 puts "eco_repair: [router_violations $out/route_drc.rpt] router violations"
+
+# Pass the nets that the ECO changed to the next stage
+write_lines $out/touched_nets.txt [lsort [dict keys $touched]]
 
 foreach object $held {
   $object setDoNotTouch 0

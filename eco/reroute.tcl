@@ -448,6 +448,7 @@ global_connect
 # Route again the nets whose pins changed
 lassign [changes $block $before] changed nets
 puts "eco: [llength $changed] cells changed, [destroy_wires $block $nets] of [llength $nets] touched nets lose their wires"
+write_lines $out/touched_nets.txt [lsort $nets]
 global_route -end_incremental
 detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
   -or_seed $::env(SEED) -verbose 1
