@@ -320,8 +320,10 @@ constrained, and the hand-off holds no test patterns.
 Results
 -------
 
-These are the sign-off figures of run R31 on the base and of run E12 on the
-I/O ECO, which starts from R31's database.
+These are the sign-off figures of run R31 on the base and of run E16 on the
+I/O ECO, which starts from R31's database. The ECO's channel input figure
+was read from the same run's extracted wires at ss_100C_1v60 in a timing
+session of its own with the ECO's constraints.
 
 .. list-table::
    :header-rows: 1
@@ -329,10 +331,10 @@ I/O ECO, which starts from R31's database.
 
    * - Check
      - Base, R31
-     - I/O ECO, E12
+     - I/O ECO, E16
    * - Setup, functional, ss_100C_1v60
      - +0.096 ns
-     - -0.270 ns, from ``st_ready``, open
+     - -0.273 ns, from ``st_ready``, open
    * - Hold, functional, ff_n40C_1v95
      - +0.130 ns
      - +0.130 ns
@@ -341,7 +343,7 @@ I/O ECO, which starts from R31's database.
      - +1.294 ns under the 4.5 ns budget
    * - Setup of the channel inputs, ss_100C_1v60
      - +1.804 ns under the 3.5 ns budget
-     - +0.661 ns under the 4.6 ns budget
+     - +0.660 ns under the 4.6 ns budget
    * - Scan shift timing, every corner
      - pass, hold +0.092 ns at ff_n40C_1v95
      - pass, hold +0.092 ns at ff_n40C_1v95
@@ -357,14 +359,13 @@ I/O ECO, which starts from R31's database.
    * - Slew and capacitance
      - 121 pins over 0.5 ns at ss_100C_1v60 (worst 0.957 ns) and 2 at
        tt_025C_1v80 (worst 0.656 ns), open; none at ff, no capacitance miss
-     - 112 pins at ss_100C_1v60 and 2 at tt_025C_1v80, open: the base's
-       less the constant outputs behind the old steering pins, and nine on
-       nets that the ECO made
+     - 103 pins at ss_100C_1v60 and 2 at tt_025C_1v80, open: the base's
+       less the constant outputs behind the old steering pins
    * - Logic, clock trees and outline as in the base
      - not applicable
-     - pass (``frozen``), 0.155% of the instances disturbed; the project's
+     - pass (``frozen``), 0.156% of the instances disturbed; the project's
        comparison finds the sinks of two clock gates of the output stage
-       26.1 ps later at ss_100C_1v60, over its 20 ps tolerance
+       25.5 ps later at ss_100C_1v60, over its 20 ps tolerance
    * - Delivered SDC of both modes in a plain session, ss and ff
      - every command applied (``make check-views``), with the tap cells
        read as empty boxes

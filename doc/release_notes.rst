@@ -7,7 +7,7 @@ Version 1.0
 Version 1.0 delivers both revisions of ``txbf``: the base, whose steering
 bus stands in the south third of the west edge, and the I/O ECO revision,
 which moves that bus to the north third and takes the PHY's later budgets.
-It is built from commit ``84e321d``, and the commits after it up to the tag
+It is built from commit ``6aa08fd``, and the commits after it up to the tag
 ``v1.0`` change only records and documents. It is made from the best routed
 databases, and neither revision is signed off. What stays open is listed
 below and in ``signoff/pending``.
@@ -20,31 +20,32 @@ below and in ``signoff/pending``.
      - Base
      - I/O ECO
    * - Sources
-     - commit ``84e321d``, whose base layout inputs are those of ``25de153``
-     - commit ``84e321d``
+     - commit ``6aa08fd``, whose base layout inputs are those of ``25de153``
+     - commit ``6aa08fd``
    * - Routed database
      - layout run R31, ``make signoff`` in a clean clone of ``25de153``
-     - ECO run E12, ``make signoff-eco`` in a clean clone of ``84e321d``,
+     - ECO run E16, ``make signoff-eco`` in a clean clone of ``6aa08fd``,
        on a base built there from the same inputs as R31
    * - Sign-off
      - ``SIGNOFF OPEN``: 28 checks pass, electrical open
-     - ``SIGNOFF OPEN``: 28 checks pass, slack and electrical open
+     - ``SIGNOFF OPEN``: 27 checks pass (the lock check had nothing to
+       compare in the clone), slack and electrical open
    * - Setup at ss_100C_1v60
      - +0.096 ns
-     - -0.270 ns from ``st_ready`` (71 endpoints), open
+     - -0.273 ns from ``st_ready`` (70 endpoints), open
    * - Hold at ff_n40C_1v95
      - +0.130 ns (functional), +0.092 ns (scan shift)
      - +0.130 ns (functional), +0.092 ns (scan shift)
    * - Slew over 0.5 ns at ss_100C_1v60
      - 121 pins, open
-     - 112 pins, open
+     - 103 pins, open
    * - Disturbed instances
      - 
-     - 306 of 196,856 (0.155%)
+     - 308 of 196,856 (0.156%)
    * - Clock trees against the base
      - 
      - every cell, place and sink unchanged; insertion of 20 sinks changed
-       by up to 26.1 ps at ss_100C_1v60 against a 20 ps tolerance, open
+       by up to 25.5 ps at ss_100C_1v60 against a 20 ps tolerance, open
 
 Build each revision and its views with ``make views-base`` and ``make eco``
 followed by ``make views-eco``. ``make signoff`` builds both and runs the
@@ -61,7 +62,7 @@ Open items
   shallow trees, but those registers are clocked 0.63 ns ahead of the mean
   arrival from which the budget counts, and the tree is frozen for the ECO.
 * ECO clock trees. Coupling from the ECO's rerouted nets moves the sinks of
-  two clock gates of the output stage by up to 26.1 ps at ss_100C_1v60,
+  two clock gates of the output stage by up to 25.5 ps at ss_100C_1v60,
   above the comparison's 20 ps tolerance.
 * Clock insertion. 6.2 to 6.7 ns at ss_100C_1v60, under the 7.0 ns budget
   but about three quarters of the period.
@@ -72,9 +73,10 @@ Not run
 ``signoff run`` with ``--release`` was not run on either configuration.
 The release bars are meant for revisions that pass, and they fail every open
 item, which both revisions still have. The whole sign-off of the base was
-not run again on ``84e321d``. Its layout inputs are unchanged since R31, and
-the base built in E12's clean clone has R31's routed DEF. The bench changed
-since R31, and its sign-off checks (bench, coverage, mutants and the
-gate-level runs) passed on it in E12 and in partial runs on R31's netlist.
+not run again on ``6aa08fd``. Its layout inputs are unchanged since R31, and
+the base built in E16's clean clone gives R31's flow figures, with the same
+routed DEF as a second build from the same inputs. The bench changed since
+R31, and its sign-off checks (bench, coverage, mutants and the gate-level
+runs) passed on it in E16 and in partial runs on R31's netlist.
 The DRC deck's density rules were not run, and the static drop was computed
 with ideal supplies on the met5 straps.

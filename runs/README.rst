@@ -14,7 +14,7 @@ congestion report over its crowded gcells, with the flow's own adjustments
 (0.5, 0.35, 0.2 and 0.2), and the share of the die above capacity. Area is the die, then the placed standard cells without taps. The
 SRAM timing rests on a typical-only model, so every slack here is an estimate.
 ``runs/signoff.csv`` holds the main figures of run R31's sign-off for the base
-and of run E12's for the I/O ECO, written by ``signoff run`` with ``--record``;
+and of run E16's for the I/O ECO, written by ``signoff run`` with ``--record``;
 later runs are compared with it.
 
 .. list-table::
@@ -719,5 +719,59 @@ later runs are compared with it.
      - +0.135 (flow, ff)
      - incremental routes accepted
      - 0 (router)
+     - 6.946
+     - I/O ECO
+   * - E14
+     - E11 with the slew mending taking nets that hold a cell of the ECO; its
+       partial sign-off was cut off by the machine's shutdown
+     - ECO fill, flow's timing
+     - -0.237 (flow, ss, from ``st_ready``)
+     - not read
+     - +0.135 (flow, ff)
+     - incremental routes accepted
+     - not read
+     - 6.946
+     - I/O ECO
+   * - E15
+     - E14 with the mending held to 0.45 ns
+     - ECO fill, flow's timing
+     - -0.237 (flow, ss, from ``st_ready``)
+     - not read
+     - +0.135 (flow, ff)
+     - incremental routes accepted
+     - not read; one ECO net at 0.523 ns in the flow
+     - 6.946
+     - I/O ECO
+   * - E16
+     - I/O ECO in a clean clone of ``6aa08fd`` (every net that an ECO stage
+       changed is mended to 0.45 ns; the base built there is R31's),
+       ``make signoff-eco`` with ``--record``
+     - ECO GDS and sign-off
+     - -0.273 (sign-off, ss, from ``st_ready``); -0.240 (flow)
+     - -9.37 (sign-off)
+     - +0.130 (sign-off, ff)
+     - incremental routes accepted
+     - 0 (router); DRC deck clean; 103 slew misses at ss (sign-off)
+     - 6.946
+     - I/O ECO
+   * - E17
+     - E16 with routing obstructions beside the clock gates' output wires
+       while the ECO routes (not kept)
+     - ECO fill, flow's timing, clock comparison
+     - -0.247 (flow, ss, from ``st_ready``)
+     - not read
+     - +0.135 (flow, ff)
+     - incremental routes accepted
+     - not read; clock comparison 24.9 ps
+     - 6.946
+     - I/O ECO
+   * - E18
+     - E16 with routing obstructions beside every clock wire (not kept)
+     - ECO fill, flow's timing, clock comparison
+     - -0.247 (flow, ss, from ``st_ready``)
+     - not read
+     - +0.135 (flow, ff)
+     - incremental routes accepted
+     - not read; clock comparison 36.1 ps
      - 6.946
      - I/O ECO

@@ -423,6 +423,164 @@ tree nets, and 10 ps of the change falls on the ``sdlclkp_1`` gates' own
 output. The comparison's tolerance allows about 3 fF on one path, so the
 report fails, and the miss is listed in ``signoff/pending``.
 
+Slew mending of the ECO's nets (E14 to E16)
+-------------------------------------------
+
+The nine pins that E12 added to the base's slew misses lie on nets that the
+ECO's first stage made or changed, which the mending after the repair did not
+take. Each run below is ``make eco-finish`` on R31's final database, with the
+flow's timing at ss_100C_1v60:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Mending
+     - Setup after the repair
+   * - E14
+     - nets with a cell of the ECO count too
+     - ``rebuffer36220`` sized up; its partial sign-off was cut off by the
+       machine's shutdown and gave no figures
+     - -0.237 ns
+   * - E15
+     - E14, with the mending held to 0.45 ns (``ECO_MEND_SLEW``)
+     - one driver sized up in each of two rounds; ``_152967_`` left at
+       0.523 ns
+     - -0.237 ns
+   * - E16
+     - every net that an earlier stage of the ECO changed counts (the stages
+       pass their lists on), limit 0.45 ns
+     - two drivers sized up, then one; no pin over 0.45 ns on a net that the
+       ECO changed
+     - -0.240 ns
+
+E15 left ``_152967_`` (an ``a22oi_1``) driving ``remap59597`` over a long
+wire. In the base a buffer stood between them, and the ECO's first stage took
+it out as a lone buffer on a moved net, so neither the ECO's cells nor the
+repair's list named the net. Sign-off reads these wires about 10% slower than
+the flow's extraction, so the mending now holds 0.45 ns.
+
+Guards beside the clock wires (E17 and E18, not kept)
+-----------------------------------------------------
+
+The change of up to 25.5 ps in E16's clock-tree comparison was traced along
+the path to ``u_output.spare[20]`` with the flow's extraction at
+ss_100C_1v60. It builds up over the output stage's gated tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Base (ns)
+     - E16 (ns)
+     - Change
+   * - ``clkbuf_2_0_0__000833_/X``
+     - 5.1129
+     - 5.1139
+     - 1.0 ps
+   * - ``clkbuf_4_1__f__000833_/X``
+     - 5.8541
+     - 5.8606
+     - 6.5 ps
+   * - ``clkbuf_leaf_3__000833_/X``
+     - 6.0815
+     - 6.0909
+     - 9.4 ps
+   * - ``clockgate$_16/GCLK``
+     - 6.4338
+     - 6.4526
+     - 18.8 ps
+   * - ``clkbuf_0__000854_/X``
+     - 6.8237
+     - 6.8485
+     - 24.8 ps
+
+The gate's output net runs on met2 at x = 54.97 um, 0.7 um east of the met2
+blockage that the ECO removes, and it gained 1.0 fF (4.57 to 5.56 fF): 0.25
+fF from the gate's own enable net, which the ECO routes again behind
+``st_ready``, and about 0.5 fF from moved steering nets. An
+``sdlclkp_1`` drives it, so that 1 fF costs about 9 ps there and 6 ps more in
+the buffer behind it. Two runs kept new wires off the free tracks beside the
+clock wires with temporary routing obstructions, which a DEF reader in
+Python placed on each free stretch of the tracks next to the clock wires, and
+which the last repair took out again. Both were ``make eco-finish eco-report``
+on R31's final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Guarded
+     - Guards
+     - Largest change at ss
+   * - E17
+     - the clock gates' output nets, free tracks of the base
+     - 110
+     - 24.9 ps (gate output 4.57 to 5.37 fF)
+   * - E18
+     - every clock net, free tracks once the touched nets have lost their
+       wires
+     - 53,915
+     - 36.1 ps, 90 leaves over 20 ps
+
+In E17 the gate's own enable net and a rerouted base net came back on tracks
+that the base's wires had held. In E18 the moved nets took longer ways round
+the guards and added coupling to the trunk of ``clk`` above 90 leaves. Neither
+was kept. The comparison stays listed in ``signoff/pending``.
+
+Run E16, the ECO's whole sign-off
+---------------------------------
+
+E16 is ``make signoff-eco THREADS=4 SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record``
+in a clean clone of ``6aa08fd``, whose base came out as R31. The clone has no
+lock to compare, so the lock check is not applicable there; ``signoff lock``
+in the repository passes. Sign-off::
+
+   OPEN  electrical   15 of 19 items passed, 484 s
+           fail slew/func/ss_100C_1v60: 103 pins over; worst _124418_/A1 0.9572 ns (at most 0.5), _144803_/A2 0.8379 ns (at most 0.5)
+           fail slew/func/tt_025C_1v80: 2 pins over; worst _124418_/A1 0.6561 ns (at most 0.5), _144803_/A2 0.5806 ns (at most 0.5)
+   OPEN  slack        47 of 48 items passed, 498 s
+           fail setup/func/ss_100C_1v60: -0.2733 ns (at least 0), st_ready to u_output.main_beat[60]$_DFFE_PP0P_/D; 70 of 36582 endpoints miss, by 9.37 ns in all
+   PASS  frozen       5 of 5 items passed, 683 s
+   PASS  clocks       16 of 16 items passed, 807 s
+   PASS  lvs          10 of 10 items passed, 1794 s
+   PASS  drc          3 of 3 items passed, 2526 s
+   SIGNOFF OPEN txbf_eco (not signed off): 27 passed; open: slack, electrical; not applicable: lock, rebuilt, levels, faults, record
+
+The equivalence check with the RTL gives EQUIVALENT (exit 0, 40 s), the scan
+shift passes through all 17 chains and the four-state run after reset passes
+13 of 13. ``make signoff-eco`` took 3,533 s and ends in FAIL because the
+clock-tree comparison fails and the sign-off run is not a pass.
+
+The project's own reports of the run::
+
+   disturbed: PASS 308 of 196856 instances (0.156%) against 3.0%, written to build/txbf_eco/report/disturbed.txt
+   clock_compare: FAIL clk at ss_100C_1v60: 1265 clock cells, 17897 sinks, late insertion 6.499 to 7.119 ns, largest change 25.5 ps at u_output.spare\[20\]$_DFFE_PP_/CLK
+   clock_compare: pass clk at ff_n40C_1v95: 1265 clock cells, 17897 sinks, late insertion 2.328 to 2.517 ns, largest change 5.9 ps at u_output.spare\[20\]$_DFFE_PP_/CLK
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - E12
+     - E16
+   * - Setup at ss_100C_1v60, sign-off
+     - -0.270 ns, 71 endpoints, 9.64 ns in all
+     - -0.273 ns, 70 endpoints, 9.37 ns in all
+   * - Slew misses at ss, tt, ff
+     - 112, 2, 0
+     - 103, 2, 0 (all of them the base's)
+   * - Disturbed instances
+     - 306 (0.155%)
+     - 308 (0.156%)
+   * - Largest insertion change, ss
+     - 26.1 ps
+     - 25.5 ps, over the 20 ps tolerance
+
+The 103 pins are the base's 121 less the nine constant outputs and their
+drivers. Setup is 3 ps worse than in E12, in the flow and in sign-off.
+
 The clock trees
 ---------------
 

@@ -14,7 +14,7 @@ txbf,synth_cells,115711
 txbf,timed_endpoints,74964
 txbf,wire_length_um,6.20597e+06
 txbf_eco,bench_station_cycles,17264
-txbf_eco,cell_area_um2,1.43439e+06
+txbf_eco,cell_area_um2,1.43441e+06
 txbf_eco,core_area_um2,6.83344e+06
 txbf_eco,die_area_um2,6.94582e+06
 txbf_eco,excepted_endpoints,394
@@ -23,7 +23,7 @@ txbf_eco,hold_slack_ns,0.09173
 txbf_eco,max_delays_ns,48.928
 txbf_eco,period_ns,8.928
 txbf_eco,power_mw,256.639
-txbf_eco,setup_slack_ns,-0.270447
+txbf_eco,setup_slack_ns,-0.273297
 txbf_eco,synth_cells,115711
 txbf_eco,timed_endpoints,74964
-txbf_eco,wire_length_um,6.37022e+06
+txbf_eco,wire_length_um,6.37028e+06

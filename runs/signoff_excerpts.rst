@@ -7,55 +7,63 @@ SIGNOFF_ARGS=--record`` in a clean clone of ``25de153``, whose RTL is that of
 ``f128f64``. Its base part ran in full, with the project's own checks, and
 wrote the txbf rows of ``runs/signoff.csv``. It was stopped when it went on to
 the ECO revision, because the session's time was short. The ECO's whole run
-is E12: ``make signoff-eco`` with the same settings in a clean clone of
-``84e321d``, whose base came out as R31 with the same routed DEF. It wrote the
-txbf_eco rows of ``runs/signoff.csv``. The whole runs of R20 and R14 follow.
+is E16: ``make signoff-eco`` with the same settings in a clean clone of
+``6aa08fd``, whose base came out as R31. It wrote the txbf_eco rows of
+``runs/signoff.csv``. The whole runs of R20 and R14 follow.
 
-Verdicts of run E12 (I/O ECO)
+Verdicts of run E16 (I/O ECO)
 -----------------------------
+
+The lock check's line is left out. The clone had no lock beside it, so the
+check had nothing to compare, and ``signoff lock`` in the repository gives
+LOCK PASS.
 
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  lock         1 of 1 items passed, 0 s
-   PASS  design       14 of 14 items passed, 3 s
-   PASS  size         2 of 2 items passed, 38 s
-   PASS  bench        16 of 16 items passed, 131 s
-   PASS  structure    7 of 7 items passed, 173 s
-   PASS  coverage     4 of 4 items passed, 368 s
-   PASS  antenna      1 of 1 items passed, 381 s
-   PASS  placement    4 of 4 items passed, 444 s
-   PASS  grid         7 of 7 items passed, 484 s
-   PASS  equiv        6 of 6 items passed, 580 s
-   PASS  macros       7 of 7 items passed, 615 s
-   PASS  crossings    6 of 6 items passed, 644 s
-   PASS  parasitics   3 of 3 items passed, 986 s
-   OPEN  electrical   15 of 19 items passed, 986 s
-           fail slew/func/ss_100C_1v60: 112 pins over; worst _124418_/A1 0.9572 ns (at most 0.5), _144803_/A2 0.8379 ns (at most 0.5)
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 24 s
+   PASS  bench        16 of 16 items passed, 79 s
+   PASS  structure    7 of 7 items passed, 85 s
+   PASS  antenna      1 of 1 items passed, 198 s
+   PASS  grid         7 of 7 items passed, 224 s
+   PASS  placement    4 of 4 items passed, 240 s
+   PASS  coverage     4 of 4 items passed, 247 s
+   PASS  crossings    6 of 6 items passed, 261 s
+   PASS  equiv        6 of 6 items passed, 345 s
+   PASS  macros       7 of 7 items passed, 351 s
+   PASS  parasitics   3 of 3 items passed, 482 s
+   OPEN  electrical   15 of 19 items passed, 484 s
+           fail slew/func/ss_100C_1v60: 103 pins over; worst _124418_/A1 0.9572 ns (at most 0.5), _144803_/A2 0.8379 ns (at most 0.5)
            fail slew/func/tt_025C_1v80: 2 pins over; worst _124418_/A1 0.6561 ns (at most 0.5), _144803_/A2 0.5806 ns (at most 0.5)
-           fail slew/shift/ss_100C_1v60: 112 pins over; worst _124418_/A1 0.9572 ns (at most 0.5), _144803_/A2 0.8379 ns (at most 0.5)
+           fail slew/shift/ss_100C_1v60: 103 pins over; worst _124418_/A1 0.9572 ns (at most 0.5), _144803_/A2 0.8379 ns (at most 0.5)
            fail slew/shift/tt_025C_1v80: 2 pins over; worst _124418_/A1 0.6561 ns (at most 0.5), _144803_/A2 0.5806 ns (at most 0.5)
-   OPEN  slack        47 of 48 items passed, 997 s
-           fail setup/func/ss_100C_1v60: -0.27045 ns (at least 0), st_ready to u_output.main_beat[60]$_DFFE_PP0P_/D; 71 of 36582 endpoints miss, by 9.64 ns in all
-   PASS  corners      12 of 12 items passed, 1010 s
-   PASS  frozen       5 of 5 items passed, 1288 s
-   PASS  clocks       16 of 16 items passed, 1552 s
-   PASS  constrained  19 of 19 items passed, 1552 s
-   PASS  exceptions   3 of 3 items passed, 1552 s
-   PASS  sdc          21 of 21 items passed, 1556 s
-   PASS  gatesim      24 of 24 items passed, 1659 s
-   PASS  mutants      2 of 2 items passed, 1670 s
-   PASS  power        4 of 4 items passed, 1751 s
-   PASS  ir           2 of 2 items passed, 1856 s
-   PASS  routing      5 of 5 items passed, 1946 s
-   PASS  rtl          7 of 7 items passed, 2498 s
-   PASS  lvs          10 of 10 items passed, 2858 s
-   PASS  drc          3 of 3 items passed, 4622 s
+   OPEN  slack        47 of 48 items passed, 498 s
+           fail setup/func/ss_100C_1v60: -0.2733 ns (at least 0), st_ready to u_output.main_beat[60]$_DFFE_PP0P_/D; 70 of 36582 endpoints miss, by 9.37 ns in all
+   PASS  corners      12 of 12 items passed, 516 s
+   PASS  frozen       5 of 5 items passed, 683 s
+   PASS  exceptions   3 of 3 items passed, 806 s
+   PASS  clocks       16 of 16 items passed, 807 s
+   PASS  constrained  19 of 19 items passed, 808 s
+   PASS  sdc          21 of 21 items passed, 811 s
+   PASS  power        4 of 4 items passed, 990 s
+   PASS  ir           2 of 2 items passed, 1144 s
+   PASS  routing      5 of 5 items passed, 1160 s
+   PASS  gatesim      24 of 24 items passed, 1223 s
+   PASS  mutants      2 of 2 items passed, 1246 s
+   PASS  rtl          7 of 7 items passed, 1628 s
+   PASS  lvs          10 of 10 items passed, 1794 s
+   PASS  drc          3 of 3 items passed, 2526 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        2 of 2 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       14 figures were written to runs/signoff.csv, not compared
-   SIGNOFF OPEN txbf_eco (not signed off): 28 passed; open: slack, electrical; not applicable: rebuilt, levels, faults, record
+   figures: bench_station_cycles=17264 synth_cells=1.1571e+05 die_area_um2=6.9458e+06 core_area_um2=6.8334e+06 cell_area_um2=1.4344e+06 wire_length_um=6.3703e+06 power_mw=256.64 period_ns=8.928 setup_slack_ns=-0.2733 hold_slack_ns=0.09173 timed_endpoints=74964 exceptions=20 excepted_endpoints=394 max_delays_ns=48.928
+   SIGNOFF OPEN txbf_eco (not signed off): 27 passed; open: slack, electrical; not applicable: lock, rebuilt, levels, faults, record
+
+The verdicts of run E12 on ``84e321d`` were the same but for the lock check,
+which passed there, the slew count at ss_100C_1v60 (112 pins) and the setup
+miss (-0.27045 ns, 71 endpoints, 9.64 ns in all).
 
 Verdicts of run R31
 -------------------
