@@ -331,12 +331,16 @@ Stages
        obstructions on those layers that reach the west edge), the pins
        moved, each moved net buffered along the corridor, the new cells
        legalized with every base cell locked, and the nets whose pins changed
-       routed again after their wires were destroyed.
+       routed again after their wires were destroyed. ``touched_nets.txt``
+       lists those nets for the next stage.
    * - ``route_eco_shift``
      - ``eco/repair.tcl`` in scan shift: hold repaired where it misses.
    * - ``route_eco``
      - ``eco/repair.tcl`` in the functional mode: setup and hold repaired
-       where they miss, then the antennas.
+       where they miss, then the drivers of every net that an ECO stage
+       changed sized up where the net's routed wires exceed
+       ``ECO_MEND_SLEW`` (0.45 ns, 10% under the limit, because sign-off
+       reads these wires about 10% slower), then the antennas.
    * - ``final``
      - Fill, netlist, DEF and GDS, as for the base.
    * - ``clock_tree``, ``report``
