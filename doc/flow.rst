@@ -27,7 +27,9 @@ From the clock tree to the hand-off
    * - Global route
      - ``make global-route``
      - ``global_route/global_route.odb`` after timing and antenna repair on
-       the routed guides, and ``congestion.rpt``
+       the routed guides, and ``congestion.rpt``; the stage stops if the
+       repair after the antenna repair adds more than
+       ``ANTENNA_REPAIR_CELLS`` cells
    * - Detailed route
      - ``make route``
      - ``detail_route/detail_route.odb`` on met1 to met4, and

@@ -58,9 +58,15 @@ global_route -congestion_report_file $out/congestion.rpt {*}$congestion
 repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
 check_placement -verbose
 
-# Repair what the diodes' load broke
+# Repair what the diodes' load broke, and stop where the repair runs away
+set cells [llength [$block getInsts]]
 estimate_parasitics -global_routing
 repair_electrical
+set added [expr {[llength [$block getInsts]] - $cells}]
+puts "global_route: the repair after the antenna repair added $added cells"
+if {$added > $::env(ANTENNA_REPAIR_CELLS)} {
+  error "global_route: the repair after the antenna repair added $added cells, more than $::env(ANTENNA_REPAIR_CELLS); the slew estimate on the guides has broken down"
+}
 detailed_placement
 global_connect
 check_placement -verbose

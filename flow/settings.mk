@@ -111,6 +111,10 @@ export ANTENNA_MARGIN = 30
 # nets that the guides' estimate had passed.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+# The repair after the antenna repair adds a few hundred cells (343 in run R31).
+# Where the guides break down it adds thousands (7,460 in R29, 46,677 in R32) and
+# the last global route overflows, so the stage stops above this count.
+export ANTENNA_REPAIR_CELLS = 2000
 # The global route's estimate still finds crowded places in the read channels,
 # which detailed routing has cleared (run R10), so the flow goes on past them. The
 # detailed route is bounded at 40 minutes.

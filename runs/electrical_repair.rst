@@ -218,9 +218,15 @@ repair and its global route the slew repair found 1,986 (R29) and 16,360
 buffers, and the last global route overflowed, worst over the north end of
 the west column (up to 3,437%). R23 and R27 ended that stage with thousands
 of slew misses on the guides as well, and were not read further. The runs that
-got past it (R22, R25, R26, R30, R31) show no such step. The flow needs a guard there,
-which is still to be written, because a change to the floorplan or placement
-can bring the breakdown back.
+got past it (R22, R25, R26, R30, R31) show no such step. Because a change to
+the floorplan or placement can bring the breakdown back, the stage now stops
+when the repair after the antenna repair adds more than
+``ANTENNA_REPAIR_CELLS`` (2,000) cells. The flow of R31's inputs adds 347
+there and gives the same routed DEF with the guard as without it, and so does
+the ECO on it (E16's final DEF). With the limit set to 100 the stage stops::
+
+   global_route: the repair after the antenna repair added 347 cells
+   Error: global_route.tcl, 69 global_route: the repair after the antenna repair added 347 cells, more than 100; the slew estimate on the guides has broken down
 
 What is left
 ------------
