@@ -7,7 +7,7 @@ Version 1.0
 Version 1.0 delivers both revisions of ``txbf``: the base, whose steering
 bus stands in the south third of the west edge, and the I/O ECO revision,
 which moves that bus to the north third and takes the PHY's later budgets.
-It is built from commit ``6aa08fd``, and the commits after it up to the tag
+It is built from commit ``640dd97``, and the commits after it up to the tag
 ``v1.0`` change only records and documents. It is made from the best routed
 databases, and neither revision is signed off. What stays open is listed
 below and in ``signoff/pending``.
@@ -20,8 +20,8 @@ below and in ``signoff/pending``.
      - Base
      - I/O ECO
    * - Sources
-     - commit ``6aa08fd``, whose base layout inputs are those of ``25de153``
-     - commit ``6aa08fd``
+     - commit ``640dd97``, which builds R31's routed DEF
+     - commit ``640dd97``, which builds E16's final DEF
    * - Routed database
      - layout run R31, ``make signoff`` in a clean clone of ``25de153``
      - ECO run E16, ``make signoff-eco`` in a clean clone of ``6aa08fd``,
@@ -73,9 +73,10 @@ Not run
 ``signoff run`` with ``--release`` was not run on either configuration.
 The release bars are meant for revisions that pass, and they fail every open
 item, which both revisions still have. The whole sign-off of the base was
-not run again on ``6aa08fd``. Its layout inputs are unchanged since R31, and
-the base built in E16's clean clone gives R31's flow figures, with the same
-routed DEF as a second build from the same inputs. The bench changed since
+not run again on ``640dd97``. Its layout inputs are those of R31 but for the
+global route stage's guard, which only counts cells. The base built in E16's
+clean clone gives R31's flow figures, and ``640dd97`` builds the same routed
+DEF, and the same final DEF of the ECO as E16. The bench changed since
 R31, and its sign-off checks (bench, coverage, mutants and the gate-level
 runs) passed on it in E16 and in partial runs on R31's netlist.
 The DRC deck's density rules were not run, and the static drop was computed
