@@ -233,3 +233,15 @@ What is left
 
 The class stays open in ``signoff/pending`` with the figure of the latest
 sign-off. Sign-off of the flow as committed is recorded in the run table.
+
+A typical write data net of the flow of R31's inputs, read with the flow's
+slow-corner extraction, shows where the time goes. ``net37746`` carries bit 0
+of the calibrated row from a ``clkinv_16`` at (655, 1152) um down into the
+write channel at y = 958 um and along it to ``din0[0]`` of macros 0 and 6 at
+x = 1233 um and of macros 3 and 9 at x = 1485 um. It holds 0.184 pF of wire
+and 0.028 pF of pins. The driver's edge is 0.218 ns and the pins see 0.551
+and 0.574 ns, so the wire alone takes the far pins over the limit. A second
+driver for the east column's pair near the middle channel, or the driver
+moved to the channel's west mouth, would shorten the wire that one edge
+crosses. The first crowded the feed rows (R23, R24); the second was not
+tried.
