@@ -101,10 +101,11 @@ when it is not a start row and its slot has no open sounding, or while
 slot being read (see Collisions).
 
 The ``clk`` domain leaves reset at the second rising edge of ``clk`` after
-``rst_n`` rises, through its reset synchronizer. Rows sampled before that edge
-are dropped as well. ``req_ready`` rises when the domain has left reset and a
-row sent in the cycle in which ``req_ready`` is first high is taken, so you can
-use ``req_ready`` as the sign that the block accepts traffic again.
+``rst_n`` rises, through its reset synchronizer. Rows sampled up to and at that
+edge are dropped as well, and rows from the next edge on are taken.
+``req_ready`` rises at that next edge, so a row sent in the cycle in which
+``req_ready`` is first high is taken, and you can use ``req_ready`` as the sign
+that the block accepts traffic again.
 
 Steering output
 ---------------
@@ -120,13 +121,17 @@ stops reading the store and rotating tones until there is room again.
 Request and status
 ------------------
 
-A request is accepted in a cycle where ``req_valid`` and ``req_ready`` are
-both high. Exactly one status follows each accepted request: EMPTY or STALE
-from the cycle after acceptance, with no beats, or DONE or OVERWRITTEN after
-the beat with ``st_last`` has been accepted. ``sts_valid`` stays high, with
-``sts_slot`` and ``sts_code`` stable, until ``sts_ready``. ``req_ready`` is low
-from acceptance until the cycle after that status has been accepted, so a
-request that waits while a status is pending is accepted only afterwards.
+A request is accepted at a rising edge of ``clk`` at which ``req_valid`` and
+``req_ready`` are both high, and ``req_slot`` is taken at that edge.
+``req_valid`` may fall, and ``req_slot`` change, before it. Exactly one status
+follows each accepted request, unless ``rst_n`` falls before that status has
+been accepted. ``sts_valid`` rises at the edge after the one that accepts the
+request, with EMPTY or STALE and no beats, or at the edge after the one that
+accepts the beat with ``st_last``, with DONE or OVERWRITTEN. ``sts_valid``
+stays high, with ``sts_slot`` and ``sts_code`` stable, until ``sts_ready``.
+``req_ready`` is low from acceptance until the cycle after that status has been
+accepted, so a request that waits while a status is pending is accepted only
+afterwards.
 
 Collisions
 ----------
@@ -243,12 +248,14 @@ Counted in ``pclk`` cycles from the setup phase to the cycle in which
    * - Calibration read or write
      - 7 or 8
    * - Refused access
-     - 2
+     - 2, and up to 4 while the slave waits for the previous acknowledge
 
 A calibration write also waits one cycle for every cycle in which the ingest
-reads a coefficient of the same antenna (see Collisions). When a setup phase follows the end of
-the previous transfer at once, the slave first waits for the previous
-acknowledge to fall, so back-to-back reads take about 8.3 cycles each.
+reads a coefficient of the same antenna (see Collisions). A dropped row reads
+no coefficient. When a setup phase comes within 3 cycles of the end of the
+previous transfer, the slave first waits for the previous acknowledge to fall,
+so such a transfer takes up to 9 cycles and back-to-back reads take about 8.3
+cycles each.
 
 Errors
 ~~~~~~
@@ -260,10 +267,12 @@ An access ends with ``apb_pslverr`` when:
 * the slave sees the ``clk`` domain in reset when it would pass the access on
   (see Resets).
 
-A refused access has no wait state. ``apb_pready`` and ``apb_pslverr`` are
-high in its first access-phase cycle, ``apb_prdata`` is zero and nothing
-reaches the ``clk`` domain. A write to a read-only register is not an error.
-It ends normally and changes nothing.
+A refused access has no wait state, so ``apb_pready`` and ``apb_pslverr`` are
+high in its first access-phase cycle, unless the slave is still waiting for the
+previous acknowledge to fall (see Transfers) or waking from ``presetn`` (see
+Resets). Its ``apb_prdata`` is zero and nothing reaches the ``clk`` domain. A
+write to a read-only register is not an error. It ends normally and changes
+nothing.
 
 Resets
 ~~~~~~
@@ -307,9 +316,13 @@ While ``presetn`` is low, and for 4 ``pclk`` cycles after it rises,
 because the bus master is reset with it. In the ``clk`` domain it takes effect
 once or not at all. A cut read changes nothing, and a cut write may have set
 its register or word. The ``clk``-domain registers keep their values through
-``presetn``. An access whose setup phase begins in the first ``pclk`` cycle
-after ``presetn`` rises is served normally with more wait states (about 10
-cycles in all at 112 MHz and 40 MHz).
+``presetn``.
+
+An access whose setup phase begins in those 4 cycles is taken at the end of
+them, and the ``rst_n`` table applies to it as if its setup phase began then.
+If it is refused, it ends in the first cycle after them. If it is served, it
+has more wait states, about 10 cycles in all at 112 MHz and 40 MHz when it
+starts in the first ``pclk`` cycle after ``presetn`` rises.
 
 Registers
 ---------
@@ -501,7 +514,8 @@ SLOT_STATE[s] (0x020 + 4s)
      - ``STAMP``
      - RO
      - 0x0000
-     - Value of ``TIME`` when the sounding completed
+     - Value of ``TIME`` when the slot's last sounding completed, kept while a
+       new one is open
 
 SLOT_AGE[s] (0x030 + 4s)
 ~~~~~~~~~~~~~~~~~~~~~~~~

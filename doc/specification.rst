@@ -190,9 +190,9 @@ load buffer and two rotation streams). A row sampled for the slot being read at
 edges R + 1 up to the edge of the last tone read marks the response
 OVERWRITTEN.
 
-After the last column of the station has been accepted on the steering port,
-the status is DONE, or OVERWRITTEN if so marked. ``req_ready`` stays low until
-the status has been accepted.
+When the last column of the station is accepted on the steering port at edge
+A, the status is DONE, or OVERWRITTEN if so marked, from A + 1. ``req_ready``
+stays low until the status has been accepted.
 
 .. list-table:: Status codes
    :header-rows: 1
@@ -374,22 +374,25 @@ Station time
 ------------
 
 ``station_cycles`` counts from the edge at which the request is accepted to the
-edge at which the last column is accepted, with 114 tones and ``st_ready`` held
-high. The specification's limit is 18,300 cycles with three lanes. The model's
+edge at which the last column is accepted, with ``st_ready`` held high. The
+limit is 480 x ceil(N / ``LANES``) + 60 cycles, which is 18,300 for 114 tones on
+three lanes, the station that the bench's workload run measures. The model's
 schedule gives the figure cycle by cycle from the latencies of the units.
 
 APB bridge and registers
 ------------------------
 
 The APB slave runs on ``pclk``. All registers and the calibration window live
-in the ``clk`` domain. For each access the slave decides ``apb_pslverr`` first:
-an access to an unmapped address, or one that starts while the ``clk`` domain
-is in reset, ends at once with an error. Otherwise it holds address, data and
-direction and raises a request level, which crosses through a two-flop
-synchronizer. The ``clk`` side performs the access, keeps the read data in a
-register and raises an acknowledge level, which crosses back. The slave then
-ends the transfer with ``apb_pready``, lowers the request and waits for the
-acknowledge to fall before it raises the next request.
+in the ``clk`` domain. An access to an unmapped address ends at once with an
+error. For any other access the slave decides ``apb_pslverr`` when it would
+raise the request, which is at once unless it still waits for the previous
+acknowledge to fall, and an access that finds the ``clk`` domain in reset then
+ends with an error. Otherwise the slave holds address, data and direction and
+raises a request level, which crosses through a two-flop synchronizer. The
+``clk`` side performs the access, keeps the read data in a register and raises
+an acknowledge level, which crosses back. The slave then ends the transfer
+with ``apb_pready``, lowers the request and waits for the acknowledge to fall
+before it raises the next request.
 
 Once raised, the request stays raised until its acknowledge arrives. The
 ``clk``-side reset clears that side's synchronizer and acknowledge, and a
@@ -408,7 +411,8 @@ running.
 While ``rst_n`` is low, channel rows are dropped, ``req_ready``, ``sts_valid``
 and ``st_valid`` are low, every register of the ``clk`` domain returns to its
 reset value and every slot is marked empty. The macros keep their contents.
-APB accesses that start in that time end with ``apb_pslverr``.
+APB accesses are refused as the reset table of the interface description
+gives (Proustite-TXBF interface, Resets).
 
 While ``presetn`` is low, ``apb_pready`` is low and the ``clk``-domain
 registers keep their values.
@@ -441,9 +445,9 @@ means high for one cycle.
      - Behaviour
    * - ``cal_rd_enable``, ``cal_rd_addr``
      - ingest, calibration macro port 1 and registers
-     - Coefficient read of the row at E0, sampled by the macro at E0 + 1. The
-       registers see it in the same cycle, to hold back a port 0 write to the
-       same address by one cycle.
+     - Coefficient read of the row at E0, sampled by the macro at E0 + 1. A
+       dropped row reads none. The registers see it in the same cycle, to hold
+       back a port 0 write of the same antenna by one cycle.
    * - ``wr_valid``, ``wr_ant``, ``wr_addr``, ``wr_data``
      - ingest, store
      - Register outputs of E0 + 5. The macros of antenna ``wr_ant`` sample them at E0 + 6.
@@ -736,8 +740,8 @@ the synthesized cells with their scan twins, which take 46.8% of the
 placeable area, and placement then brings the cells to 55.1%. The cells are 1.2 times
 the plan's 0.9 mm2, because each rotation lane holds two CORDIC pipelines (the
 G chain and the V updates) and the two streams' G and V with the load and
-result buffers. Three lanes are kept, because two would take about 26,100
-cycles for a 114-tone station against the limit of 18,300 (Station time).
+result buffers. Three lanes are kept, because a 114-tone station must take at
+most 18,300 cycles (Station time), and two lanes would take about 26,100.
 
 I/O ECO
 -------
