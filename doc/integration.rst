@@ -367,87 +367,6 @@ I/O ECO, which starts from R67's database, both in one clean clone of
 The base is signed off (``SIGNOFF PASS``). The I/O ECO is not, and what is
 still open is listed in the project's overview (Proustite-TXBF, Status).
 
-Estimates and what is not checked).
-It was computed with ideal supplies on every one of the 122 straps
-of each net, so a strap that the chip leaves unfed, or feeds from one end
-only, gives a larger drop than that.
-
-Scan and test mode
-------------------
-
-The block is full scan with mux-D flops in 17 chains: chains 0 to 15 on
-``clk`` (1,116 or 1,117 flops each) and chain 16 on ``pclk`` (81 flops),
-17,948 of the block's 17,958 flops in run R67. The other ten are the two
-stages of each of the five synchronizers, which stay out of the chains. No
-chain crosses a clock domain. Chain n runs from ``scan_in[n]`` to
-``scan_out[n]``. The order of the base's flops is listed in
-``build/txbf/scan_stitch/chains.txt`` (chain, position from ``scan_in``,
-clock, instance, cell).
-
-For test, hold ``scan_mode`` high. It opens every clock gate and bypasses both
-reset synchronizers, so that the tester drives ``rst_n`` and ``presetn``
-straight from the pins. ``scan_en`` high shifts the chains. Scan shift is
-timed at 25 MHz (40 ns) on both clocks, with every port budgeted at 10 ns in
-and out, and ``txbf_shift.sdc`` gives those constraints. No capture mode is
-constrained, and the hand-off holds no test patterns.
-
-Results
--------
-
-These are the sign-off figures of run R31 on the base and of run E16 on the
-I/O ECO, which starts from R31's database. The ECO's channel input figure
-was read from the same run's extracted wires at ss_100C_1v60 in a timing
-session of its own with the ECO's constraints.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 33 33
-
-   * - Check
-     - Base, R31
-     - I/O ECO, E16
-   * - Setup, functional, ss_100C_1v60
-     - +0.096 ns
-     - -0.273 ns, from ``st_ready``, open
-   * - Hold, functional, ff_n40C_1v95
-     - +0.130 ns
-     - +0.130 ns
-   * - Setup of the steering outputs, ss_100C_1v60
-     - +3.552 ns under the 3.5 ns budget
-     - +1.294 ns under the 4.5 ns budget
-   * - Setup of the channel inputs, ss_100C_1v60
-     - +1.804 ns under the 3.5 ns budget
-     - +0.660 ns under the 4.6 ns budget
-   * - Scan shift timing, every corner
-     - pass, hold +0.092 ns at ff_n40C_1v95
-     - pass, hold +0.092 ns at ff_n40C_1v95
-   * - Port registers from the mean arrival of ``clk``, ss_100C_1v60
-     - at most 0.265 ns (limit 0.5 ns)
-     - at most 0.260 ns
-   * - Static IR drop
-     - 0.059% on ``VPWR`` and on ``VGND``
-     - 0.059% on ``VPWR`` and on ``VGND``
-   * - DRC, LVS, antennas, routing
-     - pass
-     - pass
-   * - Slew and capacitance
-     - 121 pins over 0.5 ns at ss_100C_1v60 (worst 0.957 ns) and 2 at
-       tt_025C_1v80 (worst 0.656 ns), open; none at ff, no capacitance miss
-     - 103 pins at ss_100C_1v60 and 2 at tt_025C_1v80, open: the base's
-       less the constant outputs behind the old steering pins
-   * - Logic, clock trees and outline as in the base
-     - not applicable
-     - pass (``frozen``), 0.156% of the instances disturbed; the project's
-       comparison finds the sinks of two clock gates of the output stage
-       25.5 ps later at ss_100C_1v60, over its 20 ps tolerance
-   * - Delivered SDC of both modes in a plain session, ss and ff
-     - every command applied (``make check-views``), with the tap cells
-       read as empty boxes
-     - every command applied (``make views-eco``)
-
-The block is not signed off. What is still open is listed in the project's
-overview (Proustite-TXBF, Status).
-
 Estimates and what is not checked
 ---------------------------------
 
