@@ -373,13 +373,12 @@ Estimates and what is not checked
 The SRAMs have a typical Liberty only, which stands in at every corner with a
 10% derate on the macros' own delays. Every timing figure of a path that
 touches a macro, in sign-off and in the three timing models alike, rests on
-it and is an estimate. In run R67 the worst setup path, from
-``u_ingest.coefficient[2][25]`` to ``u_ingest.elements[2].product_ii_high[12]``,
-touches no macro. So are the power and the
-IR drop, which take the macros' power from that Liberty and 6 mW for each
-macro. The slew check holds the macros' address and write-mask pins to the
-SDC's 0.5 ns, because their Liberty allows only 0.04 ns, which no cell can
-drive.
+it and is an estimate. So are the power and the IR drop, which take the
+macros' power from that Liberty and 6 mW for each macro. In run R67 the worst
+setup path, from ``u_ingest.coefficient[2][25]`` to
+``u_ingest.elements[2].product_ii_high[12]``, touches no macro. The slew
+check holds the macros' address and write-mask pins to the SDC's 0.5 ns,
+because their Liberty allows only 0.04 ns, which no cell can drive.
 
 The block does not check its density with the chip's fill, because the DRC
 deck's density rules were not run, and it does not judge the current density
